@@ -253,7 +253,7 @@ open context for its Port-ID is a whole frame. A fragment with LF=0 and no open
 context opens one, and later fragments of that Port-ID append to it until a
 fragment with LF=1 completes the frame. Fragments of different Port-IDs may
 interleave, within a burst and across bursts, up to the number of contexts
-(48 for each port).
+(48 for each port, the size parameter ``CONTEXTS``).
 
 A dropped frame loses all its bytes. Where it is dropped before its LF=1
 fragment, its GEM index is marked in the discard map, and every later fragment
@@ -279,8 +279,14 @@ in ``DROP_DISCARD``. The frame drops, each counted once for the frame:
    * - 64 frames are queued or hold pages when the frame needs its first page
      - ``DROP_QUEUE``
 
+A truncated fragment with LF=0 marks the discard map even when it carried no
+data word. A truncated fragment with LF=1 ends its frame and marks nothing.
+
 A lost middle fragment cannot be seen in XGEM. Its frame is delivered short,
-and the downstream FCS check finds it.
+and the downstream FCS check finds it. For the same reason, software must not
+invalidate or change a GEM table entry while its Port-ID has a frame open: a
+fragment dropped as unknown marks nothing, and the frame can be delivered with
+a gap.
 
 Pages and the output queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -294,22 +300,34 @@ cap, 48 open contexts can each hold up to 256 bytes (4 pages) with no drop, or
 fewer contexts hold more, up to 12,288 bytes in all.
 
 Complete frames wait in a queue of 64 and leave in the order in which their
-last fragment arrived. Their pages return to the pool as they leave. The
-reserve covers a stall of ``fs_ready`` of at least 1.3 us at full line rate
-(4 KB at 24.88 Gb/s) for frames of 64 bytes or more; frames of under 64 bytes
-are limited by the queue of 64 frames instead. Beyond that, arriving frames
-are dropped and counted, and the port never stalls.
+last fragment arrived. Their pages return to the pool as they leave. A dropped
+frame that holds pages passes through the same queue, sends nothing, and counts
+against the 64 frames until its last page is released. The reserve of 64 pages
+covers a stall of ``fs_ready`` of at least 0.8 us at full line rate for frames
+of 64 bytes or more (32 frames of 65 bytes, 80 bytes each on the line, take
+all 64 pages), and 1.3 us for frames that fill their pages. Frames of under
+64 bytes are limited by the queue of 64 frames instead. Beyond that, arriving
+frames are dropped and counted, and the port never stalls.
+
+When more than one limit refuses a page, the drop is counted once, in the first
+of ``DROP_QUEUE``, ``DROP_CAP`` and ``DROP_PAGE`` that applies.
 
 Aging
 ~~~~~
 
 When ``AGE_LIMIT`` is not zero, a context older than ``AGE_LIMIT`` cycles,
 counted from its first fragment's header, is released and its frame dropped.
-Aging is checked in word slots that carry no word, one context per slot, so a
-context is released at the latest 48 empty slots after it passes the limit,
-and never before. A fragment that arrives for the context first keeps it
-open; if the release comes first, the fragment is dropped through the discard
-map. Either way no page is lost and no frame is delivered with a gap.
+Aging is checked in word slots that carry no word, one context per slot in
+turn, so each context is checked once in every 48 empty slots. A context is
+released at the first check after it passes the limit at which no fragment of
+it is in progress, and never before it passes the limit. A fragment that
+arrives for the context first keeps it open until that fragment ends; if the
+release comes first, the fragment is dropped through the discard map. Either
+way no page is lost and no frame is delivered with a gap.
+
+``AGE_LIMIT`` resets to 0x0020_0000 (about 1.5 ms). With aging turned off, a
+frame whose last fragment never comes holds its context and pages until a core
+reset, and a later frame of the same Port-ID is appended to it.
 
 Frame stream
 ------------
@@ -380,7 +398,9 @@ of an epoch the copies swap if the frozen copy has been released and cleared.
 Otherwise the swap waits until it has, and ``SK_STATUS.OVERRUN`` is set.
 Updates in flight finish in the copy that they read. Software reads the frozen
 copy, then writes ``SK_CONTROL.RELEASE``; the hardware then clears that copy
-in 256 cycles and marks it ready.
+in 256 cycles and marks it ready. After a core reset, register accesses to the
+sketch wait until both copies are cleared, so the first read of ``SK_STATUS``
+shows copy A active and copy B ready.
 
 Registers
 ---------
@@ -475,7 +495,7 @@ Port registers
      - 0x5552_5450
    * - 0x004
      - ``AGE_LIMIT``
-     - RW, reset 0
+     - RW, reset 0x0020_0000
      - Context age limit in cycles; 0 turns aging off
    * - 0x008
      - ``STATUS``

@@ -1,0 +1,146 @@
+Design review
+=============
+
+Before design work the plan was reviewed by readers who had no part in it and
+had only the requirements and the plan. They worked concrete cases through it,
+recomputed its budgets and reported only faults that they could show with a
+failing case. Findings R1 to R11 come from that review, and S1 to S4 from a
+second review of the plan together with the interface specification. The plan
+and the interface specification were changed as each row states, and the last
+column names the testbench run, flow run or project script that covers the
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the lane FIFO's write pointer at 13 and read pointer at 11, an rx
+       reset alone returns the write pointer to 0. The core side can see a
+       half-changed Gray value of 2 for one cycle and read 7 entries, 5 of them
+       stale. A core reset alone fails the same way in the other direction.
+     - high
+     - Either reset resets both halves. The write half is released after the
+       read half, and an rx reset ends the open fragment as truncated.
+     - resets run, each reset in every phase of a FIFO transfer
+   * - R2
+     - A read of a partition is accepted and a core reset then clears the
+       bridge's core half, so no ack comes and RVALID never rises. After an AXI
+       reset alone, a late ack answers the next read with old data.
+     - high
+     - Either reset clears the core half, a transfer cut off by a core reset
+       gets SLVERR, requests carry a tag that the ack must match, and
+       ``axi_rst_n`` lasts longer than any round trip.
+     - resets and registers runs, each reset in each cycle of a read and a
+       write
+   * - R3
+     - Cutting the same-edge pairs of the DDR inputs leaves only the hold check
+       against the edge 1.286 ns earlier. A lane whose clock lags its data by
+       400 ps reports 1.2 ns of hold slack and really fails by about 50 ps.
+     - high
+     - Setup is cut only from rise to rise and fall to fall, hold only from
+       rise to fall and fall to rise, and only from the rx ports.
+     - flow run, with a min-delay report on each capture flop, and the
+       capture-margin script
+   * - R4
+     - Four ports of 2-word frames offer 778 M records/s against 705 M/s for a
+       fixed schedule of even reads and odd writes, so 9% are lost. Records
+       taken from the merged stream also bunched after ``fs_ready``
+       backpressure.
+     - high
+     - Records leave each partition at frame completion. The scheduler starts
+       any queued update whose SRAMs are not being written, at least 705 M/s
+       for any keys. Only a sustained excess is dropped, counted and flagged.
+     - sketch and workload runs
+   * - R5
+     - With 128 pages of 128 bytes, about 20 half-received 1,518-byte frames
+       take every page, and every later frame on the port is dropped. An 8-byte
+       frame also takes a whole page.
+     - high
+     - 256 pages of 64 bytes. Open frames may hold at most 192, and a fragment
+       that would pass the cap drops its own frame.
+     - pages run
+   * - R6
+     - A partition's trunk, ICG and fan-out already exceed 220 ps, and the
+       top's trunk to ``u_port3`` takes 320 to 360 ps. The split of 400 and 220
+       ps cannot be built within 650 ps.
+     - high
+     - 350 ps in the top and 280 ps inside, with LVT clock buffers on wide M5
+       and M6.
+     - flat timing script, insertion per sink at SS
+   * - R7
+     - Of the 39,711 three-bit error patterns, 18,900 decode as a wrong two-bit
+       correction and change PLI, Port-ID or LF.
+     - medium
+     - A header is accepted with no error, one error, or two errors with even
+       overall parity, and rejected otherwise.
+     - hec run
+   * - R8
+     - A context ages out in the cycle in which its continuation's read
+       completes, and the next update writes it back open, so its pages are
+       both free and linked. At a swap, forwarding passes a copy-A result into
+       a copy-B read.
+     - medium
+     - Age-out runs through the same pipeline in an empty slot and a fragment
+       in flight cancels it. The forwarding match includes the copy bit.
+     - aging and sketch runs
+   * - R9
+     - Row-2 indices 0x1A5 and 0x1A4 share SRAM 0 at address 0x69. Forwarding
+       by counter does not fire, so the second update writes back the row with
+       the first one's lane unchanged. The histogram has the same shape.
+     - medium
+     - Forwarding matches copy, SRAM (or bank) and address and passes the whole
+       row.
+     - telemetry and sketch runs
+   * - R10
+     - The scan swap adds about 0.07 um2 per flop, about 1,200 um2 for 17,500
+       flops, and an outline sized at 63% on the synthesized netlist ends near
+       66% once placed.
+     - medium
+     - The outline is sized on the placed design with scan flops, repair and
+       the clock tree.
+     - floorplan check on the placed database
+   * - R11
+     - M7 is vertical in ASAP7, and the spine cannot run east-west on it over
+       the partitions.
+     - low
+     - The spine uses the channel under the notch on M4 and M6, and M7 carries
+       only north-south wires over the partitions.
+     - flow run, the top's global route and its overflow map
+   * - S1
+     - Resets were asserted asynchronously into core logic that keeps running.
+       Flops with a synchronous reset could see the assertion near a clock edge
+       and leave their state in different cycles.
+     - high
+     - Each synchronizer's output passes through two ordinary flops, and both
+       edges reach the logic on a clock edge. The two cycles are added to the
+       minimum reset lengths.
+     - resets run
+   * - S2
+     - A register write to a telemetry row and an update to the same row in
+       flight overwrite each other, and either the write or the update is lost.
+     - medium
+     - Register writes go through the same read-modify-write pipeline and take
+       part in forwarding. The interface specification gives the order.
+     - telemetry run
+   * - S3
+     - The sketch key was taken from the first fragment's payload. The same
+       frame gave a different key depending on where it was fragmented.
+     - medium
+     - The hash is accumulated by byte position across fragments and kept in
+       the context.
+     - sketch run
+   * - S4
+     - Nothing cleared the active sketch copy or the statistics SRAMs after
+       reset. Counters started from whatever the SRAMs held, and stale GEM
+       entries could look valid.
+     - high
+     - After core reset the hardware clears both sketch copies, the histograms,
+       the T-CONT statistics and the GEM valid bits. Register accesses to them
+       wait until the clear ends.
+     - telemetry and registers runs

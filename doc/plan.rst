@@ -1,0 +1,714 @@
+Design plan
+===========
+
+abbeville-urt receives the upstream XGEM streams of four 50G-PON ports,
+reassembles fragmented frames and keeps per-GEM and per-flow telemetry. It is
+built in ASAP7 for a 1.41 GHz core clock as two levels. The port partition
+``urt_port`` is hardened once and placed four times, and the quad top
+``urt_quad`` holds the merge, the count-min sketch and the register port.
+Together they hold about 318,000 placed cells and 56 SRAMs. What is seen at the
+ports and registers is given in the interface specification, and this plan
+describes how the block is built to meet it.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Placed cells (est.)
+     - SRAMs
+   * - Partition
+     - ``urt_port``
+     - ``u_port0`` to ``u_port3``, all R0
+     - 72,000 each
+     - 8 x 256x128, 1 x 256x64, 1 x 64x64 two-port
+   * - Top
+     - ``urt_quad``
+     - one
+     - 30,000 of its own
+     - 16 x 256x128
+
+Each level has its own design file and sign-off configuration, named after its
+module, and each configuration includes the level's locked limits. The
+partition is instantiated with no parameter override, and its size parameter
+``CONTEXTS`` (open contexts per port, 48 planned, 12 to 56 accepted) is set in
+``urt_pkg``. ``CONTEXTS`` bounds how many bursts may end in the middle of a
+frame. It does not affect throughput. A partition knows nothing of its own
+index. The top adds the port number to each frame and decodes register
+addresses.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (port)
+     - Level
+     - Source
+     - Functional period
+     - Shift period
+     - Setup / hold uncertainty
+   * - ``core_clk``
+     - both
+     - chip PLL
+     - 0.709 ns
+     - 4.0 ns
+     - 21 / 8 ps
+   * - ``axi_clk``
+     - top
+     - chip PLL, ``core_clk`` divided by two, rising edges aligned
+     - 1.418 ns
+     - 4.0 ns
+     - 28 / 8 ps
+   * - ``rx_clk0`` to ``rx_clk3`` (``rx_clk`` in ``urt_port``)
+     - both
+     - forwarded by the PHY
+     - 2.572 ns
+     - 4.0 ns
+     - 60 / 8 ps
+
+There are two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are 0. In
+``shift`` both are 1 and all clocks run at 250 MHz. Paths between ``axi_clk``
+and ``core_clk`` are timed as synchronous with no exception, and no
+synchronizer sits between them. Each ``rx_clk`` is asynchronous to the other
+clocks and to the other three, and logic on it talks only to ``core_clk`` logic
+of its own partition.
+
+Resets
+------
+
+Every reset is active low and asserted asynchronously at its pin. Its behaviour
+and minimum length are given in the interface specification. The minimum
+lengths count the cycles of the structures below, so if you add a stage to any
+of them you must lengthen the reset that clears it.
+
+**Synchronizers.** Each reset is synchronized where it is used, with one
+``urt_reset_sync`` per level and clock domain. Its first two flops have an
+asynchronous reset. They assert at once and release on the second clock edge.
+Their output then passes through two ordinary flops. The logic therefore sees
+both the assertion and the release on a clock edge, two cycles after the
+asynchronous pair, and no flop of the running logic takes a reset edge at an
+arbitrary time. Every other flop that needs a reset has a synchronous one,
+because no ASAP7 scan flop has an asynchronous reset. The asynchronous pair in
+each synchronizer is the only asynchronously reset logic, and in ``scan_mode``
+the reset is taken straight from the pin so that the tester controls it.
+
+**Lane FIFO.** Both halves of ``rx_fifo`` are reset when either ``rx_rst_n`` or
+``core_rst_n`` is asserted. Either reset first stops the read half. The write
+half sees the stop through a synchronizer, clears its pointer and reports that
+it is idle. The read half then restarts from zero, and the write half starts
+writing only after it has seen that restart, which releases it after the read
+half. Neither side then samples a pointer that jumps by more than one Gray
+step, which is what happens when one half alone is reset and the other reads
+several stale entries. An rx reset seen in the core domain (``rx_reset_core``)
+also ends the fragment in progress as truncated.
+
+**Register bridge.** The core half of ``reg_bridge`` is reset by ``core_rst_n``
+or ``axi_rst_n``, and its AXI half by ``axi_rst_n``. A transfer that the AXI
+slave accepted before a core reset is answered with SLVERR. Each ``rb_*``
+request carries a tag bit (``rb_tag``) that toggles with each request to a
+partition, the partition returns it on ``rb_ack_tag``, and the bridge drops an
+ack whose tag does not match the request it is waiting for. Because tags reset
+to zero, a stale ack could match again after an AXI reset. To avoid that,
+``axi_rst_n`` lasts longer than the longest round trip, and any late ack
+returns while the bridge is still in reset. The longest round trip is a
+partition access that waits for the clear after a core reset. It takes the 256
+cycles of the clear and about 20 cycles of bridge, spine and pipeline, about
+276 ``core_clk`` cycles or 138 ``axi_clk`` cycles, well within the 256
+``axi_clk`` cycles of the minimum length. The bridge holds partition requests
+off for 16 core cycles after ``core_rst_n`` ends, because each partition and
+the top release through their own synchronizers and the spine stages must be
+idle first.
+
+**Clear after reset.** When core reset ends, the hardware clears the GEM table
+valid bits, the histograms, the T-CONT statistics and both sketch copies in
+``INIT_ROWS`` = 256 cycles. All SRAMs of a kind are written in parallel, one
+row per cycle. Register accesses to these memories wait until the clear has
+ended.
+
+Throughput
+----------
+
+At 24.88 Gb/s per port the lanes deliver 24.88 Gb/s / 64 bits = 388.8 M
+words/s, one word per ``rx_clk`` cycle. At 1.41 GHz that is one word every
+1,410 / 388.8 = 3.63 core cycles. The core pipeline of a partition takes one
+word per 3 core cycles (a word slot), which is 470 M slots/s or 21% above the
+line rate. About 17% of slots therefore carry no word, and context aging uses
+them. All paths are single-cycle at 0.709 ns. The word slot is a schedule, not
+a multicycle constraint.
+
+The lane FIFO is written once per 2.572 ns and read once per slot of 2.13 ns,
+and it drains faster than it fills. A word waits at most for the write
+pointer's three core cycles through its synchronizer plus one slot, about 4.3
+ns or under two entries. The 8 entries never fill.
+
+The port never stalls. A context lookup (a Port-ID match across all open
+entries, then a read of the hit) takes two cycles and the update takes the
+third. The next fragment can therefore follow directly. Histogram and sketch
+updates go from read to write in at most 6 cycles, with all updates in flight
+forwarded.
+
+The frame stream moves 128 bits per cycle, 180 Gb/s against the four ports'
+99.5 Gb/s. A frame of N bytes takes ceil(N/16) beats and at least 2 x
+ceil(N/16) words on the line, header included. The four ports therefore fill at
+most 4 x 388.8 / 2 = 778 M beats/s, 55% of the cycles, and the merge has 45% of
+its cycles left to catch up after ``fs_ready`` stalls.
+
+Data flow
+---------
+
+In each partition the 66 capture flops take the lanes on both edges of
+``rx_clk``, and ``rx_capture`` assembles a 64-bit word and its
+start-of-allocation bit. ``rx_fifo`` carries the word into ``core_clk``. The
+delineator finds each header, corrects it or rejects it, removes idle frames
+and passes header and payload events on. ``gem_table`` looks up the Port-ID and
+its T-CONT. ``context_file`` matches the fragment to an open context, allocates
+pages, packs payload into 128-bit rows for ``frag_buffer`` and accumulates the
+sketch hash. When a frame completes, ``frame_output`` queues it, walks its
+pages onto ``po_*`` and sends one ``sk_*`` record. ``context_file`` also sends
+the frame's delay to ``gem_histogram`` and its fragment and delay to
+``tcont_stats``.
+
+In the top, ``spine_regs`` carries each partition's ``po_*``, ``sk_*`` and
+``rb_*`` along the spine to the west leg. ``frame_merge`` merges the four frame
+streams onto ``fs_*``, and ``flow_sketch`` applies the four record streams to
+the active sketch copy. Register accesses enter at ``s_axi_*``, cross from
+``axi_clk`` to ``core_clk`` in ``reg_bridge``, and reach the partitions over
+``rb_*``. Signals between the levels are registered on both sides of the
+boundary, and each boundary path is one wire between two flops. The partition's
+constraints give each side half of the core period, and the flat timing checks
+the whole path.
+
+Partition units
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+     - Cells (est.)
+   * - ``rx_capture``
+     - ``rx_clk``
+     - 33 rising-edge and 33 falling-edge capture flops at the south edge,
+       word assembly
+     - 400
+   * - ``rx_fifo``
+     - ``rx_clk`` to ``core_clk``
+     - 8 x 65-bit FIFO (64 data bits and start of allocation), Gray pointers,
+       two-flop synchronizers
+     - 1,500
+   * - ``xgem_delineator``
+     - ``core_clk``
+     - header location by PLI, HEC syndrome and correction, idle removal, loss
+       of delineation
+     - 5,000
+   * - ``gem_table``
+     - ``core_clk``
+     - 256x64 SRAM indexed by Port-ID[7:0], holding valid, full Port-ID and
+       T-CONT
+     - 500
+   * - ``context_file``
+     - ``core_clk``
+     - ``CONTEXTS`` open frames, match and read of the hit in two cycles,
+       update in the third, page allocation, sketch hash accumulation, age-out
+     - 20,000 at 48
+   * - ``frag_buffer``
+     - ``core_clk``
+     - 4 x 256x128 SRAM as 256 pages of 64 bytes, free-page FIFO, page links,
+       write packing
+     - 12,000
+   * - ``frame_output``
+     - ``core_clk``
+     - queue of 64 complete frames, page walk, 128-bit beats on ``po_*``, page
+       release, ``sk_*`` record
+     - 6,000
+   * - ``gem_histogram``
+     - ``core_clk``
+     - 4 x 256x128 SRAM, 256 GEM x 16 bins x 32 bits, read-modify-write with
+       forwarding
+     - 3,000
+   * - ``tcont_stats``
+     - ``core_clk``
+     - 64x64 two-port SRAM, maximum delay and fragment count per T-CONT,
+       read-modify-write with forwarding
+     - 2,000
+   * - ``port_regs``
+     - ``core_clk``
+     - registers, counters and memory windows on ``rb_*``
+     - 4,000
+
+The units add to about 54,400 synthesized cells at 48 contexts. Keeping all
+registers through synthesis, so that the netlist can be checked against the
+RTL, adds about 5%, and repair and the clock tree add about 25%, which gives
+about 71,400 placed cells. At about 400 cells a context, moving ``CONTEXTS``
+across its range moves the total by about 3,000 either way. If the first
+synthesis is far from this estimate, the planned size is corrected and the
+design is not padded.
+
+**Delineation.** Because a header can follow a header in the next slot,
+syndrome, error location and correction finish within one slot. The outcome
+table and its counters are in the interface specification. A rejected header
+loses delineation until the next start of allocation. Payload is padded to a
+multiple of 8 bytes, and a fragment that is not idle takes at least 2 words.
+
+**Reassembly and pages.** A context holds the Port-ID, T-CONT, head and tail
+page, byte count, the partly filled 128-bit row (the SRAMs have no write mask),
+fragment count, first-fragment time, age and the partial sketch hash. A 256-bit
+discard map marks a GEM index whose frame was dropped. The fragment buffer
+holds 4 x 256 x 128 bits = 16 KB as 256 pages of 64 bytes, one 16-byte row in
+each bank, and a page walk reads the four banks in turn. Open frames may hold
+at most 192 pages, so 64 pages (4 KB) always remain for whole frames and for
+frames waiting to leave. The cap supports 48 open contexts of 256 bytes (4
+pages) each, or 12,288 open bytes in fewer contexts. The reserve covers a stall
+of ``fs_ready`` of 4,096 x 8 / 24.88 Gb/s = 1.3 us at line rate for frames of
+64 bytes or more. Minimum frames of 2 words fill the queue of 64 first, after
+64 x 2 x 2.572 ns = 0.33 us.
+
+Age-out runs as an operation in an empty word slot through the same match, read
+and update pipeline, one context per slot. A fragment of that context already
+in flight cancels it, and a context is never freed while an update to it is
+pending. At full line rate about 81 M empty slots arrive per second, and the 48
+contexts are all checked within about 0.6 us.
+
+**Telemetry.** The histogram row of a frame is its GEM index, and its bin
+selects the bank (bin[3:2]) and the 32-bit lane (bin[1:0]). Because the SRAMs
+have no write mask, each update writes the whole 128-bit row. Forwarding
+matches on bank and address and passes the whole row in flight, not only the
+counter, so back-to-back updates to different lanes of one row both survive.
+Register reads and writes of a counter enter the same read-modify-write
+pipeline and take part in forwarding like updates, in the order that the
+interface specification gives. ``tcont_stats`` uses the two-port file, which
+can read one row while it writes another.
+
+**Sketch record.** Because the H3 hash is linear, the record's hash is the XOR
+of a Port-ID term, a term for the frame's first 16 bytes and, in the top, the
+port's term. The packer fills the frame's first 128-bit row by byte position
+across fragments, and that row holds bytes 0 to 15 wherever the frame was
+fragmented. The row is hashed when it is written (full, or zero-padded when the
+frame ends first), and the result is XORed into the 44-bit hash that the
+context keeps with the Port-ID term. The record therefore does not depend on
+where the frame was fragmented. Completions come at most once per two word
+slots, and records are sent at completion. Backpressure on ``po_*`` therefore
+does not bunch them.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+     - Cells (est.)
+   * - ``spine_regs``
+     - ``core_clk``
+     - pipeline stages on the partitions' buses along the spine, 1 for
+       ``u_port0`` and ``u_port1``, 2 for ``u_port2``, 3 for ``u_port3``
+     - 3,000
+   * - ``frame_merge``
+     - ``core_clk``
+     - round-robin by frame over four inputs, port number added, output slice
+       at the west pins
+     - 2,500
+   * - ``flow_sketch``
+     - ``core_clk``
+     - count-min sketch of 4 rows x 2,048 x 32 bits, conservative update,
+       copies A and B in 16 x 256x128, a queue of 8 records per partition
+     - 14,000
+   * - ``axi_slave``
+     - ``axi_clk``
+     - AXI4-Lite, one read and one write outstanding, SLVERR on unmapped
+       addresses
+     - 2,500
+   * - ``reg_bridge``
+     - ``axi_clk`` to ``core_clk``
+     - 2:1 synchronous transfer, top registers, ``rb_*`` to each partition
+     - 4,000
+
+The top's units add to about 26,000 synthesized cells. The spine adds repeaters
+and the top's clock tree carries delay to match the partitions' latency. The
+placed figure is expected between 30,000 and 34,000.
+
+**Sketch.** Each row's 2,048 counters lie in two 256x128 SRAMs. Index bit 10
+selects the SRAM, bits 9:2 the address and bits 1:0 the lane. An update reads
+its four SRAMs in one cycle and writes them a fixed number of cycles later, at
+most 6. In each cycle the scheduler starts the oldest queued update whose four
+SRAMs are not being written in that cycle. Forwarding matches on copy, SRAM and
+address and passes the whole row.
+
+The offered rate follows from the shortest frame. A 2-word frame completes at
+most once per two ``rx_clk`` cycles. Four ports therefore offer at most 4 x
+388.8 / 2 = 778 M records/s on average, and at most 4 records per 6 core cycles
+in a burst. The single-port SRAMs cannot be read and written in one cycle. If
+all updates use the same four SRAMs, each start blocks the cycle of its write,
+and the scheduler reaches one update per two cycles, 1,410 / 2 = 705 M/s. That
+is the rate guaranteed for any key set. Only a sustained excess over what the
+scheduler achieves is dropped, counted and flagged, and the frame stream is not
+held for the sketch.
+
+An update whose indices differ in bit 10 in all four rows from those of the
+update being written uses none of its SRAMs and can start in that cycle. Such
+keys reach close to one update per cycle. For random keys a queued record
+avoids a given write with probability 1/16. With n records queued, the
+scheduler starts an update in a write cycle with probability q = 1 - (15/16)^n
+and reaches 1 / (2 - q) updates per cycle. The offered 778 M/s is 0.55 per
+cycle and needs q of at least 0.19, which takes about 4 queued records. The
+four queues of 8 hold up to 32, and random flows at full line rate should see
+no drops. The workload run checks this.
+
+At the end of an epoch the copies swap, provided that software has released the
+other copy and it has been cleared. The clear writes the copy's 8 SRAMs in
+parallel in 256 cycles. Updates in flight finish in the copy that they read,
+and the copy bit is part of the forwarding match.
+
+**Registers.** AXI reaches the top registers, the frozen sketch copy and,
+through ``rb_*``, each partition's registers, GEM table, T-CONT statistics and
+histograms. Requests cross ``reg_bridge`` as a toggle with a held payload,
+which the core side takes exactly once. All paths between the clocks are timed
+single-cycle at 0.709 ns with no multicycle exception. ``s_axi_*`` accepts
+nothing while ``axi_rst_n`` or ``core_rst_n`` is asserted.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Macro
+     - Count
+     - Size (um, est.)
+     - Orientation
+     - Power (mW each, est.)
+   * - ``frag_buffer``
+     - 256x128 single-port
+     - 4 per partition
+     - 16.72 x 84.0
+     - MY
+     - 1.8
+   * - ``gem_histogram``
+     - 256x128 single-port
+     - 4 per partition
+     - 16.72 x 84.0
+     - R0
+     - 1.8
+   * - ``gem_table``
+     - 256x64 single-port
+     - 1 per partition
+     - 16.72 x 42.0
+     - MY
+     - 1.1
+   * - ``tcont_stats``
+     - 64x64 two-port
+     - 1 per partition
+     - 8.36 x 28.0
+     - R0
+     - 0.7
+   * - ``flow_sketch``
+     - 256x128 single-port
+     - 16 in the top
+     - 16.72 x 84.0
+     - MY and R0 in pairs
+     - 1.8
+
+That is 10 SRAMs in each partition and 16 in the top, 56 in all. Each SRAM is
+reached through its wrapper (``urt_sram_256x128``, ``urt_sram_256x64``,
+``urt_rf_64x64``), whose clock passes an ICG with ``scan_en`` as its test
+enable. The register file's write mask is tied to all ones. The SRAMs are
+outside the scan chains. Sizes, timing and power rest on the SRAMs' abstract
+model, which has a typical corner only, and the figures derived from them are
+estimates. Their pins lie on M4 along the west side in R0. The macros block M1
+to M4, and the partition routes over them on M5 and M6.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The outline comes from 63% utilization, counted as cells, taps and macros over
+the core, on the placed design with scan flops, repair and the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2, est.)
+   * - 17,500 flops at 0.29 um2 (``DFFHQNx1``)
+     - 5,075
+   * - 54,500 other cells at about 0.056 um2
+     - 3,050
+   * - Scan swap, 0.07 um2 per flop (``SDFHx1`` is 0.36 um2) x 17,500
+     - 1,225
+   * - 8 x 256x128 + 256x64 + 64x64 macros
+     - 12,172
+   * - Total
+     - 21,522
+
+At 63% the core needs 21,522 / 0.63 = 34,160 um2. At a width-to-height ratio of
+1:1.1 that is sqrt(34,160 / 1.1) = 176 um wide and 194 um high. If you change
+``CONTEXTS``, redo this sum with about 400 cells per context. Taps and end caps
+add about 0.5% of the core. An outline drawn from the area before the scan swap
+(20,297 um2) would be 32,220 um2 and reach 66.8% once the scan flops are in,
+which is why the outline is sized on the placed design. It is redrawn from the
+first placement, and the measured utilization is recorded in runs/.
+
+All macro pins face the middle of the partition.
+
+- The fragment buffer is two columns of two 256x128 SRAMs at the west edge,
+  mirrored (MY) so that the pins face east, with a 12 um pin channel between
+  the columns. Each column is 2 x 84 = 168 um of the 194 um height.
+- The histogram banks are two columns of two at the east edge in R0 (pins
+  facing west). The 64x64 T-CONT file is placed west of them in R0, and the
+  256x64 GEM table east of the fragment buffer in MY, its pins facing the
+  delineator.
+- The 66 capture flops sit in a row just above the rx pins, between the macro
+  columns. The lane FIFO is north of them, and the delineator and the context
+  file fill the center. The output queue and the page walk sit below the north
+  pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - South
+     - ``rx_data[0]`` to ``rx_data[15]``, ``rx_clk``, ``rx_data[16]`` to
+       ``rx_data[31]``, ``rx_ctl`` and ``rx_rst_n``, from west to east at a
+       pitch of 1.152 um, under their capture flops
+     - 35
+   * - North
+     - ``core_clk`` in the middle, then ``po_*`` (158), ``sk_*`` (61),
+       ``rb_*`` (85), ``core_rst_n`` and the 12 scan ports, each bus in bit
+       order
+     - 318
+   * - West, east
+     - none
+     - 0
+
+North and south pins are on M5. The 318 north pins take 0.55 um each of the 176
+um edge.
+
+Top
+~~~
+
+The top is an L shape in a 2.2:1 bounding box, about 760 x 345 um. The notch in
+the northeast corner, 40% of the width by 35% of the height (304 x 121 um),
+belongs to the downstream framer and holds nothing of the block. The outline
+follows from the partition row. Four partitions and three channels of at most
+12 um need 4 x 176 + 3 x 12 = 740 um, and the box leaves 10 um at either end.
+Under the notch the height is 65% of the box. That must hold a partition (194
+um) and the spine (about 30 um), which makes the height (194 + 30) / 0.65 = 345
+um and the width 2.2 x 345 = 760 um.
+
+- The partitions sit in a row on the south edge, all R0, ``u_port0`` at the
+  west. Each top rx pin lies directly below the matching partition pin, and the
+  top adds a short and equal wire to each lane.
+- The spine is the channel of about 30 um above the partition row and under the
+  notch. Its east-west wires use the horizontal layers M4 and M6, with M2 for
+  short hops. That gives 30 / 0.048 + 30 / 0.064 = 1,090 tracks, about 1,000
+  after the power straps. At the notch's west corner it carries the buses of
+  ``u_port3`` and most of those of ``u_port2``, at most 2 x 304 = 608 signals.
+  M7 is vertical in ASAP7 and carries only north-south wires over the
+  partitions. A register stage is added where the wire exceeds about 300 um.
+- The west leg, 456 um wide and the full height, holds the 16 sketch SRAMs as
+  one row along its north edge. They form 8 pairs of MY and R0 macros whose
+  pins face each other across a shared 12 um channel, copy A and copy B of one
+  row half in each pair, about 8 x 45.4 = 363 um of row. ``flow_sketch``,
+  ``frame_merge``, ``axi_slave`` and ``reg_bridge`` sit between the SRAM row
+  and the spine.
+- The lane pins are on the south edge under their partitions. All other pins
+  are on the west edge above the partition row. The integration notes list them
+  in order.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Value
+   * - ``core_clk`` insertion
+     - at most 350 ps from the top's pin to a partition pin, at most 280 ps
+       inside a partition (ICG level included), 650 ps in total
+   * - ``core_clk`` skew
+     - 60 ps within a partition, 120 ps over all core sinks of the quad
+   * - ``axi_clk``
+     - matched to ``core_clk`` at the top's sinks within 30 ps
+   * - Capture clock minus data
+     - inside [t_setup - 320, 372 - t_hold] ps, aimed at its middle, spread at
+       most 90 ps over the 33 lanes on each edge at SS and FF
+   * - Clock pin slew
+     - at most 60 ps at the typical corner
+
+**Insertion.** Inside a partition the ``core_clk`` pin is in the middle of the
+north edge. The farthest sinks are at the end of a trunk of about 200 um (about
+100 ps), an ICG costs 35 to 50 ps, and three fan-out levels about 75 ps. That
+is 210 to 225 ps, and the rest of the 280 ps covers the SRAM clock pins and the
+spread between corners. At the top the trunk from the west ``core_clk`` pin to
+the pin of ``u_port3`` is about 680 um, which takes 320 to 360 ps with RVT
+clock cells. Clock buffers are therefore LVT on M5 and M6 with double width and
+spacing, which keeps the trunk within 350 ps. The two shares add to 630 ps and
+leave 20 ps of the 650 ps limit. The top balances the four partition pins to
+the farthest one, and its other sinks to the pins plus the partition's internal
+latency from its timing view. The top's sinks are near the clock pins, and
+their branch carries delay cells.
+
+**Skew.** The 120 ps across the quad is shared as 60 ps inside each partition
+and 60 ps between the partition pins and the top's sinks.
+
+**axi_clk.** The ``axi_clk`` pin sits beside ``core_clk`` on the west edge. Its
+tree is built to the same latency as the top's ``core_clk`` sinks and matched
+within 30 ps, because the 2:1 paths of ``reg_bridge`` are timed without
+exceptions and the hold uncertainty is only 8 ps.
+
+**rx_clk.** ``rx_clk`` reaches its 66 capture flops through one dedicated
+buffer level, and the FIFO's write side hangs on a second branch. The capture
+window follows from the pin window. At the pins the data is stable from 380 ps
+before to 380 ps after each edge. It changes between 0.380 ns and 1.286 - 0.380
+= 0.906 ns after the edge before. For the opposite-edge setup check (data
+launched at one edge and captured at the next, half a period later) and the
+same-edge hold check, with clock and data the delays from the pins to the
+capture flop::
+
+   setup slack = 1.286 - 0.906 + (clock - data) - t_setup - 0.060 ns
+   hold slack  = 0.380 + (data - clock) - t_hold - 0.008 ns
+
+Both are positive when clock - data lies in [t_setup - 320, 372 - t_hold] ps, a
+window 692 - t_setup - t_hold ps wide with its middle at 26 + (t_setup -
+t_hold) / 2 ps. The clock's insertion is therefore made a few tens of ps longer
+than the data path. The data wires are short vertical drops of equal length
+from the pins to the flops above them, and the lane spread comes mostly from
+the clock buffer's output wire across the row. The margin and spread of each
+port and edge at SS and FF are recorded in runs/.
+
+**Constraints.** The rx input delays are -max 0.906 and -min 0.380 ns on both
+edges, against the ``rx_clk`` pin. The setup check that binds is the
+opposite-edge pair and the hold check that binds is the same-edge pair. The
+constraints therefore cut setup only from rise to rise and from fall to fall
+(``set_false_path -setup``) and hold only from rise to fall and from fall to
+rise (``set_false_path -hold``), from the rx ports alone, each with its reason.
+The capture-margin table takes hold from the same-edge check. All paths from
+``rx_clk`` to ``core_clk`` and back (the Gray pointers, the FIFO storage read
+and the reset synchronizers' inputs) are bounded by ``set_max_delay`` of 0.709
+ns with clock latency ignored, and their hold checks are cut. The reset pins
+are bounded the same way. No path runs between two ``rx_clk`` domains, and none
+needs an exception.
+
+Power
+-----
+
+The block has one VDD/VSS pair. In a partition the rails run on M1 and M2, with
+straps on M5 and M6 that cross the SRAMs and reach their M4 power pins. The
+partition's supply pins are its M6 straps. The top has the same lower grid over
+its own rows, and M8 and M9 straps over the whole L except the notch, joined by
+stacked vias to the partitions' M6 pins. The top is fed from bump locations on
+M9.
+
+The static IR-drop limit is 3% of the supply on each rail, from the top's M9 to
+any cell. A cell in a partition sees the top's drop to the partition pin plus
+the partition's own drop, so the budget is split as 1.0% inside a partition and
+2.0% in the top, 1.0 + 2.0 = 3.0%. The top takes the larger share because it
+carries the current of the whole quad over up to 760 um, while each partition's
+grid carries one quarter of it over straps a few um apart. The SRAMs alone draw
+8 x 1.8 + 1.1 + 0.7 = 16.2 mW in each partition and 16 x 1.8 = 28.8 mW in the
+top, 4 x 16.2 + 28.8 = 93.6 mW in the quad (est.). The analysis counts each
+SRAM at no less than these figures and takes the logic's power from the
+workload run. The measured drops are recorded in runs/.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Chains
+     - Ports
+   * - ``core_clk``
+     - 4 in each partition, 2 in the top
+     - ``scan_in_core[17:0]``, ``scan_out_core[17:0]``
+   * - ``rx_clk``
+     - 1 in each partition
+     - ``scan_in_rx[3:0]``, ``scan_out_rx[3:0]``
+   * - ``axi_clk``
+     - 1 in the top
+     - ``scan_in_axi``, ``scan_out_axi``
+
+The bit assignment of the ports is in the interface specification, and the
+partition's ports (``scan_in_core[3:0]``, ``scan_in_rx`` and their outputs) are
+on its north edge. Chains do not mix clock domains. The flops are swapped to
+scan flops by a script on the layout database after the floorplan, and stitched
+by location after the first global placement. A partition's rx chain holds
+about 700 flops (capture, assembly and FIFO storage, est.), and its four core
+chains about 4,200 each. A load at 250 MHz takes about 17 us. The clock of each
+SRAM and register bank (FIFO storage, context entries, page links) passes an
+ICG whose test enable is ``scan_en``. ``scan_en`` is buffered as a tree,
+because it reaches all flops.
+
+Threshold voltages
+------------------
+
+SLVT cells may be at most 28% of the cells at each level, to limit leakage on
+the line card. Synthesis maps to RVT and LVT cells, and SLVT cells are allowed
+only in timing repair after placement. The share is checked after each stage of
+the flow. Clock buffers are LVT.
+
+Verification
+------------
+
+The interface specification and a reference model come before the RTL. The
+reassembly rules and the context pipeline are model-checked at the smallest
+size at which requests collide before the reassembly RTL is written. The
+self-checking testbench of ``urt_quad`` is written from the interface
+specification by an engineer other than the RTL's author, and it has these
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - workload
+     - all four ports at full line rate, printing the lowest port's accepted
+       rate (``FIGURE port_gbps``) with no loss, and the activity for power
+   * - hec
+     - every single and double error position, the parity-bit cases, random
+       three-bit errors, and each outcome counter
+   * - delineation
+     - loss of delineation, a start of allocation during payload, idle and
+       empty frames
+   * - pages
+     - context and page exhaustion, the open-page cap, the reserve under an
+       ``fs_ready`` stall, the queue of 64 frames
+   * - aging
+     - a continuation in each slot around the age limit
+   * - telemetry
+     - back-to-back updates to each lane of one row, register accesses that
+       meet updates, the clear after reset
+   * - sketch
+     - conservative update, swaps and overruns with updates in flight, a key
+       set that shares SRAMs, the same frame fragmented in different places
+   * - registers
+     - each AXI window and SLVERR case, accesses during the clear
+   * - resets
+     - each reset alone and together at its minimum length, mid-traffic, from a
+       random start state, in each cycle of a transfer between clocks, and an
+       access in the first cycle after each reset ends
+
+The project's own scripts cover the scan shift through each chain, a short
+four-state simulation in which no control output is unknown after reset, flat
+timing across the hierarchy (insertion and skew per sink), capture margin and
+lane skew per port, and the floorplan and scan targets (utilization, channel
+width, keep-outs, pin sides, macro orientation, chains, routing layers and the
+SLVT share). The results are recorded in runs/.
