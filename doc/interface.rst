@@ -383,7 +383,9 @@ The sketch has four rows of 2,048 32-bit counters, in two copies. One copy is
 active and takes the updates; the other is frozen and can be read by software.
 An update with indices i0 to i3 and byte count b reads the four counters
 C[r][i_r], takes their minimum m, and sets each to max(C[r][i_r], m + b),
-saturating. The order in which queued updates are applied is free.
+saturating. The order in which queued updates are applied is free. An update
+that shares a counter with the update issued in the cycle before waits one
+cycle, so that the result it reads is complete.
 
 Records arrive at most four per six cycles and on average at most 778 M/s.
 Each partition has a queue of 8 records. The scheduler reaches at least
@@ -477,7 +479,10 @@ Top registers
      - 0
      - Frames of port P sent on the frame stream
 
-A counter reads its value, and a write of any value clears it.
+A counter reads its value, and a write of any value clears it. A clear in the
+same cycle as an increment wins, so that increment is lost. RELEASE also clears
+INCOMPLETE. An epoch ends within two cycles after ``SK_EPOCH_LEN`` cycles, and
+an END_EPOCH written in the cycle of a swap is taken by that swap.
 
 Port registers
 ~~~~~~~~~~~~~~
