@@ -209,21 +209,24 @@ module urt_port
   logic         cnt_drop_queue;
 
   // Context file to fragment buffer
-  logic         pk_valid;
+  logic         pk_merge;
   logic [63:0]  pk_word;
-  logic [3:0]   pk_word_bytes;
-  logic [127:0] pk_partial;
-  logic [15:0]  pk_offset;
-  logic [7:0]   pk_page;
-  logic         pk_flush;
-  logic [127:0] pk_partial_next;
-  logic         pk_need_page;
+  logic [3:0]   pk_bytes;
+  logic [3:0]   pk_offset;
+  logic         pk_commit;
+  logic         pk_load;
+  logic [119:0] pk_load_row;
+  logic         pk_write;
+  logic         pk_write_spill;
+  logic [1:0]   pk_write_bank;
+  logic [7:0]   pk_write_page;
+  logic         pk_alloc;
+  logic         pk_link;
+  logic [7:0]   pk_link_page;
   logic         fb_free_avail;
   logic [7:0]   fb_free_page;
-  logic         fb_alloc;
-  logic         fb_link_we;
-  logic [7:0]   fb_link_from;
-  logic [7:0]   fb_link_to;
+  logic [119:0] fb_row_next;
+  logic [127:0] fb_row_merged;
   logic [8:0]   free_pages;
 
   context_file u_context_file (
@@ -238,21 +241,24 @@ module urt_port
     .gt_known(gt_known),
     .gt_tcont(gt_tcont),
     .age_limit(age_limit),
-    .pk_valid(pk_valid),
+    .pk_merge(pk_merge),
     .pk_word(pk_word),
-    .pk_word_bytes(pk_word_bytes),
-    .pk_partial(pk_partial),
+    .pk_bytes(pk_bytes),
     .pk_offset(pk_offset),
-    .pk_page(pk_page),
-    .pk_flush(pk_flush),
-    .pk_partial_next(pk_partial_next),
-    .pk_need_page(pk_need_page),
+    .pk_commit(pk_commit),
+    .pk_load(pk_load),
+    .pk_load_row(pk_load_row),
+    .pk_write(pk_write),
+    .pk_write_spill(pk_write_spill),
+    .pk_write_bank(pk_write_bank),
+    .pk_write_page(pk_write_page),
+    .pk_alloc(pk_alloc),
+    .pk_link(pk_link),
+    .pk_link_page(pk_link_page),
     .fb_free_avail(fb_free_avail),
     .fb_free_page(fb_free_page),
-    .fb_alloc(fb_alloc),
-    .fb_link_we(fb_link_we),
-    .fb_link_from(fb_link_from),
-    .fb_link_to(fb_link_to),
+    .fb_row_next(fb_row_next),
+    .fb_row_merged(fb_row_merged),
     .cd_valid(cd_valid),
     .cd_drop(cd_drop),
     .cd_head(cd_head),
@@ -299,21 +305,24 @@ module urt_port
     .clk(core_clk),
     .rst(core_rst),
     .scan_en(scan_en),
-    .pk_valid(pk_valid),
+    .pk_merge(pk_merge),
     .pk_word(pk_word),
-    .pk_word_bytes(pk_word_bytes),
-    .pk_partial(pk_partial),
+    .pk_bytes(pk_bytes),
     .pk_offset(pk_offset),
-    .pk_page(pk_page),
-    .pk_flush(pk_flush),
-    .pk_partial_next(pk_partial_next),
-    .pk_need_page(pk_need_page),
+    .pk_commit(pk_commit),
+    .pk_load(pk_load),
+    .pk_load_row(pk_load_row),
+    .pk_write(pk_write),
+    .pk_write_spill(pk_write_spill),
+    .pk_write_bank(pk_write_bank),
+    .pk_write_page(pk_write_page),
+    .pk_alloc(pk_alloc),
+    .pk_link(pk_link),
+    .pk_link_page(pk_link_page),
     .free_avail(fb_free_avail),
     .free_page(fb_free_page),
-    .alloc(fb_alloc),
-    .link_we(fb_link_we),
-    .link_from(fb_link_from),
-    .link_to(fb_link_to),
+    .row_next(fb_row_next),
+    .row_merged(fb_row_merged),
     .rd_req(fo_rd_req),
     .rd_bank(fo_rd_bank),
     .rd_page(fo_rd_page),
