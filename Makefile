@@ -1,0 +1,150 @@
+# abbeville-urt build
+
+THREADS := 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VIEWER := openroad -exit
+BUILD := build
+LEVELS := urt_port urt_quad
+STAGES := synth floorplan grid scan place
+
+include tools/tools.mk
+
+export THREADS PLATFORM_DIR
+
+# Design sources
+RTL := rtl/urt_pkg.sv $(sort $(wildcard rtl/wrap/*.sv)) $(filter-out rtl/urt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RX_LANES := constraints/rx_lanes.sdc
+
+# Level settings
+MACROS_urt_port := fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+BLACKBOXES_urt_port :=
+BLOCK_LEFS_urt_port :=
+BLOCK_LIBS_urt_port :=
+TOP_LAYER_urt_port := M6
+PLACE_DENSITY_urt_port := 0.70
+
+MACROS_urt_quad := fakeram_256x128
+BLACKBOXES_urt_quad := urt_port
+BLOCK_LEFS_urt_quad := $(BUILD)/urt_port/urt_port.lef
+BLOCK_LIBS_urt_quad := $(BUILD)/urt_port/urt_port_CORNER.lib
+TOP_LAYER_urt_quad := M7
+PLACE_DENSITY_urt_quad := 0.60
+
+# Environment of one stage of level $(1)
+# A block's timing view is named with CORNER, which each session replaces by
+# the corner that it reads.
+stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1).func.sdc \
+  MACROS="$(MACROS_$(1))" BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" \
+  TOP_LAYER=$(TOP_LAYER_$(1)) PLACE_DENSITY=$(PLACE_DENSITY_$(1))
+
+# Hash the files and words of a stage into its stamp
+# The stamp is rewritten only when the hash changes, so a stage reruns when the
+# content of its inputs changes and never for their dates alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Run a stage with its log
+define run
+	@echo "$(2) $(1) ..."
+	@$(call stage_env,$(1)) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; false; }
+endef
+
+.PHONY: all synth floorplan grid scan place views images check $(addprefix check.,$(LEVELS)) check-cases clean FORCE
+
+# Keep every built file, also those that only lead to another
+.SECONDARY:
+
+all: place
+
+# Stages of both levels
+$(STAGES): %: urt_port.% urt_quad.%
+views: $(BUILD)/urt_port/urt_port.lef
+images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.png)
+
+# Stages of one level
+$(foreach level,$(LEVELS),$(eval $(level).synth: $(BUILD)/$(level)/synth.v))
+$(foreach level,$(LEVELS),$(eval $(level).floorplan: $(BUILD)/$(level)/1_floorplan.def))
+$(foreach level,$(LEVELS),$(eval $(level).grid: $(BUILD)/$(level)/2_grid.def))
+$(foreach level,$(LEVELS),$(eval $(level).scan: $(BUILD)/$(level)/3_scan.def))
+$(foreach level,$(LEVELS),$(eval $(level).place: $(BUILD)/$(level)/4_place.def))
+.PHONY: $(foreach level,$(LEVELS),$(addprefix $(level).,$(STAGES)))
+
+# Synthesis
+$(BUILD)/%/synth.hash: $(RTL) constraints/%.func.sdc $(RX_LANES) tools/synth.tcl FORCE
+	$(call stamp,$(MACROS_$*) $(BLACKBOXES_$*) $(SYNTH_EFFORT))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
+	@echo "synthesis $* ..."
+	@SYNTH_TOP=$* SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/$*.func.sdc SYNTH_NETLIST=$@ \
+	  SYNTH_REPORTS=$(BUILD)/$*/synth SYNTH_MACROS="$(MACROS_$*)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTHESIS) > $(BUILD)/$*/synth.log 2>&1 || { tail -20 $(BUILD)/$*/synth.log; false; }
+	@grep -h "^cells\|^registers\|^area" $(BUILD)/$*/synth/results.txt
+
+# Floorplan: outline, macros, keep-outs and pins
+$(BUILD)/%/1_floorplan.hash: $(BUILD)/%/synth.v flow/open.tcl flow/%.floorplan.tcl constraints/%.func.sdc $(RX_LANES) FORCE
+	$(call stamp,$(MACROS_$*))
+
+$(BUILD)/urt_quad/1_floorplan.hash: $(BUILD)/urt_port/urt_port.lef $(BUILD)/urt_port/urt_port_SS.lib
+
+$(BUILD)/%/1_floorplan.def: $(BUILD)/%/1_floorplan.hash
+	$(call run,$*,1_floorplan,$(ROUTER) flow/$*.floorplan.tcl)
+
+# Taps and power grid
+$(BUILD)/%/2_grid.hash: $(BUILD)/%/1_floorplan.def flow/open.tcl flow/%.grid.tcl FORCE
+	$(call stamp,)
+
+$(BUILD)/%/2_grid.def: $(BUILD)/%/2_grid.hash
+	$(call run,$*,2_grid,$(ROUTER) flow/$*.grid.tcl)
+
+# Scan flop swap
+$(BUILD)/%/3_scan.hash: $(BUILD)/%/2_grid.def flow/open.tcl flow/scan_swap.tcl FORCE
+	$(call stamp,)
+
+$(BUILD)/%/3_scan.def: $(BUILD)/%/3_scan.hash
+	$(call run,$*,3_scan,$(ROUTER) flow/scan_swap.tcl)
+
+# Placement, repair and the timing report
+$(BUILD)/%/4_place.hash: $(BUILD)/%/3_scan.def flow/open.tcl flow/place.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
+	$(call stamp,$(TOP_LAYER_$*) $(PLACE_DENSITY_$*))
+
+$(BUILD)/urt_quad/4_place.hash: $(BUILD)/urt_port/urt_port_SS.lib
+
+$(BUILD)/%/4_place.def: $(BUILD)/%/4_place.hash
+	$(call run,$*,4_place,$(ROUTER) flow/place.tcl)
+	@cat $(BUILD)/$*/reports/timing_summary.txt
+
+# Partition views for the top, one session a corner
+$(BUILD)/urt_port/views.hash: $(BUILD)/urt_port/4_place.def flow/open.tcl flow/abstract.tcl constraints/urt_port.func.sdc $(RX_LANES) FORCE
+	$(call stamp,)
+
+$(BUILD)/urt_port/urt_port.lef $(foreach corner,SS TT FF,$(BUILD)/urt_port/urt_port_$(corner).lib) &: $(BUILD)/urt_port/views.hash
+	$(call run,urt_port,views_SS,CORNER=SS $(ROUTER) flow/abstract.tcl)
+	$(call run,urt_port,views_TT,CORNER=TT $(ROUTER) flow/abstract.tcl)
+	$(call run,urt_port,views_FF,CORNER=FF $(ROUTER) flow/abstract.tcl)
+
+# Pictures of the placed levels
+$(BUILD)/%/place.png: $(BUILD)/%/4_place.def flow/image.tcl
+	$(call run,$*,image,IMAGE_STAGE=4_place IMAGE=$@ IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(VIEWER) flow/image.tcl)
+
+# Floorplan and scan checks of the placed levels
+check: $(addprefix check.,$(LEVELS))
+
+$(addprefix check.,$(LEVELS)): check.%: $(BUILD)/%/4_place.def flow/check_floorplan.tcl
+	@$(call stage_env,$*) CHECK_DEF=$< CHECK_STAGE=place $(VIEWER) flow/check_floorplan.tcl
+
+# Show that the check refuses a fragment buffer bank turned to R0
+check-cases:
+	@echo "check of tests/cases/urt_port_frag_buffer_r0.def, which must fail ..."
+	@if $(call stage_env,urt_port) CHECK_DEF=tests/cases/urt_port_frag_buffer_r0.def CHECK_STAGE=floorplan \
+	    $(VIEWER) flow/check_floorplan.tcl > $(BUILD)/check_cases.log 2>&1; then \
+	  echo "the check passed a bad floorplan"; false; \
+	else \
+	  grep "FAIL" $(BUILD)/check_cases.log; echo "refused as expected"; \
+	fi
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

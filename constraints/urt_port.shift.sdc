@@ -1,0 +1,64 @@
+# Port partition, scan shift
+
+source /opt/signoff/sdc.tcl
+
+set shift_period 4000
+set crossing_bound 709
+
+# Clocks
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+create_clock -name rx_clk -period $shift_period [get_ports rx_clk]
+
+set_clock_uncertainty -setup 21 [get_clocks core_clk]
+set_clock_uncertainty -setup 60 [get_clocks rx_clk]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Test controls
+# Shift mode holds the scan enable and the test mode high.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The SRAM and register file views are typical only, so their cells take 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_* */fakeregfile_*}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_* */fakeregfile_*}]
+
+# Drivers and loads
+# A timing view is written without drivers, because the model would count the
+# clock port's driver into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Clock crossings
+# The chains never mix clocks, and the two clocks stay asynchronous on the
+# tester, so crossings keep their functional bound of one core period.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+
+# Tester timing
+# Inputs and outputs take a quarter of the shift period on each side. With
+# scan_mode high the resets drive the registers directly from their pins.
+set tester [expr {0.25 * $shift_period}]
+set rx_inputs [get_ports -filter "direction == input" {rx_data[*] rx_ctl rx_rst_n scan_in_rx}]
+set rx_outputs [get_ports scan_out_rx]
+set core_inputs [get_ports -filter "direction == input" {core_rst_n po_* rb_* scan_in_core*}]
+set core_outputs [get_ports -filter "direction == output" {po_* sk_* rb_* scan_out_core*}]
+
+set outside [at_mean_arrival rx_clk]
+set_input_delay {*}$outside -max $tester $rx_inputs
+set_input_delay {*}$outside -min 0 $rx_inputs
+set_output_delay {*}$outside -max $tester $rx_outputs
+set_output_delay {*}$outside -min 0 $rx_outputs
+
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max $tester $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max $tester $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs

@@ -1,0 +1,45 @@
+# Quad taps and power grid
+
+source flow/open.tcl
+load_stage 1_floorplan
+
+# Taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The top's own cells get rails on M1 and M2 and straps on M5. Straps on M8
+# and M9 carry the supply over the whole quad and are its pins, where the bumps
+# land on M9. M6 stays free for the spine, and M8, which runs the same way,
+# meets the M5 straps by stacked vias.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8}
+
+# Space the M8 to M9 cuts
+# The default array there breaks the wire rules of the GDS check.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partition grid
+# Stacked vias join the M9 straps to the partitions' M6 supply pins.
+define_pdn_grid -name partitions -macro -cells urt_port -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M9}
+
+# SRAM grid
+define_pdn_grid -name memories -macro -cells {fakeram.*} -voltage_domains CORE -halo 2
+add_pdn_connect -grid memories -layers {M4 M5}
+
+pdngen
+
+save_stage 2_grid
