@@ -67,8 +67,9 @@ module reg_bridge (
   // Take each AXI request once, in the first half of its axi_clk cycle
   assign take = req && !last_half;
 
-  // Report the core reset to the AXI slave
-  always_ff @(posedge core_clk) begin
+  // Report the core reset to the AXI slave from an axi_clk register, so the
+  // ready outputs keep their whole budget
+  always_ff @(posedge axi_clk) begin
     core_in_reset <= core_rst;
   end
 

@@ -6,14 +6,18 @@ module urt_reset_sync (
   output logic rst
 );
 
+  logic clear_n;
   logic meta;
   logic held;
   logic retime1;
   logic retime2;
 
+  // Keep the asynchronous clear off in test mode so that the pin cannot disturb shift
+  assign clear_n = rst_n | scan_mode;
+
   // Assert asynchronously, release on the clock
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       meta <= 1'b0;
       held <= 1'b0;
     end else begin
@@ -22,13 +26,13 @@ module urt_reset_sync (
     end
   end
 
-  // Retime both edges so that the logic sees a synchronous reset
+  // Retime both edges so that the logic sees a synchronous reset; in test mode
+  // the retiming flops sit on a chain and give scan its control of the reset
   always_ff @(posedge clk) begin
     retime1 <= held;
     retime2 <= retime1;
   end
 
-  // Scan takes the reset from the pin
-  assign rst = scan_mode ? !rst_n : !retime2;
+  assign rst = !retime2;
 
 endmodule
