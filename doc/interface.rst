@@ -253,7 +253,7 @@ open context for its Port-ID is a whole frame. A fragment with LF=0 and no open
 context opens one, and later fragments of that Port-ID append to it until a
 fragment with LF=1 completes the frame. Fragments of different Port-IDs may
 interleave, within a burst and across bursts, up to the number of contexts
-(48 for each port, the size parameter ``CONTEXTS``).
+(56 for each port, the size parameter ``CONTEXTS``, which accepts 12 to 56).
 
 A dropped frame loses all its bytes. Where it is dropped before its LF=1
 fragment, its GEM index is marked in the discard map, and every later fragment
@@ -296,8 +296,8 @@ every 64 bytes, when the first byte of the page arrives. A frame is open from
 its first fragment with LF=0 until its LF=1 fragment ends. Open frames may hold
 at most 192 pages, so that 64 pages (4 KB) always remain for whole frames and
 for frames waiting to leave. A whole frame may take any free page. With the
-cap, 48 open contexts can each hold up to 256 bytes (4 pages) with no drop, or
-fewer contexts hold more, up to 12,288 bytes in all.
+cap, 48 open frames can each hold up to 256 bytes (4 pages) with no drop, or
+fewer frames hold more, up to 12,288 bytes in all.
 
 Complete frames wait in a queue of 64 and leave in the order in which their
 last fragment arrived. Their pages return to the pool as they leave. A dropped
@@ -318,7 +318,7 @@ Aging
 When ``AGE_LIMIT`` is not zero, a context older than ``AGE_LIMIT`` cycles,
 counted from its first fragment's header, is released and its frame dropped.
 Aging is checked in word slots that carry no word, one context per slot in
-turn, so each context is checked once in every 48 empty slots. A context is
+turn, so each context is checked once in every ``CONTEXTS`` (56) empty slots. A context is
 released at the first check after it passes the limit at which no fragment of
 it is in progress, and never before it passes the limit. A fragment that
 arrives for the context first keeps it open until that fragment ends; if the
@@ -385,12 +385,16 @@ An update with indices i0 to i3 and byte count b reads the four counters
 C[r][i_r], takes their minimum m, and sets each to max(C[r][i_r], m + b),
 saturating. The order in which queued updates are applied is free. An update
 that shares a counter with the update issued in the cycle before waits one
-cycle, so that the result it reads is complete.
+cycle, so that the result it reads is complete. It also waits while an SRAM
+that it reads is written at another address in its read cycle; a read of the
+row being written takes the written row instead of waiting.
 
 Records arrive at most four per six cycles and on average at most 778 M/s.
-Each partition has a queue of 8 records. The scheduler reaches at least
-705 M/s for any set of keys, and close to one update per cycle for keys whose
-indices differ in bit 10. A record that finds its queue full is dropped,
+Each partition has a queue of 8 records. The scheduler reaches 705 M/s for
+identical keys and for keys that share whole rows, about 795 M/s for random
+keys, and close to one update per cycle for keys whose indices differ in
+bit 10. A constructed key set, in which every key shares one counter and the
+other rows meet on one SRAM at different addresses, gets 604 M/s. A record that finds its queue full is dropped,
 counted in ``SK_DROPS``, and marks the active epoch incomplete. The frame
 stream is never held for the sketch.
 

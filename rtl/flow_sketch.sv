@@ -37,10 +37,96 @@ module flow_sketch
   localparam logic [1:0] FROZEN_CLEARING = 2'd2;
   localparam logic [1:0] FROZEN_READY = 2'd3;
 
-  function automatic logic [31:0] add_saturate(input logic [31:0] value, input logic [15:0] bytes);
-    logic [32:0] total;
-    total = {1'b0, value} + {17'd0, bytes};
-    return total[32] ? '1 : total[31:0];
+  // Counter compares and saturating sums by 16-bit halves. Each is started in
+  // one stage and finished in the next, to keep a stage to half a carry chain.
+  typedef struct packed {
+    logic high_less;
+    logic high_more;
+    logic low_less;
+    logic low_more;
+  } order_t;
+
+  typedef struct packed {
+    logic [16:0] low;
+    logic [16:0] high_next;
+  } split_sum_t;
+
+  // Compare and add 16 bits by a tree of carries. Synthesis builds '<' and '+'
+  // as ripple chains, which take most of a cycle at 16 bits and more than one
+  // at 32.
+  function automatic logic less_tree(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] lower;
+    logic [15:0] equal;
+    lower = ~a & b;
+    equal = ~(a ^ b);
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int k = 0; k < 16; k++) begin
+        if (k % (2 * span) == 2 * span - 1) begin
+          lower[k] = lower[k] || (equal[k] && lower[k - span]);
+          equal[k] = equal[k] && equal[k - span];
+        end
+      end
+    end
+    return lower[15];
+  endfunction
+
+  function automatic logic [16:0] add_tree(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] generate_carry;
+    logic [15:0] propagate;
+    logic [15:0] carry;
+    logic [15:0] pass;
+    generate_carry = a & b;
+    propagate = a ^ b;
+    carry = generate_carry;
+    pass = propagate;
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int k = 15; k >= span; k--) begin
+        carry[k] = carry[k] || (pass[k] && carry[k - span]);
+        pass[k] = pass[k] && pass[k - span];
+      end
+    end
+    return {carry[15], propagate ^ {carry[14:0], 1'b0}};
+  endfunction
+
+  function automatic order_t split_order(input logic [31:0] a, input logic [31:0] b);
+    order_t order;
+    order.high_less = less_tree(a[31:16], b[31:16]);
+    order.high_more = less_tree(b[31:16], a[31:16]);
+    order.low_less = less_tree(a[15:0], b[15:0]);
+    order.low_more = less_tree(b[15:0], a[15:0]);
+    return order;
+  endfunction
+
+  function automatic logic less(input order_t order);
+    return order.high_less || (!order.high_more && order.low_less);
+  endfunction
+
+  function automatic logic more(input order_t order);
+    return order.high_more || (!order.high_less && order.low_more);
+  endfunction
+
+  function automatic split_sum_t split_add(input logic [31:0] value, input logic [15:0] bytes);
+    split_sum_t sum;
+    sum.low = add_tree(value[15:0], bytes);
+    sum.high_next = add_tree(value[31:16], 16'd1);
+    return sum;
+  endfunction
+
+  function automatic logic [31:0] join_sum(input split_sum_t sum, input logic [15:0] high);
+    logic [31:0] total;
+    if (!sum.low[16]) begin
+      total = {high, sum.low[15:0]};
+    end else if (sum.high_next[16]) begin
+      total = '1;
+    end else begin
+      total = {sum.high_next[15:0], sum.low[15:0]};
+    end
+    return total;
+  endfunction
+
+  // Pairs of rows for the compares, in the order 01 02 03 12 13 23
+  function automatic int pair_slot(input int r, input int q);
+    return r * (5 - r) / 2 + q - 1;
   endfunction
 
   function automatic logic [3:0] same_rows(input index_t a, input index_t b);
@@ -49,6 +135,15 @@ module flow_sketch
       match[r] = (a[r][10:2] == b[r][10:2]);
     end
     return match;
+  endfunction
+
+  function automatic logic clashes(input index_t a, input index_t b);
+    logic clash;
+    clash = 1'b0;
+    for (int r = 0; r < 4; r++) begin
+      clash = clash || ((a[r][10] == b[r][10]) && (a[r][9:2] != b[r][9:2]));
+    end
+    return clash;
   endfunction
 
   function automatic logic [3:0] same_counters(input index_t a, input index_t b);
@@ -66,7 +161,7 @@ module flow_sketch
   logic [7:0] clear_addr;
   logic       reg_slot;
 
-  // Pipeline stages r0 (SRAM read) to r5 (SRAM write)
+  // Pipeline stages r0 (SRAM read) to r6 (SRAM write)
   logic              r0_valid;
   logic              r0_read;
   logic              r0_copy;
@@ -80,6 +175,7 @@ module flow_sketch
   logic [15:0]       r1_bytes;
   logic [1:0]        r1_row;
   logic [3:0]        r1_snoop;
+  logic [3:0]        r1_bypass;
   logic              r2_valid;
   logic              r2_read;
   logic              r2_copy;
@@ -87,35 +183,44 @@ module flow_sketch
   logic [15:0]       r2_bytes;
   logic [1:0]        r2_row;
   logic [3:0]        r2_snoop;
-  logic [3:0]        r2_same;
-  logic [3:0]        r2_join;
+  logic [3:0]        r2_written;
   logic [3:0][127:0] r2_data;
   logic              r3_valid;
   logic              r3_copy;
   index_t            r3_index;
+  logic [15:0]       r3_bytes;
   logic [3:0]        r3_snoop;
+  logic [3:0]        r3_written;
   logic [3:0]        r3_join;
   logic [3:0][127:0] r3_data;
   logic [3:0][31:0]  r3_count;
-  logic [3:0][31:0]  r3_sum;
-  logic [31:0]       r3_fold;
-  logic [31:0]       r3_fold_sum;
-  logic [3:0][3:0]   r3_first;
-  logic [3:0]        r3_above;
-  logic [3:0]        r3_below;
   logic              r4_valid;
   logic              r4_copy;
   index_t            r4_index;
   logic [3:0]        r4_snoop;
   logic [3:0][127:0] r4_data;
   logic [3:0][31:0]  r4_count;
-  logic [31:0]       r4_result;
+  split_sum_t [3:0]  r4_sum;
+  logic [31:0]       r4_fold;
+  split_sum_t        r4_fold_sum;
+  order_t [5:0]      r4_order;
+  order_t [3:0]      r4_fold_order;
+  logic [3:0]        r4_join;
   logic              r5_valid;
   logic              r5_copy;
   index_t            r5_index;
-  logic [3:0][127:0] r5_base;
-  logic [3:0][31:0]  r5_new;
+  logic [3:0]        r5_snoop;
   logic [3:0][127:0] r5_data;
+  logic [3:0][31:0]  r5_count;
+  logic [31:0]       r5_result;
+  logic [3:0][31:0]  r5_new;
+  logic              r6_valid;
+  logic              r6_copy;
+  index_t            r6_index;
+  logic [3:0][127:0] r6_base;
+  logic [3:0][31:0]  r6_new;
+  logic [3:0][127:0] r6_data;
+  logic [3:0][127:0] r7_data;
 
   // Arrival order
   logic [7:0] ticket_now;
@@ -139,14 +244,17 @@ module flow_sketch
 
     record_t       arrival;
     record_t [6:0] place;
+    record_t       next_record;
     record_t       head_record;
+    logic          head_clk;
+    logic          head_load;
     logic          head_full;
     logic    [2:0] read_pointer;
     logic    [2:0] write_pointer;
     logic    [2:0] stored;
+    logic          any_stored;
     logic          full;
     logic          accept;
-    logic          to_head;
     logic          push;
     logic          pop;
 
@@ -154,12 +262,17 @@ module flow_sketch
     assign arrival.bytes = rec_bytes[p];
     assign arrival.index = rec_index[p] ^ PORT_TERM;
 
+    assign any_stored = (stored != 3'd0);
     assign full = head_full && (stored == 3'd7);
     assign accept = rec_valid[p] && !full;
     assign drop[p] = rec_valid[p] && full;
-    assign to_head = accept && (!head_full || (grant[p] && (stored == 3'd0)));
-    assign push = accept && !to_head;
-    assign pop = grant[p] && (stored != 3'd0);
+
+    // Decide each step with and without a grant, and let the grant choose. A
+    // granted head is refilled from the places when any are stored and from
+    // the arrival otherwise, and the head is never empty while places are stored.
+    assign pop = grant[p] && any_stored;
+    assign push = grant[p] ? (accept && any_stored) : (accept && head_full);
+    assign head_load = grant[p] ? (any_stored || accept) : (accept && !head_full);
 
     // Store behind the head, one gated clock per place
     for (genvar k = 0; k < 7; k++) begin : g_place
@@ -181,65 +294,75 @@ module flow_sketch
     end
 
     // Advance the ring
+    logic [2:0] read_next;
+    logic [2:0] write_next;
+    logic [2:0] stored_granted;
+    logic [2:0] stored_held;
+
+    assign read_next = (read_pointer == 3'd6) ? 3'd0 : read_pointer + 3'd1;
+    assign write_next = (write_pointer == 3'd6) ? 3'd0 : write_pointer + 3'd1;
+    assign stored_granted = any_stored ? (stored - 3'(!accept)) : 3'd0;
+    assign stored_held = stored + 3'(accept && head_full);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         read_pointer <= '0;
         write_pointer <= '0;
         stored <= '0;
       end else begin
-        if (push) begin
-          write_pointer <= (write_pointer == 3'd6) ? 3'd0 : write_pointer + 3'd1;
-        end
         if (pop) begin
-          read_pointer <= (read_pointer == 3'd6) ? 3'd0 : read_pointer + 3'd1;
+          read_pointer <= read_next;
         end
-        stored <= stored + 3'(push) - 3'(pop);
+        if (push) begin
+          write_pointer <= write_next;
+        end
+        stored <= grant[p] ? stored_granted : stored_held;
       end
     end
 
-    // Refill the head
+    // Refill the head through its own clock gate
+    assign next_record = any_stored ? place[read_pointer] : arrival;
+
     always_ff @(posedge clk) begin
       if (rst) begin
         head_full <= 1'b0;
-      end else if (grant[p]) begin
-        head_full <= (stored != 3'd0) || accept;
-      end else if (accept) begin
-        head_full <= 1'b1;
+      end else begin
+        head_full <= grant[p] ? (any_stored || accept) : (head_full || accept);
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (pop) begin
-        head_record <= place[read_pointer];
-      end else if (to_head) begin
-        head_record <= arrival;
-      end
+    urt_icg u_head_icg (
+      .clk(clk),
+      .enable(head_load),
+      .test_enable(scan_en),
+      .gclk(head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      head_record <= next_record;
     end
 
     assign head[p] = head_record;
     assign head_valid[p] = head_full;
   end
 
-  // Issue the oldest head whose SRAMs are not written in its read cycle. A head
-  // that shares a counter with the update issued one cycle earlier waits a
-  // cycle, because that result is ready too late to be folded in.
+  // Issue the oldest head that can read in the next cycle. The update in r5
+  // writes in that cycle, and a head that reads the very row being written
+  // takes that row from r7 instead of the SRAM. The result of the update
+  // issued one cycle earlier is ready too late to be folded in.
   logic       issue_enable;
   logic [3:0] candidate;
 
   assign issue_enable = init_done && !reg_slot;
 
   for (genvar p = 0; p < 4; p++) begin : g_candidate
-    logic [3:0] head_half;
-    logic [3:0] writer_half;
-    logic       busy;
-    logic       depends;
+    logic busy;
+    logic depends;
 
-    for (genvar r = 0; r < 4; r++) begin : g_half
-      assign head_half[r] = head[p].index[r][10];
-      assign writer_half[r] = r4_index[r][10];
-    end
+    // Wait while r5 writes another row of an SRAM that the head reads
+    assign busy = r5_valid && (r5_copy == active) && clashes(head[p].index, r5_index);
 
-    assign busy = r4_valid && (r4_copy == active) && ((head_half ~^ writer_half) != 4'd0);
+    // Wait a cycle after an update that shares a counter with the head
     assign depends = r0_valid && (r0_copy == active) && (same_counters(head[p].index, r0_index) != 4'd0);
     assign candidate[p] = issue_enable && head_valid[p] && !busy && !depends;
   end
@@ -315,7 +438,7 @@ module flow_sketch
     end
   end
 
-  // Read the SRAMs in r0 and mark the rows that the next write changes
+  // Read the SRAMs in r0 and mark the rows written in this cycle and the next
   always_ff @(posedge clk) begin
     if (rst) begin
       r1_valid <= 1'b0;
@@ -331,10 +454,11 @@ module flow_sketch
     r1_index <= r0_index;
     r1_bytes <= r0_bytes;
     r1_row <= r0_row;
-    r1_snoop <= (r0_valid && r4_valid && (r0_copy == r4_copy)) ? same_rows(r0_index, r4_index) : 4'd0;
+    r1_snoop <= (r0_valid && r5_valid && (r0_copy == r5_copy)) ? same_rows(r0_index, r5_index) : 4'd0;
+    r1_bypass <= (r0_valid && r6_valid && (r0_copy == r6_copy)) ? same_rows(r0_index, r6_index) : 4'd0;
   end
 
-  // Register the rows read, or the row written in the same cycle
+  // Register the rows read, or a row written in this cycle or the one before
   logic [1:0][3:0][1:0][127:0] sram_rdata;
 
   always_ff @(posedge clk) begin
@@ -352,26 +476,23 @@ module flow_sketch
     r2_index <= r1_index;
     r2_bytes <= r1_bytes;
     r2_row <= r1_row;
-    r2_snoop <= (r1_valid && r4_valid && (r1_copy == r4_copy)) ? same_rows(r1_index, r4_index) : 4'd0;
-    r2_same <= (r1_valid && r4_valid && (r1_copy == r4_copy)) ? same_counters(r1_index, r4_index) : 4'd0;
-    r2_join <= (r1_valid && r3_valid && (r1_copy == r3_copy)) ? same_counters(r1_index, r3_index) : 4'd0;
+    r2_snoop <= (r1_valid && r5_valid && (r1_copy == r5_copy)) ? same_rows(r1_index, r5_index) : 4'd0;
+    r2_written <= (r1_valid && r5_valid && (r1_copy == r5_copy)) ? same_counters(r1_index, r5_index) : 4'd0;
     for (int r = 0; r < 4; r++) begin
       logic [127:0] row_read;
       row_read = sram_rdata[r1_copy][r][r1_index[r][10]];
-      r2_data[r] <= r1_snoop[r] ? r5_data[r] : row_read;
+      if (r1_snoop[r]) begin
+        r2_data[r] <= r6_data[r];
+      end else if (r1_bypass[r]) begin
+        r2_data[r] <= r7_data[r];
+      end else begin
+        r2_data[r] <= row_read;
+      end
     end
   end
 
-  // Compute sums and comparisons in r2. The update in r4 is two cycles older and
-  // not yet written, so its result is folded in at r3 on the counters it shares.
-  logic [3:0][31:0] count;
-
-  always_comb begin
-    for (int r = 0; r < 4; r++) begin
-      count[r] = r2_same[r] ? r5_new[r] : r2_data[r][32*r2_index[r][1:0] +: 32];
-    end
-  end
-
+  // Take each counter from its row in r2. The update four cycles older is in
+  // r6 and has not written yet, so its new counters replace the ones shared.
   always_ff @(posedge clk) begin
     if (rst) begin
       r3_valid <= 1'b0;
@@ -383,79 +504,25 @@ module flow_sketch
   always_ff @(posedge clk) begin
     r3_copy <= r2_copy;
     r3_index <= r2_index;
-    r3_snoop <= (r2_valid && r4_valid && (r2_copy == r4_copy)) ? same_rows(r2_index, r4_index) : 4'd0;
-    r3_join <= r2_join;
-    r3_fold <= r4_result;
-    r3_fold_sum <= add_saturate(r4_result, r2_bytes);
-    r3_first <= '0;
+    r3_bytes <= r2_bytes;
+    r3_snoop <= (r2_valid && r5_valid && (r2_copy == r5_copy)) ? same_rows(r2_index, r5_index) : 4'd0;
+    r3_written <= (r2_valid && r5_valid && (r2_copy == r5_copy)) ? same_counters(r2_index, r5_index) : 4'd0;
+    r3_join <= (r2_valid && r4_valid && (r2_copy == r4_copy)) ? same_counters(r2_index, r4_index) : 4'd0;
     for (int r = 0; r < 4; r++) begin
-      r3_data[r] <= r2_snoop[r] ? r5_data[r] : r2_data[r];
-      r3_count[r] <= count[r];
-      r3_sum[r] <= add_saturate(count[r], r2_bytes);
-      r3_above[r] <= (r4_result > count[r]);
-      r3_below[r] <= (r4_result < count[r]);
-      for (int q = r + 1; q < 4; q++) begin
-        logic not_above;
-        not_above = (count[r] <= count[q]);
-        r3_first[r][q] <= not_above;
-        r3_first[q][r] <= !not_above;
-      end
+      r3_data[r] <= r2_snoop[r] ? r6_data[r] : r2_data[r];
+      r3_count[r] <= r2_written[r] ? r6_new[r] : r2_data[r][32*r2_index[r][1:0] +: 32];
     end
   end
 
-  // Choose the minimum plus bytes in r3. With J the rows that share a counter
-  // with the folded update and N the others, the result is
-  // min(min N, max(min J, fold)) + bytes, taken from the sums of r2.
-  logic [3:0] free_min;
-  logic [3:0] join_min;
-  logic       any_join;
-  logic       any_free;
-  logic       join_above_free;
-  logic       fold_above_join;
-  logic       fold_below_free;
-  logic       pick_fold;
-  logic       pick_join;
-  logic [3:0] pick_row;
-  logic [31:0] result;
+  // Compare and add in r3. The update three cycles older is now in r6, so its
+  // new counters replace the shared ones first. The update two cycles older is
+  // in r5 with its result, which is compared here and folded in at r4 on the
+  // counters that the two share.
+  logic [3:0][31:0] count;
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      free_min[r] = !r3_join[r];
-      join_min[r] = r3_join[r];
-      for (int q = 0; q < 4; q++) begin
-        if (q != r) begin
-          free_min[r] = free_min[r] && (r3_join[q] || r3_first[r][q]);
-          join_min[r] = join_min[r] && (!r3_join[q] || r3_first[r][q]);
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    join_above_free = 1'b0;
-    for (int a = 0; a < 4; a++) begin
-      for (int b = 0; b < 4; b++) begin
-        if (a != b) begin
-          join_above_free = join_above_free || (free_min[a] && join_min[b] && r3_first[a][b]);
-        end
-      end
-    end
-  end
-
-  assign any_join = (r3_join != 4'd0);
-  assign any_free = (r3_join != 4'hF);
-  assign fold_above_join = ((join_min & r3_above) != 4'd0);
-  assign fold_below_free = ((free_min & r3_below) != 4'd0);
-  assign pick_fold = any_join && fold_above_join && (!any_free || (!join_above_free && fold_below_free));
-  assign pick_join = any_join && !fold_above_join && (!any_free || !join_above_free);
-
-  always_comb begin
-    result = pick_fold ? r3_fold_sum : 32'd0;
-    for (int r = 0; r < 4; r++) begin
-      pick_row[r] = pick_join ? join_min[r] : (!pick_fold && free_min[r]);
-      if (pick_row[r]) begin
-        result = result | r3_sum[r];
-      end
+      count[r] = r3_written[r] ? r6_new[r] : r3_count[r];
     end
   end
 
@@ -470,15 +537,100 @@ module flow_sketch
   always_ff @(posedge clk) begin
     r4_copy <= r3_copy;
     r4_index <= r3_index;
-    r4_snoop <= (r3_valid && r4_valid && (r3_copy == r4_copy)) ? same_rows(r3_index, r4_index) : 4'd0;
-    r4_result <= result;
+    r4_snoop <= (r3_valid && r5_valid && (r3_copy == r5_copy)) ? same_rows(r3_index, r5_index) : 4'd0;
+    r4_join <= r3_join;
+    r4_fold <= r5_result;
+    r4_fold_sum <= split_add(r5_result, r3_bytes);
     for (int r = 0; r < 4; r++) begin
-      r4_data[r] <= r3_snoop[r] ? r5_data[r] : r3_data[r];
-      r4_count[r] <= (r3_join[r] && r3_above[r]) ? r3_fold : r3_count[r];
+      r4_data[r] <= r3_snoop[r] ? r6_data[r] : r3_data[r];
+      r4_count[r] <= count[r];
+      r4_sum[r] <= split_add(count[r], r3_bytes);
+      r4_fold_order[r] <= split_order(r5_result, count[r]);
+      for (int q = r + 1; q < 4; q++) begin
+        r4_order[pair_slot(r, q)] <= split_order(count[r], count[q]);
+      end
     end
   end
 
-  // Raise each counter to the result in r4
+  // Finish the compares and sums in r4
+  logic [3:0][3:0]  first;
+  logic [3:0]       above;
+  logic [3:0]       below;
+  logic [3:0][31:0] sum;
+  logic [31:0]      fold_sum;
+
+  always_comb begin
+    first = '0;
+    for (int r = 0; r < 4; r++) begin
+      above[r] = more(r4_fold_order[r]);
+      below[r] = less(r4_fold_order[r]);
+      sum[r] = join_sum(r4_sum[r], r4_count[r][31:16]);
+      for (int q = r + 1; q < 4; q++) begin
+        first[r][q] = !more(r4_order[pair_slot(r, q)]);
+        first[q][r] = !first[r][q];
+      end
+    end
+    fold_sum = join_sum(r4_fold_sum, r4_fold[31:16]);
+  end
+
+  // Mark the least counter among the shared rows and among the others
+  logic [3:0] free_min;
+  logic [3:0] join_min;
+
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      free_min[r] = !r4_join[r];
+      join_min[r] = r4_join[r];
+      for (int q = 0; q < 4; q++) begin
+        if (q != r) begin
+          free_min[r] = free_min[r] && (r4_join[q] || first[r][q]);
+          join_min[r] = join_min[r] && (!r4_join[q] || first[r][q]);
+        end
+      end
+    end
+  end
+
+  // Choose the minimum plus bytes. With J the rows that share a counter with
+  // the folded update, N the others and f its result, the minimum is
+  // min(min N, max(min J, f)), and each term plus bytes is already summed.
+  logic        any_join;
+  logic        any_free;
+  logic        fold_above_join;
+  logic        fold_below_free;
+  logic        join_below_free;
+  logic        pick_fold;
+  logic        pick_join;
+  logic [3:0]  pick_row;
+  logic [31:0] result;
+
+  always_comb begin
+    join_below_free = 1'b0;
+    for (int a = 0; a < 4; a++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (a != b) begin
+          join_below_free = join_below_free || (join_min[a] && free_min[b] && first[a][b]);
+        end
+      end
+    end
+  end
+
+  assign any_join = (r4_join != 4'd0);
+  assign any_free = (r4_join != 4'hF);
+  assign fold_above_join = ((join_min & above) != 4'd0);
+  assign fold_below_free = ((free_min & below) != 4'd0);
+  assign pick_fold = any_join && fold_above_join && (!any_free || fold_below_free);
+  assign pick_join = any_join && !fold_above_join && (!any_free || join_below_free);
+
+  always_comb begin
+    result = pick_fold ? fold_sum : 32'd0;
+    for (int r = 0; r < 4; r++) begin
+      pick_row[r] = pick_join ? join_min[r] : (!pick_fold && free_min[r]);
+      if (pick_row[r]) begin
+        result = result | sum[r];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       r5_valid <= 1'b0;
@@ -490,18 +642,49 @@ module flow_sketch
   always_ff @(posedge clk) begin
     r5_copy <= r4_copy;
     r5_index <= r4_index;
+    r5_snoop <= (r4_valid && r5_valid && (r4_copy == r5_copy)) ? same_rows(r4_index, r5_index) : 4'd0;
+    r5_result <= result;
     for (int r = 0; r < 4; r++) begin
-      r5_base[r] <= r4_snoop[r] ? r5_data[r] : r4_data[r];
-      r5_new[r] <= (r4_count[r] >= r4_result) ? r4_count[r] : r4_result;
+      r5_data[r] <= r4_snoop[r] ? r6_data[r] : r4_data[r];
+      r5_count[r] <= (r4_join[r] && above[r]) ? r4_fold : r4_count[r];
     end
   end
 
-  // Put the new counters into their rows after r5, to keep the compare in r4 short
+  // Raise each counter to the result in r5
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      r5_data[r] = r5_base[r];
-      r5_data[r][32*r5_index[r][1:0] +: 32] = r5_new[r];
+      r5_new[r] = less(split_order(r5_count[r], r5_result)) ? r5_result : r5_count[r];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r6_valid <= 1'b0;
+    end else begin
+      r6_valid <= r5_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r6_copy <= r5_copy;
+    r6_index <= r5_index;
+    r6_new <= r5_new;
+    for (int r = 0; r < 4; r++) begin
+      r6_base[r] <= r5_snoop[r] ? r6_data[r] : r5_data[r];
+    end
+  end
+
+  // Put the new counters into their rows in r6 and write them
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      r6_data[r] = r6_base[r];
+      r6_data[r][32*r6_index[r][1:0] +: 32] = r6_new[r];
+    end
+  end
+
+  // Hold the rows written for one cycle, for a read of the same row in r0
+  always_ff @(posedge clk) begin
+    r7_data <= r6_data;
   end
 
   // SRAMs by copy, row and half (index bit 10)
@@ -512,9 +695,9 @@ module flow_sketch
         logic       read_access;
         logic [7:0] addr;
 
-        assign write_update = r5_valid && (r5_copy == 1'(c)) && (r5_index[r][10] == 1'(h));
+        assign write_update = r6_valid && (r6_copy == 1'(c)) && (r6_index[r][10] == 1'(h));
         assign read_access = (r0_valid || (r0_read && (r0_row == 2'(r)))) && (r0_copy == 1'(c)) && (r0_index[r][10] == 1'(h));
-        assign addr = write_update ? r5_index[r][9:2] : (read_access ? r0_index[r][9:2] : clear_addr);
+        assign addr = write_update ? r6_index[r][9:2] : (read_access ? r0_index[r][9:2] : clear_addr);
 
         urt_sram_256x128 u_sram (
           .clk(clk),
@@ -522,7 +705,7 @@ module flow_sketch
           .enable(write_update || read_access || clearing[c]),
           .write(write_update || clearing[c]),
           .addr(addr),
-          .wdata(clearing[c] ? 128'd0 : r5_data[r]),
+          .wdata(clearing[c] ? 128'd0 : r6_data[r]),
           .rdata(sram_rdata[c][r][h])
         );
       end
@@ -536,7 +719,8 @@ module flow_sketch
                        (r2_valid && (r2_copy != active)) ||
                        (r3_valid && (r3_copy != active)) ||
                        (r4_valid && (r4_copy != active)) ||
-                       (r5_valid && (r5_copy != active));
+                       (r5_valid && (r5_copy != active)) ||
+                       (r6_valid && (r6_copy != active));
 
   // Decode register writes
   logic [2:0]  request_word;
@@ -576,7 +760,10 @@ module flow_sketch
 
   // Epochs and swaps
   logic [31:0] epoch_len;
-  logic [31:0] epoch_count;
+  logic [31:0] epoch_ahead;
+  order_t      epoch_order;
+  logic        epoch_order_valid;
+  logic        length_write;
   logic        epoch_due;
   logic        end_event;
   logic        swap_pending;
@@ -589,6 +776,7 @@ module flow_sketch
   logic [31:0] epochs;
 
   assign end_event = epoch_due || end_epoch_write;
+  assign length_write = write_now && (request_word == 3'd2);
   assign swap = init_done_q && swap_pending && (frozen_state == FROZEN_READY);
 
   always_ff @(posedge clk) begin
@@ -632,12 +820,27 @@ module flow_sketch
     end
   end
 
+  // Count the cycles since the swap one ahead, so that the compare with the
+  // length can take two cycles and still end the epoch on time. A compare
+  // that straddles a clear or a new length is dropped.
   always_ff @(posedge clk) begin
     if (rst || !init_done_q || swap) begin
-      epoch_count <= '0;
-    end else if (epoch_count != '1) begin
-      epoch_count <= epoch_count + 32'd1;
+      epoch_ahead <= 32'd1;
+    end else if (epoch_ahead != '1) begin
+      epoch_ahead <= epoch_ahead + 32'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      epoch_order_valid <= 1'b0;
+    end else begin
+      epoch_order_valid <= init_done_q && !swap && !length_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    epoch_order <= split_order(epoch_ahead, epoch_len);
   end
 
   always_ff @(posedge clk) begin
@@ -651,9 +854,9 @@ module flow_sketch
       drop_seen <= '0;
     end else begin
       drop_seen <= drop;
-      epoch_due <= init_done_q && !swap && (epoch_len != '0) && (epoch_count >= epoch_len);
+      epoch_due <= init_done_q && !swap && (epoch_len != '0) && epoch_order_valid && !less(epoch_order);
       swap_pending <= !swap && (swap_pending || end_event);
-      if (write_now && (request_word == 3'd2)) begin
+      if (length_write) begin
         epoch_len <= request_wdata;
       end
       if (end_event && (frozen_state != FROZEN_READY)) begin
