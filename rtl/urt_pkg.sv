@@ -2,7 +2,7 @@
 package urt_pkg;
 
   // Sizing
-  localparam int CONTEXTS = 48;
+  localparam int CONTEXTS = 56;
   localparam int PAGES = 256;
   localparam int OPEN_PAGE_CAP = 192;
   localparam int OUT_QUEUE_DEPTH = 64;
