@@ -9,6 +9,7 @@ LEVELS := urt_port urt_quad
 STAGES := synth floorplan grid scan place
 
 include tools/tools.mk
+include model/model.mk
 
 export THREADS PLATFORM_DIR
 
@@ -53,7 +54,7 @@ define run
 	@$(call stage_env,$(1)) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; false; }
 endef
 
-.PHONY: all synth floorplan grid scan place views images check $(addprefix check.,$(LEVELS)) check-cases clean FORCE
+.PHONY: all ci synth floorplan grid scan place views images check $(addprefix check.,$(LEVELS)) check-cases clean FORCE
 
 # Keep every built file, also those that only lead to another
 .SECONDARY:
@@ -148,3 +149,11 @@ check-cases:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+# Landing checks: function at both levels, the flow, floorplan checks, early sign-off
+ci:
+	scripts/ci.sh
+
+# Small README pictures, drawn from the placed levels
+doc/images/%_place.png: $(BUILD)/%/place.png
+	magick $< -resize $(if $(findstring quad,$*),900,420)x -colors 64 $@

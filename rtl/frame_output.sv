@@ -107,7 +107,7 @@ module frame_output
     next_entry <= queue_entry[walk_ptr[5:0]];
   end
 
-  // Page walk
+  // Walk the pages of each descriptor
   logic        walk_active;
   logic        walk_drop;
   logic [7:0]  walk_page;
@@ -265,7 +265,7 @@ module frame_output
     assign beat_data[127 - 8 * b -: 8] = rd_data[127 - 8 * b -: 8] & {8{keep}};
   end
 
-  // Output buffer behind the po_* register
+  // Buffer beats behind the po_* register
   logic [BEAT_BITS-1:0] arrive_beat;
   logic [BEAT_BITS-1:0] buffer_beat [BUFFER_DEPTH];
   logic [BUFFER_DEPTH-1:0] buffer_clk;
@@ -278,6 +278,7 @@ module frame_output
   logic       buffer_push;
   logic       beat_moves;
   logic       output_clk;
+  logic [BEAT_BITS-1:0] buffer_out;
 
   assign arrive_beat = {beat_data, beat_back_sop, beat_back_eop, beat_back_bytes, beat_back_port_id, beat_back_tcont};
   assign beat_moves = po_valid && po_ready;
@@ -315,6 +316,14 @@ module frame_output
     end
   end
 
+  always_comb begin
+    case (buffer_head)
+      2'd0: buffer_out = buffer_beat[0];
+      2'd1: buffer_out = buffer_beat[1];
+      default: buffer_out = buffer_beat[2];
+    endcase
+  end
+
   urt_icg u_output_icg (
     .clk(clk),
     .enable(output_load),
@@ -324,7 +333,7 @@ module frame_output
 
   always_ff @(posedge output_clk) begin
     if (buffer_count != 0) begin
-      {po_data, po_sop, po_eop, po_bytes, po_port_id, po_tcont} <= buffer_beat[buffer_head];
+      {po_data, po_sop, po_eop, po_bytes, po_port_id, po_tcont} <= buffer_out;
     end else begin
       {po_data, po_sop, po_eop, po_bytes, po_port_id, po_tcont} <= arrive_beat;
     end

@@ -28,7 +28,7 @@ module gem_histogram (
     return sum[31:0] | {32{sum[32]}};
   endfunction
 
-  // Hardware clear
+  // Clear every row after reset
   logic [7:0] clear_addr;
 
   always_ff @(posedge clk) begin
@@ -141,7 +141,7 @@ module gem_histogram (
   // Hold the head while its bank is being written
   assign issue = queue_count != 0 && init_done && !(write_valid && write_bank == head_bin[3:2]);
 
-  // SRAM banks
+  // Share the banks between reads and writes
   logic [3:0][127:0] bank_rdata;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -211,7 +211,7 @@ module gem_histogram (
     row_next[32 * compute_lane +: 32] = lane_next;
   end
 
-  // Control of the stages
+  // Advance the stages
   always_ff @(posedge clk) begin
     if (rst) begin
       data_valid <= 1'b0;

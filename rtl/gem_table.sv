@@ -33,7 +33,7 @@ module gem_table
   output logic        init_done
 );
 
-  // Hardware clear
+  // Clear every entry after reset
   logic [7:0] clear_addr;
 
   always_ff @(posedge clk) begin
@@ -112,7 +112,7 @@ module gem_table
     .rdata(sram_rdata)
   );
 
-  // Event pipeline
+  // Delay the events
   logic        read_valid;
   logic [1:0]  read_kind;
   logic [63:0] read_data;

@@ -161,7 +161,7 @@ module port_regs (
     end
   end
 
-  // Event counters
+  // Count events
   logic [COUNTERS-1:0] count_event;
   logic [COUNTERS-1:0] count_clear;
   logic [31:0]         count_value [COUNTERS];
@@ -207,7 +207,7 @@ module port_regs (
     end
   end
 
-  // Age limit
+  // Hold the age limit
   always_ff @(posedge clk) begin
     if (rst) begin
       age_limit <= AGE_LIMIT_RESET;

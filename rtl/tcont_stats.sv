@@ -30,7 +30,7 @@ module tcont_stats (
     return sum[31:0] | {32{sum[32]}};
   endfunction
 
-  // Hardware clear
+  // Clear every row after reset
   logic [5:0] clear_addr;
 
   always_ff @(posedge clk) begin
@@ -193,7 +193,7 @@ module tcont_stats (
     end
   end
 
-  // Control of the stages
+  // Advance the stages
   always_ff @(posedge clk) begin
     if (rst) begin
       data_valid <= 1'b0;
