@@ -53,3 +53,25 @@ tree and routing.
      - not run
      - 798.98 x 363.42
      - 66.7%
+   * - `contexts and sketch <contexts_and_sketch.rst>`_
+     - ``urt_port``
+     - placement
+     - 53,265
+     - +11.2 (``core_clk``)
+     - 0
+     - not run
+     - not run
+     - not run
+     - core 40,693 um2
+     - 61.8%
+   * - `contexts and sketch <contexts_and_sketch.rst>`_
+     - ``urt_quad``
+     - placement
+     - not recorded
+     - -93.6 (``core_clk``), -203.2 (reset bound)
+     - -1,343.1, -255.0
+     - not run
+     - not run
+     - not run
+     - 798.98 x 363.42
+     - 66.9%
