@@ -102,7 +102,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 43,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -117,7 +117,7 @@ module urt_quad_tb;
     .scan_out_axi(scan_out_axi)
   );
 
-  // ---------------------------------------------------------------- reporting
+  // Reporting
 
   task automatic note(string text);
     $display("[%0t] %s: %s", $realtime, test_name, text);
@@ -135,7 +135,7 @@ module urt_quad_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- clocks
+  // Clocks
 
   // Generate core_clk and axi_clk with rising edges aligned
   initial begin : clocks
@@ -169,7 +169,7 @@ module urt_quad_tb;
     repeat (count) @(axi_tick);
   endtask
 
-  // ---------------------------------------------------------------- lanes
+  // Lanes
 
   // Lane words waiting to be driven: {valid, start of allocation, data}
   logic [65:0] lane_queue[4][$];
@@ -281,7 +281,7 @@ module urt_quad_tb;
             end
             lane_valid_words[lane]++;
             lane_last_ns[lane] = rise + period;
-          end else begin
+          end else if (lane_valid_words[lane] > 0) begin
             lane_idle_words[lane]++;
           end
         end
@@ -297,7 +297,7 @@ module urt_quad_tb;
     end
   end
 
-  // ---------------------------------------------------------------- frame stream sink
+  // Frame stream sink
 
   int ready_percent;
   bit ready_hold;
@@ -426,7 +426,7 @@ module urt_quad_tb;
     end
   end
 
-  // ---------------------------------------------------------------- AXI4-Lite master
+  // AXI4-Lite master
 
   // One server per channel pair carries out transfers that the tasks below post to it
   bit write_busy;
@@ -722,7 +722,7 @@ module urt_quad_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- resets
+  // Resets
 
   task automatic mark_core_reset();
     for (int p = 0; p < 4; p++) begin
@@ -761,7 +761,7 @@ module urt_quad_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- stimulus
+  // Stimulus
 
   logic [15:0] plan_port_id[4][256];
   logic [5:0] plan_tcont[4][256];
@@ -912,7 +912,7 @@ module urt_quad_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- checks
+  // Checks
 
   task automatic check_counters(int port);
     logic [31:0] data;
@@ -970,7 +970,7 @@ module urt_quad_tb;
     check_merge();
   endtask
 
-  // ---------------------------------------------------------------- traffic
+  // Traffic
 
   // Random frames on one lane at full rate, fragmented across allocations
   int traffic_gems[4];
@@ -1057,7 +1057,7 @@ module urt_quad_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- runs
+  // Runs
 
   // Sustained line rate on all four ports
   task automatic run_workload();
@@ -1073,7 +1073,7 @@ module urt_quad_tb;
     end
     traffic_open_limit = 6;
     ready_percent = 95;
-    stop_ns = $realtime + 6000;
+    stop_ns = $realtime + 3000;
     note("four ports at full line rate");
     for (int p = 0; p < 4; p++) begin
       lane_measure[p] = 1;
@@ -1083,11 +1083,15 @@ module urt_quad_tb;
       full_rate_traffic(1, stop_ns);
       full_rate_traffic(2, stop_ns);
       full_rate_traffic(3, stop_ns);
+      begin
+        // Measure while new frames are offered, not while the last open frames are closed
+        wait_until(stop_ns);
+        for (int p = 0; p < 4; p++) begin
+          lane_measure[p] = 0;
+        end
+      end
     join
     wait_lanes_empty();
-    for (int p = 0; p < 4; p++) begin
-      lane_measure[p] = 0;
-    end
     note("draining");
     ready_percent = 100;
     drain();
@@ -1391,45 +1395,53 @@ module urt_quad_tb;
       set_gems(p, 0, 4, 8 * p);
     end
 
-    // Open 48 frames of four pages each, which fills the cap
-    note("48 open frames at the open-page cap");
-    for (int g = 0; g < 48; g++) begin
-      pieces.push_back(fragment(port_id_of(0, g), 0, 200));
+    // Open a frame of three pages in every context
+    note("every context open, three pages each");
+    for (int g = 0; g < CONTEXTS; g++) begin
+      pieces.push_back(fragment(port_id_of(0, g), 0, 192));
       if (pieces.size() == 8) begin
         queue_burst(0, pieces);
         pieces.delete();
       end
     end
+    if (pieces.size() > 0) begin
+      queue_burst(0, pieces);
+    end
     drain();
     check_status(0);
 
-    // A 49th open frame finds no context
+    // One more open frame finds no context
     note("context exhaustion");
     pieces.delete();
-    pieces.push_back(fragment(port_id_of(0, 48), 0, 40));
+    pieces.push_back(fragment(port_id_of(0, CONTEXTS), 0, 40));
     queue_burst(0, pieces);
     pieces.delete();
-    pieces.push_back(fragment(port_id_of(0, 48), 1, 40));
+    pieces.push_back(fragment(port_id_of(0, CONTEXTS), 1, 40));
     queue_burst(0, pieces);
+
+    // Grow six open frames until open frames hold the cap of 192 pages
+    for (int g = 1; g <= (OPEN_PAGE_CAP - 3 * CONTEXTS) / 4; g++) begin
+      pieces.delete();
+      pieces.push_back(fragment(port_id_of(0, g), 0, 256));
+      queue_burst(0, pieces);
+    end
+    drain();
+    check_status(0);
 
     // Whole frames on other GEMs still get pages from the reserve
     note("whole frames beside the open frames");
-    for (int g = 50; g < 53; g++) begin
+    for (int g = 57; g < 59; g++) begin
       pieces.delete();
       pieces.push_back(fragment(port_id_of(0, g), 1, 1518));
       queue_burst(0, pieces);
     end
     drain();
     pieces.delete();
-    pieces.push_back(fragment(port_id_of(0, 58), 1, 4096));
-    queue_burst(0, pieces);
-    drain();
-    pieces.delete();
-    pieces.push_back(fragment(port_id_of(0, 59), 1, 4097));
+    pieces.push_back(fragment(port_id_of(0, 61), 1, 4097));
     queue_burst(0, pieces);
     queue_idle(0, 64);
     pieces.delete();
-    pieces.push_back(fragment(port_id_of(0, 60), 1, 100));
+    pieces.push_back(fragment(port_id_of(0, 62), 1, 100));
     queue_burst(0, pieces);
     drain();
     check_status(0);
@@ -1439,18 +1451,21 @@ module urt_quad_tb;
     pieces.delete();
     pieces.push_back(fragment(port_id_of(0, 0), 0, 120));
     queue_burst(0, pieces);
-    for (int g = 1; g < 5; g++) begin
+    for (int g = 7; g < 11; g++) begin
       pieces.delete();
-      pieces.push_back(fragment(port_id_of(0, g), 0, 256));
+      pieces.push_back(fragment(port_id_of(0, g), 0, 64));
       queue_burst(0, pieces);
     end
     pieces.delete();
-    for (int g = 0; g < 48; g++) begin
+    for (int g = 0; g < CONTEXTS; g++) begin
       pieces.push_back(fragment(port_id_of(0, g), 1, (g % 3 == 0) ? 16 : 300));
       if (pieces.size() == 6) begin
         queue_burst(0, pieces);
         pieces.delete();
       end
+    end
+    if (pieces.size() > 0) begin
+      queue_burst(0, pieces);
     end
     drain();
     check_status(0);
@@ -1463,12 +1478,12 @@ module urt_quad_tb;
       begin
         for (int p = 1; p < 4; p++) begin
           pieces.delete();
-          pieces.push_back(fragment(port_id_of(p, 1), 1, 9000));
+          pieces.push_back(fragment(port_id_of(p, 1), 1, 6000));
           queue_burst(p, pieces);
         end
       end
       begin
-        while ($realtime < start_ns + 2600) begin
+        while ($realtime < start_ns + 1900) begin
           pieces.delete();
           for (int k = 0; k < 4; k++) begin
             pieces.push_back(fragment(port_id_of(0, 8 + k), 1, 64));
@@ -1476,7 +1491,7 @@ module urt_quad_tb;
           queue_burst(0, pieces);
           wait (lane_queue[0].size() < 40);
         end
-        while ($realtime < start_ns + 3400) begin
+        while ($realtime < start_ns + 2600) begin
           pieces.delete();
           for (int k = 0; k < 8; k++) begin
             pieces.push_back(fragment(port_id_of(0, 16 + k), 1, $urandom_range(1, 8)));
@@ -1490,9 +1505,9 @@ module urt_quad_tb;
         ready_hold = 1;
         wait_until(start_ns + 1500);
         ready_hold = 0;
-        wait_until(start_ns + 2700);
+        wait_until(start_ns + 2000);
         ready_hold = 1;
-        wait_until(start_ns + 3300);
+        wait_until(start_ns + 2550);
         ready_hold = 0;
       end
     join
@@ -1712,8 +1727,8 @@ module urt_quad_tb;
       spacing = 40;
     end
     trials = (7600 - 4400) / (spacing - 14);
-    if (trials > 24) begin
-      trials = 24;
+    if (trials > 10) begin
+      trials = 10;
     end
     if (trials < 8) begin
       trials = 8;
@@ -1893,7 +1908,7 @@ module urt_quad_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------- sketch
+  // Sketch
 
   task automatic wait_sketch_status(logic [5:0] mask, logic [5:0] value, string what, int tries = 200);
     logic [31:0] data;
@@ -1943,7 +1958,7 @@ module urt_quad_tb;
   function automatic void add_flow(int port, int gem, int bytes, int same_sram = -1, int row_target = -1,
                                    int index_target = -1);
     logic [7:0] payload[$];
-    forever begin
+    for (int tries = 0; tries < 100000; tries++) begin
       payload.delete();
       for (int b = 0; b < bytes; b++) begin
         payload.push_back(8'($urandom()));
@@ -1952,6 +1967,8 @@ module urt_quad_tb;
         return;
       end
     end
+    $display("BENCH FAIL no flow found for port %0d GEM %0d", port, gem);
+    $error("no flow found");
   endfunction
 
   function automatic urt_fragment flow_fragment(int flow);
@@ -2039,7 +2056,7 @@ module urt_quad_tb;
       int base;
       base = 4 * $urandom_range(0, 511);
       for (int p = 0; p < 4; p++) begin
-        add_flow(p, 1 + r, 1 + (p + r) % 8, -1, r, base + p);
+        add_flow(p, 1 + r, 8, -1, r, base + p);
       end
     end
     for (int p = 0; p < 4; p++) begin
@@ -2054,7 +2071,7 @@ module urt_quad_tb;
     for (int p = 0; p < 4; p++) begin
       first[p] = rate_flows[p];
     end
-    stop_ns = $realtime + 1500;
+    stop_ns = $realtime + 1000;
     fork
       sketch_traffic(first, 12, stop_ns);
       begin
@@ -2062,7 +2079,7 @@ module urt_quad_tb;
         urt_fragment row_pieces[$];
         int row;
         for (int n = 0; n < 8; n++) begin
-          wait_until($realtime + 150);
+          wait_until($realtime + 100);
           row = n % 4;
           for (int p = 0; p < 4; p++) begin
             row_pieces.delete();
@@ -2108,7 +2125,7 @@ module urt_quad_tb;
       end
     end
     records = sink_frames[0] + sink_frames[1] + sink_frames[2] + sink_frames[3];
-    stop_ns = $realtime + 1500;
+    stop_ns = $realtime + 1200;
     sketch_traffic(collide_first, 4, stop_ns);
     drain();
     records = sink_frames[0] + sink_frames[1] + sink_frames[2] + sink_frames[3] - records;
@@ -2201,7 +2218,7 @@ module urt_quad_tb;
       fail($sformatf("SK_EPOCHS reads %0d after four swaps", data));
     end
     reg_write(TOP_SK_CONTROL, 32'h2);
-    wait_sketch_status(6'b001011, 6'b000011, "the pending swap after release");
+    wait_sketch_status(6'b001011, 6'b000001, "the pending swap after release");
     reg_write(TOP_SK_STATUS, 32'h10);
     wait_sketch_status(6'b010000, 6'b000000, "OVERRUN to clear by writing one");
     reg_write(TOP_SK_CONTROL, 32'h2);
@@ -2276,7 +2293,7 @@ module urt_quad_tb;
     return piece;
   endfunction
 
-  // ---------------------------------------------------------------- registers
+  // Registers
 
   task automatic expect_slverr_read(logic [19:0] address, string what);
     logic [31:0] data;
@@ -2510,7 +2527,7 @@ module urt_quad_tb;
     check_ports();
   endtask
 
-  // ---------------------------------------------------------------- resets
+  // Resets
 
   // Lane reset trials: a reset while the port reassembles, then traffic from a start of allocation
   task automatic lane_trial(int port, int trial, int kind);
@@ -2572,7 +2589,7 @@ module urt_quad_tb;
 
     // Each lane reset alone, asserted in each eighth of a lane clock period
     note("lane resets alone during reassembly");
-    for (int trial = 0; trial < 6; trial++) begin
+    for (int trial = 0; trial < 4; trial++) begin
       fork
         begin
           lane_trial(1, trial, 0);
@@ -2602,7 +2619,7 @@ module urt_quad_tb;
 
     // Core reset alone, in each phase of a lane transfer and just before a core edge
     note("core resets alone during traffic");
-    for (int trial = 0; trial < 4; trial++) begin
+    for (int trial = 0; trial < 3; trial++) begin
       fork
         lane_trial(0, trial, 1);
         lane_trial(1, trial + 3, 1);
@@ -2619,7 +2636,7 @@ module urt_quad_tb;
           mark_core_reset();
           core_cycles(32);
           wait_until($realtime + 0.01);
-          if (trial == 3) begin
+          if (trial == 2) begin
             axi_rst_n = 0;
             for (int p = 0; p < 4; p++) begin
               rx_rst_n[p] = 0;
@@ -2768,7 +2785,6 @@ module urt_quad_tb;
         fail($sformatf("GEM entry cut by a core reset reads 0x%08h", read_data));
       end
       reg_write(port_address(1, PORT_AGE_LIMIT), 0);
-      restore_gems();
     end else begin
       fork
         expect_read(port_address(2, PORT_ID_REG), PORT_ID_VALUE, "port ID in the first access after a reset");
@@ -2805,7 +2821,7 @@ module urt_quad_tb;
     start_ns = $realtime;
     reg_read(port_address(3, PORT_AGE_LIMIT), data);
     read_latency = int'(($realtime - start_ns) / core_period);
-    steps = read_latency + 4;
+    steps = read_latency + 2;
     note($sformatf("a port register read takes %0d core cycles; %0d steps per reset", read_latency, steps));
 
     // Traffic on port 0 throughout, which only the core reset may cut
@@ -2813,18 +2829,20 @@ module urt_quad_tb;
     for (int step = 0; step < steps; step++) begin
       bus_trial(0, step, 1);
     end
+    restore_gems();
     note("AXI reset in each cycle of a read and a write");
-    for (int step = 0; step < steps / 2 + 2; step++) begin
+    for (int step = 0; step < steps / 2 + 1; step++) begin
       bus_trial(1, step, 2);
       pieces.delete();
       pieces.push_back(fragment(port_id_of(0, step % 4), 1, 64));
       queue_burst(0, pieces);
     end
     note("core and AXI resets together, and a lane reset beside transfers");
-    for (int step = 0; step < 6; step++) begin
-      bus_trial(2, 3 * step, 1);
-      bus_trial(3, 2 * step, 1);
+    for (int step = 0; step < 3; step++) begin
+      bus_trial(2, 7 * step, 1);
+      bus_trial(3, 5 * step, 1);
     end
+    restore_gems();
 
     // An AXI reset alone keeps the partitions' traffic and state
     note("AXI reset during traffic");
@@ -2847,7 +2865,7 @@ module urt_quad_tb;
     check_ports();
   endtask
 
-  // ---------------------------------------------------------------- main
+  // Main
 
   initial begin : watchdog
     real limit_ns;

@@ -855,8 +855,10 @@ package urt_ref_pkg;
         end
         matched = expected.pop_front();
         matched.delivered = 1;
-        counters[C_FRAMES_OUT].bump(1);
-        if (matched.loose) begin
+
+        // A loose frame may have left around a core reset that cleared the counters
+        counters[C_FRAMES_OUT].bump(!matched.loose);
+        if (matched.loose && counters[C_FRAMES_DONE].low < counters[C_FRAMES_DONE].high) begin
           counters[C_FRAMES_DONE].low++;
         end
         return 1;
