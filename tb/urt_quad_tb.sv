@@ -1317,9 +1317,11 @@ module urt_quad_tb;
     // Truncation by a start of allocation while payload is expected
     note("truncation");
     truncated_burst(2, fragment(port_id_of(2, 1), 1, 100), 5);
+    start_allocation(2);
     drain();
     check_status(2);
     truncated_burst(2, fragment(port_id_of(2, 2), 0, 100), 3);
+    start_allocation(2);
     drain();
     check_status(2);
     pieces.delete();
@@ -1332,12 +1334,15 @@ module urt_quad_tb;
     pieces.push_back(fragment(port_id_of(2, 4), 0, 70));
     queue_burst(2, pieces);
     truncated_burst(2, fragment(port_id_of(2, 4), 1, 90), 11);
+    start_allocation(2);
     drain();
     check_status(2);
     truncated_burst(2, fragment(port_id_of(2, 5), 1, 64), 0);
+    start_allocation(2);
     drain();
     check_status(2);
     truncated_burst(2, fragment(port_id_of(2, 6), 1, 64), 7);
+    start_allocation(2);
     drain();
     check_status(2);
     truncated_burst(2, fragment(IDLE_PORT_ID, 1, 64), 2);
@@ -1371,6 +1376,15 @@ module urt_quad_tb;
 
     drain();
     check_ports();
+  endtask
+
+  // Start the next allocation with an empty idle frame
+  // A cut fragment ends as truncated only when the next start of allocation
+  // arrives, so its pages stay held until then.
+  task automatic start_allocation(int port);
+    urt_fragment pieces[$];
+    pieces.push_back(fragment(IDLE_PORT_ID, 1, 0));
+    queue_burst(port, pieces);
   endtask
 
   // Queue a burst whose last fragment is cut after some payload words
