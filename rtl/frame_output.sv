@@ -72,7 +72,7 @@ module frame_output
   // count are kept, the width in which the context file counts a frame.
   logic [6:0]  write_ptr;
   logic [6:0]  walk_ptr;
-  logic [44:0] queue_entry [OUT_QUEUE_DEPTH];
+  logic [OUT_QUEUE_DEPTH-1:0][44:0] queue_entry;
   logic [OUT_QUEUE_DEPTH-1:0] queue_clk;
 
   for (genvar i = 0; i < OUT_QUEUE_DEPTH; i++) begin : g_queue
@@ -83,9 +83,13 @@ module frame_output
       .gclk(queue_clk[i])
     );
 
+    logic [44:0] entry;
+
     always_ff @(posedge queue_clk[i]) begin
-      queue_entry[i] <= {cd_drop, cd_head, cd_bytes[13:0], cd_port_id, cd_tcont};
+      entry <= {cd_drop, cd_head, cd_bytes[13:0], cd_port_id, cd_tcont};
     end
+
+    assign queue_entry[i] = entry;
   end
 
   // Register the oldest descriptor not yet walked
@@ -267,7 +271,7 @@ module frame_output
 
   // Buffer beats behind the po_* register
   logic [BEAT_BITS-1:0] arrive_beat;
-  logic [BEAT_BITS-1:0] buffer_beat [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0][BEAT_BITS-1:0] buffer_beat;
   logic [BUFFER_DEPTH-1:0] buffer_clk;
   logic [1:0] buffer_head;
   logic [1:0] buffer_tail;
@@ -295,9 +299,13 @@ module frame_output
       .gclk(buffer_clk[i])
     );
 
+    logic [BEAT_BITS-1:0] beat;
+
     always_ff @(posedge buffer_clk[i]) begin
-      buffer_beat[i] <= arrive_beat;
+      beat <= arrive_beat;
     end
+
+    assign buffer_beat[i] = beat;
   end
 
   always_ff @(posedge clk) begin
