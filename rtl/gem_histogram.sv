@@ -55,9 +55,9 @@ module gem_histogram (
   end
 
   // Operation queue, updates ahead of a register access of the same cycle
-  logic             queue_access [QUEUE_DEPTH];
-  logic [7:0]       queue_gem [QUEUE_DEPTH];
-  logic [3:0]       queue_bin [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0]      queue_access;
+  logic [QUEUE_DEPTH-1:0][7:0] queue_gem;
+  logic [QUEUE_DEPTH-1:0][3:0] queue_bin;
   logic [1:0]       queue_head;
   logic [1:0]       queue_tail;
   logic [2:0]       queue_count;
@@ -79,15 +79,16 @@ module gem_histogram (
   assign head_bin = queue_bin[queue_head];
 
   always_ff @(posedge clk) begin
-    if (push_update) begin
-      queue_access[queue_tail] <= 1'b0;
-      queue_gem[queue_tail] <= upd_gem;
-      queue_bin[queue_tail] <= upd_bin;
-    end
-    if (push_access) begin
-      queue_access[access_slot] <= 1'b1;
-      queue_gem[access_slot] <= reg_addr[11:4];
-      queue_bin[access_slot] <= reg_addr[3:0];
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (push_access && access_slot == 2'(i)) begin
+        queue_access[i] <= 1'b1;
+        queue_gem[i] <= reg_addr[11:4];
+        queue_bin[i] <= reg_addr[3:0];
+      end else if (push_update && queue_tail == 2'(i)) begin
+        queue_access[i] <= 1'b0;
+        queue_gem[i] <= upd_gem;
+        queue_bin[i] <= upd_bin;
+      end
     end
   end
 

@@ -164,21 +164,25 @@ module port_regs (
   // Count events
   logic [COUNTERS-1:0] count_event;
   logic [COUNTERS-1:0] count_clear;
-  logic [31:0]         count_value [COUNTERS];
+  logic [COUNTERS-1:0][31:0] count_value;
 
   for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
     assign count_clear[k] = start && in_local && request_write && word == WORD_COUNTERS + 10'(k);
 
     // A clear in the same cycle as an event leaves the event counted
+    logic [31:0] count;
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        count_value[k] <= '0;
+        count <= '0;
       end else if (count_clear[k]) begin
-        count_value[k] <= {31'd0, count_event[k]};
+        count <= {31'd0, count_event[k]};
       end else if (count_event[k]) begin
-        count_value[k] <= saturating_increment(count_value[k]);
+        count <= saturating_increment(count);
       end
     end
+
+    assign count_value[k] = count;
   end
 
   always_ff @(posedge clk) begin

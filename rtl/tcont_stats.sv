@@ -46,13 +46,13 @@ module tcont_stats (
   end
 
   // Operation queue, updates ahead of a register access of the same cycle
-  logic        queue_access [QUEUE_DEPTH];
-  logic        queue_writes [QUEUE_DEPTH];
-  logic        queue_field [QUEUE_DEPTH];
-  logic        queue_frag [QUEUE_DEPTH];
-  logic        queue_delay_en [QUEUE_DEPTH];
-  logic [5:0]  queue_tcont [QUEUE_DEPTH];
-  logic [31:0] queue_value [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0]       queue_access;
+  logic [QUEUE_DEPTH-1:0]       queue_writes;
+  logic [QUEUE_DEPTH-1:0]       queue_field;
+  logic [QUEUE_DEPTH-1:0]       queue_frag;
+  logic [QUEUE_DEPTH-1:0]       queue_delay_en;
+  logic [QUEUE_DEPTH-1:0][5:0]  queue_tcont;
+  logic [QUEUE_DEPTH-1:0][31:0] queue_value;
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
@@ -68,23 +68,24 @@ module tcont_stats (
   assign issue = queue_count != 0 && init_done;
 
   always_ff @(posedge clk) begin
-    if (push_update) begin
-      queue_access[queue_tail] <= 1'b0;
-      queue_writes[queue_tail] <= 1'b1;
-      queue_field[queue_tail] <= 1'b0;
-      queue_frag[queue_tail] <= upd_frag;
-      queue_delay_en[queue_tail] <= upd_delay_en;
-      queue_tcont[queue_tail] <= upd_tcont;
-      queue_value[queue_tail] <= upd_delay;
-    end
-    if (push_access) begin
-      queue_access[access_slot] <= 1'b1;
-      queue_writes[access_slot] <= reg_write;
-      queue_field[access_slot] <= reg_addr[0];
-      queue_frag[access_slot] <= 1'b0;
-      queue_delay_en[access_slot] <= 1'b0;
-      queue_tcont[access_slot] <= reg_addr[6:1];
-      queue_value[access_slot] <= reg_wdata;
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (push_access && access_slot == 2'(i)) begin
+        queue_access[i] <= 1'b1;
+        queue_writes[i] <= reg_write;
+        queue_field[i] <= reg_addr[0];
+        queue_frag[i] <= 1'b0;
+        queue_delay_en[i] <= 1'b0;
+        queue_tcont[i] <= reg_addr[6:1];
+        queue_value[i] <= reg_wdata;
+      end else if (push_update && queue_tail == 2'(i)) begin
+        queue_access[i] <= 1'b0;
+        queue_writes[i] <= 1'b1;
+        queue_field[i] <= 1'b0;
+        queue_frag[i] <= upd_frag;
+        queue_delay_en[i] <= upd_delay_en;
+        queue_tcont[i] <= upd_tcont;
+        queue_value[i] <= upd_delay;
+      end
     end
   end
 
