@@ -4,9 +4,10 @@ THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VIEWER := openroad -exit
+GDS_MERGE := klayout -zz
 BUILD := build
 LEVELS := urt_port urt_quad
-STAGES := synth floorplan grid scan place
+STAGES := synth floorplan grid scan place cts route final gds
 
 include tools/tools.mk
 include model/model.mk
@@ -72,6 +73,10 @@ $(foreach level,$(LEVELS),$(eval $(level).floorplan: $(BUILD)/$(level)/1_floorpl
 $(foreach level,$(LEVELS),$(eval $(level).grid: $(BUILD)/$(level)/2_grid.def))
 $(foreach level,$(LEVELS),$(eval $(level).scan: $(BUILD)/$(level)/3_scan.def))
 $(foreach level,$(LEVELS),$(eval $(level).place: $(BUILD)/$(level)/4_place.def))
+$(foreach level,$(LEVELS),$(eval $(level).cts: $(BUILD)/$(level)/5_cts.def))
+$(foreach level,$(LEVELS),$(eval $(level).route: $(BUILD)/$(level)/6_route.def))
+$(foreach level,$(LEVELS),$(eval $(level).final: $(BUILD)/$(level)/final.def))
+$(foreach level,$(LEVELS),$(eval $(level).gds: $(BUILD)/$(level)/final.gds))
 .PHONY: $(foreach level,$(LEVELS),$(addprefix $(level).,$(STAGES)))
 
 # Synthesis
@@ -109,17 +114,59 @@ $(BUILD)/%/3_scan.def: $(BUILD)/%/3_scan.hash
 	$(call run,$*,3_scan,$(ROUTER) flow/scan_swap.tcl)
 
 # Placement, repair and the timing report
-$(BUILD)/%/4_place.hash: $(BUILD)/%/3_scan.def flow/open.tcl flow/place.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
+$(BUILD)/%/4_place.hash: $(BUILD)/%/3_scan.def flow/open.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
 	$(call stamp,$(TOP_LAYER_$*) $(PLACE_DENSITY_$*))
 
 $(BUILD)/urt_quad/4_place.hash: $(BUILD)/urt_port/urt_port_SS.lib
 
 $(BUILD)/%/4_place.def: $(BUILD)/%/4_place.hash
 	$(call run,$*,4_place,$(ROUTER) flow/place.tcl)
-	@cat $(BUILD)/$*/reports/timing_summary.txt
+	@cat $(BUILD)/$*/reports/4_place/timing_summary.txt
+
+# Clock trees, with hold repaired at the slow and fast corners
+$(BUILD)/%/5_cts.hash: $(BUILD)/%/4_place.def flow/open.tcl flow/cts.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
+	$(call stamp,$(TOP_LAYER_$*))
+
+$(BUILD)/urt_quad/5_cts.hash: $(BUILD)/urt_port/urt_port_FF.lib
+
+$(BUILD)/%/5_cts.def: $(BUILD)/%/5_cts.hash
+	$(call run,$*,5_cts,CORNERS="SS FF" $(ROUTER) flow/cts.tcl)
+	@cat $(BUILD)/$*/reports/5_cts/timing_summary.txt
+
+# Global route, repair on its wires, antennas, detailed route and fill
+$(BUILD)/%/6_route.hash: $(BUILD)/%/5_cts.def flow/open.tcl flow/route.tcl constraints/%.func.sdc $(RX_LANES) FORCE
+	$(call stamp,$(TOP_LAYER_$*))
+
+$(BUILD)/%/6_route.def: $(BUILD)/%/6_route.hash
+	$(call run,$*,6_route,CORNERS="SS FF" $(ROUTER) flow/route.tcl)
+	@grep -h "violations\|overflow" $(BUILD)/$*/6_route.log | tail -4
+
+# Extraction, reports on the routed wires, netlist and DEF
+$(BUILD)/%/final.hash: $(BUILD)/%/6_route.def flow/open.tcl flow/final.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
+	$(call stamp,)
+
+$(BUILD)/%/final.def: $(BUILD)/%/final.hash
+	$(call run,$*,final,CORNERS="SS FF" $(ROUTER) flow/final.tcl)
+	@cat $(BUILD)/$*/reports/final/timing_summary.txt
+
+# Stream out with the cells' drawings
+# The memories have LEF views only, so their cells may stay empty.
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+BLOCK_GDS_urt_quad := $(BUILD)/urt_port/final.gds
+
+$(BUILD)/urt_quad/final.gds: $(BLOCK_GDS_urt_quad)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/merge_gds.py
+	@echo "gds $* ..."
+	@$(GDS_MERGE) -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$< -rd top=$* \
+	  -rd lefs="$(KIT_LEFS) $(foreach macro,$(MACROS_$*),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS_$*)" \
+	  -rd gds="$(KIT_GDS) $(BLOCK_GDS_$*)" -rd empty='fake.*' -rd out=$@ \
+	  -r flow/merge_gds.py > $(BUILD)/$*/gds.log 2>&1 || { tail -20 $(BUILD)/$*/gds.log; false; }
+	@tail -1 $(BUILD)/$*/gds.log
 
 # Partition views for the top, one session a corner
-$(BUILD)/urt_port/views.hash: $(BUILD)/urt_port/4_place.def flow/open.tcl flow/abstract.tcl constraints/urt_port.func.sdc $(RX_LANES) FORCE
+$(BUILD)/urt_port/views.hash: $(BUILD)/urt_port/final.def flow/open.tcl flow/abstract.tcl constraints/urt_port.func.sdc $(RX_LANES) FORCE
 	$(call stamp,)
 
 $(BUILD)/urt_port/urt_port.lef $(foreach corner,SS TT FF,$(BUILD)/urt_port/urt_port_$(corner).lib) &: $(BUILD)/urt_port/views.hash
@@ -157,3 +204,6 @@ ci:
 # Small README pictures, drawn from the placed levels
 doc/images/%_place.png: $(BUILD)/%/place.png
 	magick $< -resize $(if $(findstring quad,$*),900,420)x -colors 64 $@
+
+# Scan shift simulation of both levels
+include tools/scan_shift.mk

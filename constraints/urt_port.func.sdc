@@ -68,8 +68,10 @@ set_output_delay {*}$outside -max $boundary $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # Lane chain ports
+# The lane chain starts on a falling-edge capture flop, so its input counts
+# from the falling edge.
 set outside [at_mean_arrival rx_clk]
-set_input_delay {*}$outside -max [expr {0.5 * $rx_period}] [get_ports scan_in_rx]
-set_input_delay {*}$outside -min 0 [get_ports scan_in_rx]
+set_input_delay {*}$outside -clock_fall -max [expr {0.5 * $rx_period}] [get_ports scan_in_rx]
+set_input_delay {*}$outside -clock_fall -min 0 [get_ports scan_in_rx]
 set_output_delay {*}$outside -max [expr {0.5 * $rx_period}] [get_ports scan_out_rx]
 set_output_delay {*}$outside -min 0 [get_ports scan_out_rx]

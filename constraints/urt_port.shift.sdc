@@ -14,9 +14,11 @@ set_clock_uncertainty -setup 60 [get_clocks rx_clk]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# Shift mode holds the scan enable and the test mode high.
+# Shift mode holds the scan enable and the test mode high. The tester holds
+# the PHY lanes still while it shifts, so the capture flops see no lane edge.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports {rx_data[*] rx_ctl}]
 
 # Derates
 set_timing_derate -early 0.95
@@ -46,7 +48,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 # Inputs and outputs take a quarter of the shift period on each side. With
 # scan_mode high the resets drive the registers directly from their pins.
 set tester [expr {0.25 * $shift_period}]
-set rx_inputs [get_ports -filter "direction == input" {rx_data[*] rx_ctl rx_rst_n scan_in_rx}]
+set rx_inputs [get_ports -filter "direction == input" {rx_rst_n scan_in_rx}]
 set rx_outputs [get_ports scan_out_rx]
 set core_inputs [get_ports -filter "direction == input" {core_rst_n po_* rb_* scan_in_core*}]
 set core_outputs [get_ports -filter "direction == output" {po_* sk_* rb_* scan_out_core*}]

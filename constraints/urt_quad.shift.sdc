@@ -19,9 +19,11 @@ set_clock_uncertainty -setup 60 [get_clocks rx_clk*]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Test controls
-# Shift mode holds the scan enable and the test mode high.
+# Shift mode holds the scan enable and the test mode high. The tester holds
+# the PHY lanes still while it shifts, so the capture flops see no lane edge.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports {rx_data*[*] rx_ctl*}]
 
 # Derates
 set_timing_derate -early 0.95
@@ -51,7 +53,7 @@ proc tester_timing {clock budget inputs outputs} {
 set tester [expr {0.25 * $shift_period}]
 foreach port $ports {
   tester_timing rx_clk$port $tester \
-    [get_ports "rx_data${port}\[*\] rx_ctl$port rx_rst_n$port scan_in_rx\[$port\]"] \
+    [get_ports "rx_rst_n$port scan_in_rx\[$port\]"] \
     [get_ports "scan_out_rx\[$port\]"]
 }
 tester_timing axi_clk $tester \

@@ -1,7 +1,8 @@
 # Partition views for the top
 
 source flow/open.tcl
-read_db $build/4_place.odb
+set ::clock_tree_built 1
+load_stage final
 
 # Write the outline, pins and blockages
 if {$corner eq "SS"} {
@@ -9,10 +10,9 @@ if {$corner eq "SS"} {
 }
 
 # Write the timing view of this corner
-# The constraints are read without port drivers, so the model's arcs start at
-# the pins.
+# The constraints are read again without port drivers, so the model's arcs
+# start at the pins.
 set ::env(TIMING_VIEW) 1
 read_sdc $::env(SDC)
-source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $build/final.spef
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib

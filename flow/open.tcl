@@ -18,20 +18,28 @@ foreach block $::env(BLOCK_LEFS) {
   read_lef $block
 }
 
-# Read one corner, slow unless asked
+# Read the corners, the slow one unless asked
 # The standard cells come first, because the first library sets the units.
+# Stages that repair hold load the slow and fast corners together.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $group $vt $corner]
+foreach each $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $each] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty {*}$scope $lib_dir/asap7sc7p5t_[format $group $vt $each]
+    }
   }
-}
-foreach macro $::env(MACROS) {
-  read_liberty $lib_dir/$macro.lib
-}
-foreach block $::env(BLOCK_LIBS) {
-  read_liberty [string map [list CORNER $corner] $block]
+  foreach macro $::env(MACROS) {
+    read_liberty {*}$scope $lib_dir/$macro.lib
+  }
+  foreach block $::env(BLOCK_LIBS) {
+    read_liberty {*}$scope [string map [list CORNER $each] $block]
+  }
 }
 
 # Bar cells that repair must not choose
@@ -39,17 +47,29 @@ foreach block $::env(BLOCK_LIBS) {
 set_dont_use {*DFFHQx4_* *DFFLQx4_* SDF* ICG* *xp*_ASAP7* *x1p*_ASAP7*}
 
 # Save a stage as a database and as DEF
+# Cells added since the grid was built get their supply pins joined first.
 proc save_stage {name} {
   global build
+  global_connect
   write_db $build/$name.odb
   write_def $build/$name.def
   puts "saved $build/$name.odb and .def"
 }
 
 # Load a saved stage with its constraints and wire values
+# Behind the clock tree, the port budgets count from the registers' mean clock
+# arrival, which the constraints find once ::clock_tree_built is set.
 proc load_stage {name} {
   global build platform
   read_db $build/$name.odb
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   read_sdc $::env(SDC)
   source $platform/setRC.tcl
+
+  # Leave the scan enable free
+  # The functional constraints hold scan_en low, which would hide the shift
+  # paths from hold repair and keep the enable's fanout from being buffered.
+  unset_case_analysis [get_ports scan_en]
 }

@@ -21,6 +21,9 @@ buffer_ports -inputs -outputs
 # Place globally, timing driven
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# Stitch the scan chains by location
+source flow/scan_stitch.tcl
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
@@ -41,4 +44,5 @@ save_stage 4_place
 
 # Report timing at the slow corner
 estimate_parasitics -placement
+set report_stage 4_place
 source flow/report_timing.tcl

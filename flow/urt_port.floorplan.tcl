@@ -77,6 +77,11 @@ set core_top [expr {$margin + $core_height}]
 set channel 12.0
 set halo 2.0
 
+# Stack the banks of a column with a small gap
+# The lowest pin of a bank sits 48 nm above its edge, so a bank placed right on
+# another leaves no room to reach that pin on M4 without a spacing fault.
+set stack_gap 1.08
+
 # Place the fragment buffer on the west edge
 # Two columns of two banks, mirrored so that the pins face east. The outer
 # column's pins face the 12 um channel, the inner column's the core.
@@ -84,7 +89,7 @@ set banks [unit_macros u_frag_buffer]
 lassign [master_size [lindex $banks 0]] bank_width bank_height
 foreach bank $banks index {0 1 2 3} {
   set x [expr {$core_left + ($index / 2) * ($bank_width + $channel)}]
-  set y [expr {$core_bottom + ($index % 2) * $bank_height}]
+  set y [expr {$core_bottom + ($index % 2) * ($bank_height + $stack_gap)}]
   place_macro -macro_name $bank -location [list $x $y] -orientation MY
 }
 set frag_inner_right [expr {$core_left + 2 * $bank_width + $channel}]
@@ -94,7 +99,7 @@ set frag_inner_right [expr {$core_left + 2 * $bank_width + $channel}]
 set banks [unit_macros u_gem_histogram]
 foreach bank $banks index {0 1 2 3} {
   set x [expr {$core_right - $bank_width - ($index / 2) * ($bank_width + $channel)}]
-  set y [expr {$core_bottom + ($index % 2) * $bank_height}]
+  set y [expr {$core_bottom + ($index % 2) * ($bank_height + $stack_gap)}]
   place_macro -macro_name $bank -location [list $x $y] -orientation R0
 }
 set hist_inner_left [expr {$core_right - 2 * $bank_width - $channel}]

@@ -34,22 +34,51 @@ signoff_step() {
   [ $status -eq 0 ] && grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" "$log"
 }
 
-# Hold placed setup slack to zero unless the pending list names it
+# Pass a miss only when the pending list names it
+listed() {
+  grep -q "^$1 " signoff/pending 2>/dev/null
+}
+
+# Hold the routed setup and hold slack to zero
 slack_step() {
   local level=$1
-  local summary=build/$level/reports/timing_summary.txt
-  [ -f "$summary" ] || { echo "no timing summary for $level"; return 1; }
+  local summary=build/$level/reports/final/timing_summary.txt
+  [ -f "$summary" ] || { echo "no routed timing summary for $level"; return 1; }
   cat "$summary"
-  local worst
-  worst=$(awk 'NR > 1 && $2 != "-" { if (min == "" || $2 + 0 < min) min = $2 + 0 } END { print min }' "$summary")
-  [ -n "$worst" ] || { echo "timing summary of $level has no figure"; return 1; }
-  if awk -v w="$worst" 'BEGIN { exit !(w < 0) }'; then
-    if grep -q "^$level.place_setup " signoff/pending 2>/dev/null; then
-      echo "$level: placed WNS $worst ps, listed in signoff/pending"
-    else
-      echo "$level: placed WNS $worst ps is not listed in signoff/pending"
-      return 1
+  local column kind worst status=0
+  for column in 2:setup 5:hold; do
+    kind=${column#*:}
+    worst=$(awk -v c="${column%%:*}" 'NR > 1 && $c != "-" { if (min == "" || $c + 0 < min) min = $c + 0 } END { print min }' "$summary")
+    [ -n "$worst" ] || { echo "timing summary of $level has no $kind figure"; return 1; }
+    if awk -v w="$worst" 'BEGIN { exit !(w < 0) }'; then
+      if listed "$level.route_$kind"; then
+        echo "$level: routed $kind WNS $worst ps, listed in signoff/pending"
+      else
+        echo "$level: routed $kind WNS $worst ps is not listed in signoff/pending"
+        status=1
+      fi
     fi
+  done
+  return $status
+}
+
+# Hold the router's own checks: violations left, unrouted nets, overflow
+route_step() {
+  local level=$1
+  local log=build/$level/6_route.log
+  local drc=build/$level/reports/6_route/route_drc.rpt
+  [ -f "$log" ] && [ -f "$drc" ] || { echo "no routing log or report for $level"; return 1; }
+  local violations
+  violations=$(grep -c "^violation type" "$drc")
+  echo "$level: $violations router violations left"
+  if grep -q "GRT-0119\|GRT-0118\|unrouted" "$log"; then
+    echo "$level: the router reports unrouted nets or overflow"
+    grep "GRT-0119\|GRT-0118\|unrouted" "$log" | head -5
+    return 1
+  fi
+  if [ "$violations" -gt 0 ] && ! listed "$level.route_drc"; then
+    echo "$level: router violations not listed in signoff/pending"
+    return 1
   fi
 }
 
@@ -57,10 +86,15 @@ slack_step() {
 step port.function signoff_step port_function signoff/urt_port.toml --only lock,design,bench
 step quad.function signoff_step quad_function signoff/urt_quad.toml --only lock,design,bench
 
-# Flow at full size, both levels, as far as it goes
-step flow make place images
+# Flow at full size through routing and GDS, both levels
+step flow make gds images
+step port.route route_step urt_port
+step quad.route route_step urt_quad
 step port.slack slack_step urt_port
 step quad.slack slack_step urt_quad
+
+# Scan shift through every chain, and the broken chain case
+step scan make scan-shift
 
 # Floorplan and scan targets, and the check's own bad case
 step floorplan make check

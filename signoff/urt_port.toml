@@ -58,6 +58,63 @@ model = ["models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
 
+# Scan is stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first placement, and the scan outputs are tied low in the RTL"
+
+# Clock crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.held", "u_core_reset.meta"]
+reason = "asynchronous reset pin, released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_reset.held", "u_rx_reset.meta"]
+reason = "asynchronous reset pin, released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rx_reset.retime2"]
+reason = "the lane reset, synchronized again into core_clk for the FIFO's read half"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.read_ready", "u_rx_fifo.write_idle"]
+reason = "reset handshake between the FIFO halves, one bit each way"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.read_gray"]
+to = ["u_rx_fifo.u_sync_read_gray.stage1"]
+gated_by = ["u_rx_fifo.u_sync_read_ready.stage2"]
+reason = "Gray-coded read pointer; the synchronizer clears while the read half is not ready"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray"]
+to = ["u_rx_fifo.u_sync_write_gray.stage1"]
+gated_by = ["u_rx_fifo.read_ready", "u_rx_fifo.u_sync_rx_reset.stage2", "u_core_reset.retime2"]
+reason = "Gray-coded write pointer; the synchronizer clears while either half is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.g_entry[*].stored"]
+to = ["u_rx_fifo.rd_data", "u_rx_fifo.rd_soa"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+# Register addresses are word aligned
+[[allow]]
+what = "unread_input"
+names = ["rb_addr[0]", "rb_addr[1]"]
+reason = "registers are 32-bit words, so the two low address bits are not decoded"
+
 [files]
 synth = "build/urt_port/synth.v"
-def = "build/urt_port/4_place.def"
+def = "build/urt_port/final.def"
+gds = "build/urt_port/final.gds"
