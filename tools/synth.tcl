@@ -55,8 +55,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Constrain and build
+# The stages and hints guide the equivalence check and leave the netlist as it is.
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-synthesize -effort $::env(SYNTH_EFFORT)
+set stages [file dirname $::env(SYNTH_NETLIST)]/synth_stages
+file delete -force $stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $stages
 
 # Write the netlist and reports
 write_netlist -flat -paths $::env(SYNTH_NETLIST)
