@@ -773,35 +773,48 @@ module context_file
     end
   end
 
+  // Arm the checks at the first reset
+  // A run can start from any state, and the checks below hold only once a
+  // reset has been seen.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the event spacing and the fragment order
-  assert property (@(posedge clk) disable iff (rst) gt_valid |-> !$past(gt_valid) && !$past(gt_valid, 2))
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) gt_valid |-> !$past(gt_valid) && !$past(gt_valid, 2))
     else $error("context_file: events closer than one word slot");
-  assert property (@(posedge clk) disable iff (rst) header_issue |-> !frame_active)
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) header_issue |-> !frame_active)
     else $error("context_file: header while a fragment is in progress");
 
   // Check that each entry opens while free and is released while open
-  assert property (@(posedge clk) disable iff (rst) header_alloc |-> !(|(header_select & entry_valid)))
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) header_alloc |-> !(|(header_select & entry_valid)))
     else $error("context_file: allocated an open entry");
-  assert property (@(posedge clk) disable iff (rst) (frame_release || age_release) |-> |(open_select & entry_valid))
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) (frame_release || age_release) |-> |(open_select & entry_valid))
     else $error("context_file: released a free entry");
-  assert property (@(posedge clk) disable iff (rst) $onehot0(open_select))
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) $onehot0(open_select))
     else $error("context_file: more than one entry written");
-  assert property (@(posedge clk) disable iff (rst) open_contexts == $countones(entry_valid))
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) open_contexts == $countones(entry_valid))
     else $error("context_file: open context count differs from the entries");
 
   // Check that an idle context file holds no pages
-  assert property (@(posedge clk) disable iff (rst) (open_contexts == 6'd0 && !frame_active) |-> open_pages == 9'd0)
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) (open_contexts == 6'd0 && !frame_active) |-> open_pages == 9'd0)
     else $error("context_file: open pages held with no open frame");
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_armed)
       (open_contexts == 6'd0 && !frame_active && !cd_valid && !holding_give) |-> holding == 7'd0)
     else $error("context_file: frames hold pages with no descriptor sent");
-  assert property (@(posedge clk) disable iff (rst) open_pages <= 9'(OPEN_PAGE_CAP))
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) open_pages <= 9'(OPEN_PAGE_CAP))
     else $error("context_file: open pages above the cap");
 
   // Check the telemetry spacing
-  assert property (@(posedge clk) disable iff (rst) tc_valid |-> !(tc_frag && tc_delay_en))
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) tc_valid |-> !(tc_frag && tc_delay_en))
     else $error("context_file: fragment and delay update in one cycle");
-  assert property (@(posedge clk) disable iff (rst) tc_valid |-> !$past(tc_valid) && !$past(tc_valid, 2))
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) tc_valid |-> !$past(tc_valid) && !$past(tc_valid, 2))
     else $error("context_file: T-CONT updates closer than one word slot");
 
 endmodule

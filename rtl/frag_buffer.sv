@@ -147,10 +147,23 @@ module frag_buffer
     rd_data <= bank_data[read_bank];
   end
 
+  // Arm the checks at the first reset
+  // A run can start from any state, and the checks below hold only once a
+  // reset has been seen.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that no granted read meets a write in its bank
-  assert property (@(posedge clk) disable iff (rst) !(|(bank_write & bank_read)))
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(|(bank_write & bank_read)))
     else $error("frag_buffer: read and write in one bank");
-  assert property (@(posedge clk) disable iff (rst) pk_link |-> pk_alloc)
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) pk_link |-> pk_alloc)
     else $error("frag_buffer: link written without a page taken");
 
 endmodule

@@ -101,10 +101,17 @@ module frame_merge (
     end
   end
 
+  // Clear the output beat at reset and load it only when a beat enters, so
+  // that the stream's side signals are never unknown while it is idle
   always_ff @(posedge clk) begin
-    if (main_open) begin
+    if (rst) begin
+      main_beat <= '0;
+    end else if (main_open && (skid_valid || take)) begin
       main_beat <= skid_valid ? skid_beat : in_beat;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (!skid_valid) begin
       skid_beat <= in_beat;
     end

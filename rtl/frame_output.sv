@@ -367,10 +367,23 @@ module frame_output
     end
   end
 
+  // Arm the checks at the first reset
+  // A run can start from any state, and the checks below hold only once a
+  // reset has been seen.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the queue and the read return
-  assert property (@(posedge clk) disable iff (rst) cd_valid |-> queue_free != 7'd0)
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) cd_valid |-> queue_free != 7'd0)
     else $error("frame_output: descriptor with the queue full");
-  assert property (@(posedge clk) disable iff (rst) rd_valid |-> buffer_count != 2'(BUFFER_DEPTH) || output_free)
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) rd_valid |-> buffer_count != 2'(BUFFER_DEPTH) || output_free)
     else $error("frame_output: read data with no room");
 
 endmodule

@@ -204,12 +204,18 @@ module gem_histogram (
   assign lane_value = compute_late_lane ? write_value : compute_value;
   assign lane_next = compute_access ? access_wdata : saturating_increment(lane_value);
 
+  // Select each lane by constant index. A lane index written into a part
+  // select becomes a shift in the netlist that the simulator reads wrongly.
   always_comb begin
     row_next = compute_row;
-    if (compute_late) begin
-      row_next[32 * write_lane +: 32] = write_value;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (compute_late && write_lane == 2'(lane)) begin
+        row_next[32 * lane +: 32] = write_value;
+      end
+      if (compute_lane == 2'(lane)) begin
+        row_next[32 * lane +: 32] = lane_next;
+      end
     end
-    row_next[32 * compute_lane +: 32] = lane_next;
   end
 
   // Advance the stages
@@ -263,8 +269,21 @@ module gem_histogram (
     reg_rdata <= lane_value;
   end
 
+  // Arm the checks at the first reset
+  // A run can start from any state, and the checks below hold only once a
+  // reset has been seen.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that no update is refused
-  assert property (@(posedge clk) disable iff (rst) upd_valid |-> push_update)
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) upd_valid |-> push_update)
     else $error("gem_histogram: update refused with the queue full");
 
 endmodule

@@ -104,12 +104,25 @@ module page_pool
     end
   end
 
+  // Arm the checks at the first reset
+  // A run can start from any state, and the checks below hold only once a
+  // reset has been seen.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that a page is taken only while free and returned only while taken
-  assert property (@(posedge clk) disable iff (rst) alloc |-> (free_avail && free_map[free_page[7:4]][free_page[3:0]]))
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) alloc |-> (free_avail && free_map[free_page[7:4]][free_page[3:0]]))
     else $error("page_pool: took a page that is not free");
-  assert property (@(posedge clk) disable iff (rst) release_valid |-> !free_map[release_page[7:4]][release_page[3:0]])
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) release_valid |-> !free_map[release_page[7:4]][release_page[3:0]])
     else $error("page_pool: returned a page that is already free");
-  assert property (@(posedge clk) disable iff (rst) !(alloc && release_valid && (release_page == free_page)))
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(alloc && release_valid && (release_page == free_page)))
     else $error("page_pool: page taken and returned in one cycle");
 
 endmodule

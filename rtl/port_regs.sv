@@ -255,8 +255,21 @@ module port_regs (
     end
   end
 
+  // Arm the checks at the first reset
+  // A run can start from any state, and the checks below hold only once a
+  // reset has been seen.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check the bus rule of one request at a time
-  assert property (@(posedge clk) disable iff (rst) rb_req |-> !request_pending)
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) rb_req |-> !request_pending)
     else $error("port_regs: request while one is outstanding");
 
 endmodule

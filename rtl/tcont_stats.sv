@@ -262,8 +262,21 @@ module tcont_stats (
     end
   end
 
+  // Arm the checks at the first reset
+  // A run can start from any state, and the checks below hold only once a
+  // reset has been seen.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check that no update is refused
-  assert property (@(posedge clk) disable iff (rst) upd_valid |-> push_update)
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) upd_valid |-> push_update)
     else $error("tcont_stats: update refused with the queue full");
 
 endmodule
