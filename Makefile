@@ -7,7 +7,7 @@ VIEWER := openroad -exit
 GDS_MERGE := klayout -zz
 BUILD := build
 LEVELS := urt_port urt_quad
-STAGES := synth floorplan grid scan place cts route final gds
+STAGES := synth floorplan grid scan place cts route eco final gds
 
 include tools/tools.mk
 include model/model.mk
@@ -55,7 +55,7 @@ define run
 	@$(call stage_env,$(1)) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; false; }
 endef
 
-.PHONY: all ci synth floorplan grid scan place views images check $(addprefix check.,$(LEVELS)) check-cases clean FORCE
+.PHONY: all ci signoff synth floorplan grid scan place views images check $(addprefix check.,$(LEVELS)) check-cases clean FORCE
 
 # Keep every built file, also those that only lead to another
 .SECONDARY:
@@ -65,7 +65,7 @@ all: place
 # Stages of both levels
 $(STAGES): %: urt_port.% urt_quad.%
 views: $(BUILD)/urt_port/urt_port.lef
-images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.png)
+images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.png)
 
 # Stages of one level
 $(foreach level,$(LEVELS),$(eval $(level).synth: $(BUILD)/$(level)/synth.v))
@@ -75,6 +75,7 @@ $(foreach level,$(LEVELS),$(eval $(level).scan: $(BUILD)/$(level)/3_scan.def))
 $(foreach level,$(LEVELS),$(eval $(level).place: $(BUILD)/$(level)/4_place.def))
 $(foreach level,$(LEVELS),$(eval $(level).cts: $(BUILD)/$(level)/5_cts.def))
 $(foreach level,$(LEVELS),$(eval $(level).route: $(BUILD)/$(level)/6_route.def))
+$(foreach level,$(LEVELS),$(eval $(level).eco: $(BUILD)/$(level)/7_eco.def))
 $(foreach level,$(LEVELS),$(eval $(level).final: $(BUILD)/$(level)/final.def))
 $(foreach level,$(LEVELS),$(eval $(level).gds: $(BUILD)/$(level)/final.gds))
 .PHONY: $(foreach level,$(LEVELS),$(addprefix $(level).,$(STAGES)))
@@ -141,8 +142,15 @@ $(BUILD)/%/6_route.def: $(BUILD)/%/6_route.hash
 	$(call run,$*,6_route,CORNERS="SS FF" $(ROUTER) flow/route.tcl)
 	@grep -h "violations\|overflow" $(BUILD)/$*/6_route.log | tail -4
 
+# Timing repair on the routed layout, with the changed nets routed again
+$(BUILD)/%/7_eco.hash: $(BUILD)/%/6_route.def flow/open.tcl flow/eco.tcl constraints/%.func.sdc $(RX_LANES) FORCE
+	$(call stamp,$(TOP_LAYER_$*))
+
+$(BUILD)/%/7_eco.def: $(BUILD)/%/7_eco.hash
+	$(call run,$*,7_eco,CORNERS="SS FF" $(ROUTER) flow/eco.tcl)
+
 # Extraction, reports on the routed wires, netlist and DEF
-$(BUILD)/%/final.hash: $(BUILD)/%/6_route.def flow/open.tcl flow/final.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
+$(BUILD)/%/final.hash: $(BUILD)/%/7_eco.def flow/open.tcl flow/final.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
 	$(call stamp,)
 
 $(BUILD)/%/final.def: $(BUILD)/%/final.hash
@@ -174,9 +182,9 @@ $(BUILD)/urt_port/urt_port.lef $(foreach corner,SS TT FF,$(BUILD)/urt_port/urt_p
 	$(call run,urt_port,views_TT,CORNER=TT $(ROUTER) flow/abstract.tcl)
 	$(call run,urt_port,views_FF,CORNER=FF $(ROUTER) flow/abstract.tcl)
 
-# Pictures of the placed levels
-$(BUILD)/%/place.png: $(BUILD)/%/4_place.def flow/image.tcl
-	$(call run,$*,image,IMAGE_STAGE=4_place IMAGE=$@ IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(VIEWER) flow/image.tcl)
+# Pictures of the routed levels
+$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/image.tcl
+	$(call run,$*,image,IMAGE_STAGE=final IMAGE=$@ IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(VIEWER) flow/image.tcl)
 
 # Floorplan and scan checks of the placed levels
 check: $(addprefix check.,$(LEVELS))
@@ -201,9 +209,63 @@ clean:
 ci:
 	scripts/ci.sh
 
-# Small README pictures, drawn from the placed levels
-doc/images/%_place.png: $(BUILD)/%/place.png
+# Full sign-off of both levels with the project's own checks
+signoff:
+	scripts/signoff.sh
+
+# Small README pictures, drawn from the routed levels
+doc/images/%_final.png: $(BUILD)/%/final.png
 	magick $< -resize $(if $(findstring quad,$*),900,420)x -colors 64 $@
 
 # Scan shift simulation of both levels
 include tools/scan_shift.mk
+
+# Timing checks across the levels
+CHECK_SPEF := final.spef
+include checks/checks.mk
+
+# Project checks of the layout targets and of the IR drop over both levels
+include tools/reset_check.mk
+include tools/equivalence.mk
+
+TARGET_LOGS := $(BUILD)/targets
+
+# Latest layout of a level
+latest_def = $(lastword $(wildcard $(foreach stage,4_place 5_cts 6_route 7_eco final,$(BUILD)/$(1)/$(stage).def)))
+
+.PHONY: targets $(addprefix targets.,$(LEVELS)) targets-cases ir-sum ir-cases
+
+targets: $(addprefix targets.,$(LEVELS))
+
+$(addprefix targets.,$(LEVELS)): targets.%:
+	@mkdir -p $(TARGET_LOGS)
+	@$(call stage_env,$*) CHECK_DEF=$(call latest_def,$*) $(ROUTER) checks/layout_targets.tcl > $(TARGET_LOGS)/$*.log 2>&1; \
+	  status=$$?; sed -n '/targets of/,$$p' $(TARGET_LOGS)/$*.log; grep -m 3 -i "error" $(TARGET_LOGS)/$*.log; exit $$status
+
+# Show that the targets refuse a sparse partition with SLVT cells and a wide channel
+targets-cases:
+	@mkdir -p $(TARGET_LOGS)
+	@echo "targets of tests/cases/layout_urt_port_sparse_slvt.def, which must fail ..."
+	@if $(call stage_env,urt_port) CHECK_DEF=tests/cases/layout_urt_port_sparse_slvt.def $(ROUTER) checks/layout_targets.tcl \
+	    > $(TARGET_LOGS)/cases.log 2>&1; then echo "the targets passed a bad partition"; false; \
+	  else grep "FAIL" $(TARGET_LOGS)/cases.log; echo "refused as expected"; fi
+	@echo "targets of tests/cases/layout_urt_quad_wide_channel.def, which must fail ..."
+	@if $(call stage_env,urt_quad) CHECK_DEF=tests/cases/layout_urt_quad_wide_channel.def $(ROUTER) checks/layout_targets.tcl \
+	    > $(TARGET_LOGS)/cases.log 2>&1; then echo "the targets passed a bad top"; false; \
+	  else grep "FAIL" $(TARGET_LOGS)/cases.log; echo "refused as expected"; fi
+
+SIGNOFF_OUT ?= $(BUILD)/signoff
+
+ir-sum:
+	@python3 checks/ir_sum.py $(SIGNOFF_OUT)/urt_port/report.json $(SIGNOFF_OUT)/urt_quad/report.json
+
+# Show that the sum refuses a drop over the limit, a check that did not run and a missing rail
+ir-cases:
+	@python3 checks/ir_sum.py tests/cases/ir_urt_port.json tests/cases/ir_urt_quad.json
+	@for case in over not_run no_vss; do \
+	  echo "IR sum with tests/cases/ir_urt_quad_$$case.json, which must fail ..."; \
+	  if python3 checks/ir_sum.py tests/cases/ir_urt_port.json tests/cases/ir_urt_quad_$$case.json; then \
+	    echo "the IR sum passed a bad report"; exit 1; \
+	  fi; \
+	done
+	@echo "refused as expected"

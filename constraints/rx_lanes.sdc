@@ -15,7 +15,7 @@ proc constrain_rx_lanes {clock lanes} {
   # Find the capture pins that the lanes reach
   # A path filter that joins a clock edge with the ports themselves finds
   # nothing in some timers, so the exceptions name these pins instead.
-  set capture [get_fanout -from $lanes -endpoints_only]
+  set capture [get_fanout -flat -from $lanes -endpoints_only]
 
   # Lane data is captured at the edge after the one that launched it, so the
   # same-edge setup checks (a full period later) are not real paths.

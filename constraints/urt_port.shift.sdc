@@ -48,7 +48,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 # Inputs and outputs take a quarter of the shift period on each side. With
 # scan_mode high the resets drive the registers directly from their pins.
 set tester [expr {0.25 * $shift_period}]
-set rx_inputs [get_ports -filter "direction == input" {rx_rst_n scan_in_rx}]
+set rx_inputs [get_ports rx_rst_n]
 set rx_outputs [get_ports scan_out_rx]
 set core_inputs [get_ports -filter "direction == input" {core_rst_n po_* rb_* scan_in_core*}]
 set core_outputs [get_ports -filter "direction == output" {po_* sk_* rb_* scan_out_core*}]
@@ -58,6 +58,11 @@ set_input_delay {*}$outside -max $tester $rx_inputs
 set_input_delay {*}$outside -min 0 $rx_inputs
 set_output_delay {*}$outside -max $tester $rx_outputs
 set_output_delay {*}$outside -min 0 $rx_outputs
+
+# The lane chain starts on a falling-edge capture flop, so the tester drives
+# its input against the falling edge.
+set_input_delay {*}$outside -clock_fall -max $tester [get_ports scan_in_rx]
+set_input_delay {*}$outside -clock_fall -min 0 [get_ports scan_in_rx]
 
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max $tester $core_inputs

@@ -79,9 +79,23 @@ set_output_delay {*}$outside -max 780 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
 # Scan ports
-# The chains only shift with scan_en high, which the shift mode times. Scan
-# inputs are idle in this mode and are held low, so that no path starts there.
-# Most scan outputs come straight from a partition's last flop across the whole
-# quad and carry no functional path.
-set_case_analysis 0 [get_ports scan_in_*]
-set_false_path -to [get_ports scan_out_*]
+# Each scan port is timed on its chain's clock with no budget inside the
+# period, so that its hold is checked and repaired like any other path. Setup
+# is cut: the chains shift only with scan_en high, which the shift mode times
+# at 250 MHz, and most scan outputs come from a partition's last flop across
+# the whole quad. The lane chains start on a falling-edge capture flop.
+proc scan_port_timing {clock inputs outputs {edge {}}} {
+  set outside [at_mean_arrival $clock]
+  set_input_delay {*}$outside {*}$edge -max 0 $inputs
+  set_input_delay {*}$outside {*}$edge -min 0 $inputs
+  set_output_delay {*}$outside -max 0 $outputs
+  set_output_delay {*}$outside -min 0 $outputs
+}
+
+scan_port_timing core_clk [get_ports scan_in_core*] [get_ports scan_out_core*]
+scan_port_timing axi_clk [get_ports scan_in_axi] [get_ports scan_out_axi]
+foreach port $ports {
+  scan_port_timing rx_clk$port [get_ports "scan_in_rx\[$port\]"] [get_ports "scan_out_rx\[$port\]"] -clock_fall
+}
+set_false_path -setup -from [get_ports scan_in_*]
+set_false_path -setup -to [get_ports scan_out_*]

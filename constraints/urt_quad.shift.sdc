@@ -53,8 +53,16 @@ proc tester_timing {clock budget inputs outputs} {
 set tester [expr {0.25 * $shift_period}]
 foreach port $ports {
   tester_timing rx_clk$port $tester \
-    [get_ports "rx_rst_n$port scan_in_rx\[$port\]"] \
+    [get_ports "rx_rst_n$port"] \
     [get_ports "scan_out_rx\[$port\]"]
+}
+
+# The lane chains start on a falling-edge capture flop, so the tester drives
+# their inputs against the falling edge.
+foreach port $ports {
+  set outside [at_mean_arrival rx_clk$port]
+  set_input_delay {*}$outside -clock_fall -max $tester [get_ports "scan_in_rx\[$port\]"]
+  set_input_delay {*}$outside -clock_fall -min 0 [get_ports "scan_in_rx\[$port\]"]
 }
 tester_timing axi_clk $tester \
   [get_ports -filter "direction == input" {s_axi_* axi_rst_n scan_in_axi}] \

@@ -570,7 +570,10 @@ and 60 ps between the partition pins and the top's sinks.
 **axi_clk.** The ``axi_clk`` pin sits beside ``core_clk`` on the west edge. Its
 tree is built to the same latency as the top's ``core_clk`` sinks and matched
 within 30 ps, because the 2:1 paths of ``reg_bridge`` are timed without
-exceptions and the hold uncertainty is only 8 ps.
+exceptions and the hold uncertainty is only 8 ps. The tree builder balances
+each clock on its own, so after the tree a chain of LVT buffers is put at the
+root of ``axi_clk`` until its registers meet the mean ``core_clk`` arrival at
+the bridge's core registers (``flow/clock_balance.tcl``).
 
 **rx_clk.** ``rx_clk`` reaches its 66 capture flops through one dedicated
 buffer level, and the FIFO's write side hangs on a second branch. The capture
@@ -650,8 +653,9 @@ partition's ports (``scan_in_core[3:0]``, ``scan_in_rx`` and their outputs) are
 on its north edge. Chains do not mix clock domains. The flops are swapped to
 scan flops by a script on the layout database after the floorplan, and stitched
 by location after the first global placement. A partition's rx chain holds
-about 700 flops (capture, assembly and FIFO storage, est.), and its four core
-chains about 4,200 each. A load at 250 MHz takes about 17 us. The clock of each
+673 flops (capture, assembly and FIFO storage), and its four core chains
+6,023 or 6,024 each. The top's two core chains hold 5,282 flops each and its
+axi chain 173. A load at 250 MHz takes about 24 us. The clock of each
 SRAM and register bank (FIFO storage, context entries, page links) passes an
 ICG whose test enable is ``scan_en``. ``scan_en`` is buffered as a tree,
 because it reaches all flops.

@@ -2,7 +2,7 @@
 
 source flow/open.tcl
 set ::clock_tree_built 1
-load_stage 6_route
+load_stage 7_eco
 
 # Write the netlist and the layout
 # Extraction drops the router's patches, so the layout is written first.

@@ -25,7 +25,12 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8}
+
+# Keep the stacked vias small
+# A stack from a thin M5 strap to a 1.6 um M8 strap leaves M6 and M7 pads as
+# long as the M8 strap is wide, beyond the rules' 640 nm, and the default cut
+# arrays break the V6 spacing. A 4 x 4 array at 78 nm keeps both in bounds.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4 -max_columns 4
 
 # Space the M8 to M9 cuts
 # The default array there breaks the wire rules of the GDS check.
@@ -34,7 +39,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Partition grid
 # Stacked vias join the M9 straps to the partitions' M6 supply pins.
 define_pdn_grid -name partitions -macro -cells urt_port -voltage_domains CORE
-add_pdn_connect -grid partitions -layers {M6 M9}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.078 0.078} -max_rows 4 -max_columns 4 \
+  -dont_use_vias {M7_M6widePWR1p152}
 
 # SRAM grid
 define_pdn_grid -name memories -macro -cells {fakeram.*} -voltage_domains CORE -halo 2

@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow at full size. Times are at the slow corner
-(SS, 0.63 V, 100 C) with 5% derates and ideal clocks, on wires estimated from
-the placement. Hold, routing overflow and DRC are not reached before the clock
-tree and routing.
+(SS, 0.63 V, 100 C) with 5% derates. Up to placement the clocks are ideal and
+the wires estimated; routed rows are timed on extracted wires with propagated
+clocks, hold at SS and FF. Overflow counts global-route edges over their
+adjusted capacity (all with free tracks left).
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +76,25 @@ tree and routing.
      - not run
      - 798.98 x 363.42
      - 66.9%
+   * - `first route <first_route.rst>`_
+     - ``urt_port``
+     - GDS, full sign-off
+     - 53,040
+     - +13.9 (``core_clk``)
+     - 0
+     - +7.2
+     - 9 edges
+     - 0
+     - 194.40 x 213.84
+     - 65.1%
+   * - `first route <first_route.rst>`_
+     - ``urt_quad``
+     - GDS
+     - 35,399
+     - -21.1 (``core_clk``), +13.1 after the routed repair
+     - -74.2
+     - +10.2
+     - 207 edges
+     - 0
+     - 811.94 x 369.09
+     - 67%

@@ -66,10 +66,10 @@ slack_step() {
 route_step() {
   local level=$1
   local log=build/$level/6_route.log
-  local drc=build/$level/reports/6_route/route_drc.rpt
+  local drc=build/$level/reports/7_eco/route_drc.rpt
   [ -f "$log" ] && [ -f "$drc" ] || { echo "no routing log or report for $level"; return 1; }
   local violations
-  violations=$(grep -c "^violation type" "$drc")
+  violations=$(grep -c "^violation type" "$drc" build/$level/reports/6_route/route_drc.rpt | awk -F: '{ n += $2 } END { print n }')
   echo "$level: $violations router violations left"
   if grep -q "GRT-0119\|GRT-0118\|unrouted" "$log"; then
     echo "$level: the router reports unrouted nets or overflow"
@@ -95,6 +95,9 @@ step quad.slack slack_step urt_quad
 
 # Scan shift through every chain, and the broken chain case
 step scan make scan-shift
+
+# The last netlist of each level against the RTL, and the changed gate case
+step equivalence make equiv equiv-case
 
 # Floorplan and scan targets, and the check's own bad case
 step floorplan make check

@@ -1,5 +1,10 @@
-include = "signoff/urt_quad.limits.toml"
+include = ["signoff/urt_quad.limits.toml", "signoff/urt_quad.bumps.toml"]
 design = "designs/urt_quad.json"
+
+# Clocks of one source
+# axi_clk is core_clk divided by two with edges aligned, so their 2:1 paths are
+# timed as synchronous.
+related_clocks = [["axi_clk", "core_clk"]]
 
 [[mode]]
 name = "func"
@@ -34,6 +39,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after the first placement, and the scan outputs are tied low in the RTL"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.held", "u_core_reset.meta", "u_port*.core_rst_n"]
+reason = "asynchronous reset pin, released through the top's synchronizer and through each partition's own"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset.held", "u_axi_reset.meta"]
+reason = "asynchronous reset pin, released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n*"]
+to = ["u_port*.rx_rst_n"]
+reason = "each port's lane reset goes straight to its partition, which synchronizes it"
+
+# AXI addresses are word aligned
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the two low address bits are not decoded"
 
 [files]
 synth = "build/urt_quad/synth.v"

@@ -1,0 +1,104 @@
+# Timing checks of the routed levels
+
+CHECK_QUAD_DIR ?= $(BUILD)/urt_quad
+CHECK_PORT_DIR ?= $(BUILD)/urt_port
+CHECK_SPEF ?= final_CORNER.spef
+CHECK_REPORTS ?= $(BUILD)/checks
+CHECK_CLOCKS ?= propagated
+CHECK_TIMEOUT := 1800
+
+.PHONY: check-timing check-flat check-capture check-clocks check-timing-cases check-flat-case check-capture-case check-clocks-case
+
+# Environment of a check session
+# Every session links netlists against the cells and macros of both levels,
+# never against the partition's timing view.
+check_env = LEVEL=urt_quad BUILD_DIR=$(CHECK_REPORTS) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  MACROS="$(sort $(MACROS_urt_port) $(MACROS_urt_quad))" BLOCK_LEFS= BLOCK_LIBS= \
+  QUAD_DIR=$(CHECK_QUAD_DIR) PORT_DIR=$(CHECK_PORT_DIR) SPEF_NAME=$(CHECK_SPEF) \
+  CHECK_REPORTS=$(CHECK_REPORTS) CHECK_CLOCKS=$(CHECK_CLOCKS)
+
+# Run one session into its log and show its summary
+# $(1) names the session as the script does, $(2) holds the settings and $(3)
+# the script. A session that ends before its summary shows its last lines.
+define check_session
+  log=$(CHECK_REPORTS)/$(1).log; \
+  rm -f $(CHECK_REPORTS)/$(1)_summary.txt; \
+  env $(2) timeout $(CHECK_TIMEOUT) $(ROUTER) $(3) > $$log 2>&1 || failed=$$((failed + 1)); \
+  cat $(CHECK_REPORTS)/$(1)_summary.txt 2>/dev/null || tail -20 $$log;
+endef
+
+check-timing: check-flat check-capture check-clocks
+
+# Flat timing in each mode, setup at SS and hold at SS and FF
+check-flat:
+	@mkdir -p $(CHECK_REPORTS); failed=0; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    echo "flat timing in $$mode mode at $$corner ..."; \
+	    $(call check_session,flat_$${mode}_$${corner},$(check_env) MODE=$$mode CORNER=$$corner,checks/flat_timing.tcl) \
+	  done; \
+	done; \
+	echo "flat timing: $$failed of 4 sessions failed"; \
+	[ $$failed -eq 0 ]
+
+# Capture margin on the flat quad and on the partition alone
+check-capture:
+	@mkdir -p $(CHECK_REPORTS); failed=0; \
+	for view in flat partition; do \
+	  for corner in SS FF; do \
+	    echo "capture margin of the $$view view at $$corner ..."; \
+	    $(call check_session,capture_$${view}_$${corner},$(check_env) VIEW=$$view CORNER=$$corner,checks/capture_margin.tcl) \
+	  done; \
+	done; \
+	echo "capture margin: $$failed of 4 sessions failed"; \
+	[ $$failed -eq 0 ]
+
+# Clock insertion and skew at SS, in the partition and on the flat quad
+check-clocks:
+	@mkdir -p $(CHECK_REPORTS); failed=0; \
+	for view in partition flat; do \
+	  echo "clock tree of the $$view view ..."; \
+	  $(call check_session,clocks_$${view}_SS,$(check_env) VIEW=$$view CORNER=SS,checks/clock_tree.tcl) \
+	done; \
+	echo "clock tree: $$failed of 2 sessions failed"; \
+	[ $$failed -eq 0 ]
+
+# Show that each check refuses its bad case
+# A case passes only when its check fails on the line that the case aims at.
+# $(1) names the case, $(2) holds the settings, $(3) the script and $(4) the
+# pattern of the line that must fail. Cases keep their reports apart.
+CASE_REPORTS = $(CHECK_REPORTS)/cases
+
+define check_case
+	@mkdir -p $(CASE_REPORTS)
+	@echo "$(3) with $(1), which must fail ..."
+	@log=$(CASE_REPORTS)/$(notdir $(basename $(1))).log; \
+	if env $(2) CHECK_REPORTS=$(CASE_REPORTS) timeout $(CHECK_TIMEOUT) $(ROUTER) $(3) > $$log 2>&1; then \
+	  grep "^check" $$log; echo "the check passed $(1)"; false; \
+	elif grep -q -e '$(4)' $$log; then \
+	  grep -e '$(4)' $$log; echo "refused as expected"; \
+	else \
+	  tail -20 $$log; echo "the check failed, but not on $(1)"; false; \
+	fi
+endef
+
+check-timing-cases: check-flat-case check-capture-case check-clocks-case
+
+check-flat-case:
+	$(call check_case,tests/cases/flat_axi_hold.sdc,$(check_env) MODE=func CORNER=SS CHECK_SDC=tests/cases/flat_axi_hold.sdc,checks/flat_timing.tcl,^check hold axi_clk: FAIL)
+
+check-capture-case:
+	$(call check_case,tests/cases/capture_late_lane.sdc,$(check_env) VIEW=partition CORNER=SS CHECK_SDC=tests/cases/capture_late_lane.sdc,checks/capture_margin.tcl,^lane rx_data\[7\] rise: .*outside the window)
+
+# The cut tree is made from the routed partition netlist, among the reports.
+CUT_TREE = $(CASE_REPORTS)/clocks_cut_tree
+
+check-clocks-case:
+	$(call check_case,tests/cases/clocks_tight_targets.tcl,$(check_env) VIEW=partition CORNER=SS CHECK_TARGETS=tests/cases/clocks_tight_targets.tcl,checks/clock_tree.tcl,^check partition skew: FAIL)
+	@mkdir -p $(CUT_TREE)
+	@sed -f tests/cases/clocks_cut_tree.sed $(CHECK_PORT_DIR)/final.v > $(CUT_TREE)/final.v
+	@if cmp -s $(CHECK_PORT_DIR)/final.v $(CUT_TREE)/final.v; then \
+	  echo "tests/cases/clocks_cut_tree.sed changes nothing in $(CHECK_PORT_DIR)/final.v"; false; \
+	fi
+	@ln -sf $(abspath $(CHECK_PORT_DIR)/$(subst CORNER,SS,$(CHECK_SPEF))) $(CUT_TREE)/
+	$(call check_case,tests/cases/clocks_cut_tree.sed,$(check_env) PORT_DIR=$(CUT_TREE) VIEW=partition CORNER=SS,checks/clock_tree.tcl,^check clocked registers: FAIL)

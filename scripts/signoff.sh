@@ -1,0 +1,60 @@
+#!/bin/bash
+# Full sign-off of both levels
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one named step and count it
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$(date +%s)
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($(( $(date +%s) - start )) s)"
+  fi
+}
+
+# Run the sign-off command on a level; only PASS and OPEN count
+signoff_level() {
+  local level=$1
+  mkdir -p build/signoff
+  signoff run signoff/$level.toml --record > build/signoff/$level.log 2>&1
+  local status=$?
+  grep -E "^(FAIL|ERROR)|SIGNOFF" build/signoff/$level.log
+  [ $status -eq 0 ] && grep -qE "^SIGNOFF (PASS|OPEN)" build/signoff/$level.log
+}
+
+# Every level to GDS, the partition first
+step flow make gds images
+
+# The sign-off command, one level at a time
+step port.signoff signoff_level urt_port
+step quad.signoff signoff_level urt_quad
+
+# The project's own checks and their bad inputs
+step scan make scan-shift
+step equivalence make equiv equiv-case
+step timing make check-timing
+step timing.cases make check-timing-cases
+step targets make targets
+step targets.cases make targets-cases
+step ir make ir-sum
+step ir.cases make ir-cases
+step reset make reset-check reset-check-netlist
+step reset.case make reset-check-case
+
+# Summary
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
