@@ -69,6 +69,7 @@
       "+test=workload",
       "+test=hec",
       "+test=delineation",
+      "+test=truncation_rate",
       "+test=pages",
       "+test=aging",
       "+test=telemetry",

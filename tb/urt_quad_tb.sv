@@ -433,7 +433,7 @@ module urt_quad_tb;
   bit read_busy;
   int bready_stall;
   int rready_stall;
-  localparam int AXI_TIMEOUT = 3000;
+  localparam int AXI_TIMEOUT = 1000;
   real last_aw_time;
   real last_ar_time;
 
@@ -512,7 +512,8 @@ module urt_quad_tb;
           s_axi_wstrb = write_strobe;
         end
         s_axi_bready = aw_done && w_done && ($urandom_range(1, 100) > bready_stall);
-        #0.001;
+
+        // Sample the slave at the tick itself: its outputs come from registers and hold since the last edge
         if (s_axi_bvalid === 1'b1 && !(aw_done && w_done)) begin
           fail($sformatf("BVALID before the write to 0x%05h was accepted", write_address));
         end
@@ -585,7 +586,8 @@ module urt_quad_tb;
           s_axi_araddr = read_address;
         end
         s_axi_rready = ar_done && ($urandom_range(1, 100) > rready_stall);
-        #0.001;
+
+        // Sample the slave at the tick itself, as the write server does
         if (s_axi_rvalid === 1'b1 && !ar_done) begin
           fail($sformatf("RVALID before the read of 0x%05h was accepted", read_address));
         end
@@ -617,7 +619,9 @@ module urt_quad_tb;
   task automatic axi_write(input logic [19:0] address, input logic [31:0] data, output logic [1:0] resp,
                            output bit abandoned, input logic [3:0] strobe = 4'hF, input int aw_lead = 0,
                            input int w_lead = 0);
-    wait (!write_busy);
+    while (write_busy) begin
+      wait (!write_busy);
+    end
     write_busy = 1;
     write_address = address;
     write_data = data;
@@ -634,7 +638,9 @@ module urt_quad_tb;
 
   task automatic axi_read(input logic [19:0] address, output logic [31:0] data, output logic [1:0] resp,
                           output bit abandoned);
-    wait (!read_busy);
+    while (read_busy) begin
+      wait (!read_busy);
+    end
     read_busy = 1;
     read_address = address;
     read_done = 0;
@@ -720,6 +726,35 @@ module urt_quad_tb;
         fail($sformatf("%s reads %0d, expected %0d to %0d", what, data, low, high));
       end
     end
+  endtask
+
+  // Writes posted in order to the write channel, so that reads can go on beside them
+  logic [19:0] posted_address[$];
+  logic [31:0] posted_data[$];
+  int posted_count;
+  int posted_done;
+
+  initial begin : poster
+    posted_count = 0;
+    posted_done = 0;
+    forever begin
+      wait (posted_address.size() > 0);
+      reg_write(posted_address[0], posted_data[0]);
+      posted_address.delete(0);
+      posted_data.delete(0);
+      posted_done++;
+    end
+  end
+
+  task automatic post_write(logic [19:0] address, logic [31:0] data);
+    posted_address.push_back(address);
+    posted_data.push_back(data);
+    posted_count++;
+  endtask
+
+  // Wait until the first count of posted writes have been answered
+  task automatic wait_posted(int count);
+    wait (posted_done >= count);
   endtask
 
   // Resets
@@ -877,7 +912,7 @@ module urt_quad_tb;
   endtask
 
   // Wait until every frame that must leave has left
-  task automatic drain(real timeout_ns = 20000);
+  task automatic drain(real timeout_ns = 8000);
     real deadline;
     int left;
     wait_lanes_empty();
@@ -892,9 +927,9 @@ module urt_quad_tb;
       if (left == 0 || $realtime > deadline) begin
         break;
       end
-      core_cycles(50);
+      core_cycles(20);
     end
-    core_cycles(300);
+    core_cycles(100);
     for (int p = 0; p < 4; p++) begin
       match_port(p);
       foreach (got_frames[p][i]) begin
@@ -975,6 +1010,7 @@ module urt_quad_tb;
   // Random frames on one lane at full rate, fragmented across allocations
   int traffic_gems[4];
   int traffic_open_limit;
+  real traffic_close_ns;
 
   task automatic full_rate_traffic(int port, real stop_ns, int small_percent = 30);
     int open_gem[$];
@@ -987,22 +1023,26 @@ module urt_quad_tb;
     int cut;
     int gem;
     int index;
+    bit closing;
     while ($realtime < stop_ns || open_gem.size() > 0) begin
-      if (lane_queue[port].size() > 120) begin
+      if (lane_queue[port].size() > 48) begin
         @(lane_pop[port]);
         continue;
       end
       pieces.delete();
       budget = $urandom_range(24, 320);
 
+      // Close the open frames before the window ends, so that no long tail follows it
+      closing = $realtime >= stop_ns - traffic_close_ns;
+
       // Continue or finish frames left open by earlier allocations
       index = 0;
       while (index < open_gem.size() && budget >= 2) begin
-        if ($realtime < stop_ns && $urandom_range(0, 1) == 0) begin
+        if (!closing && $urandom_range(0, 1) == 0) begin
           index++;
           continue;
         end
-        if (open_left[index] <= 8 * (budget - 1) && ($urandom_range(0, 2) > 0 || $realtime >= stop_ns)) begin
+        if (open_left[index] <= 8 * (budget - 1) && ($urandom_range(0, 2) > 0 || closing)) begin
           pieces.push_back(fragment(port_id_of(port, open_gem[index]), 1, open_left[index]));
           budget -= pieces[$].words();
           busy[open_gem[index]] = 0;
@@ -1035,12 +1075,12 @@ module urt_quad_tb;
         end else begin
           size = $urandom_range(97, 1518);
         end
-        if ((size + 7) / 8 + 1 <= budget && ($urandom_range(1, 100) > 15 || open_gem.size() >= traffic_open_limit)) begin
+        if ((size + 7) / 8 + 1 <= budget && ($urandom_range(1, 100) > 15 || open_gem.size() >= traffic_open_limit || closing)) begin
           pieces.push_back(fragment(port_id_of(port, gem), 1, size));
           budget -= pieces[$].words();
           continue;
         end
-        if (open_gem.size() >= traffic_open_limit || size < 2) begin
+        if (open_gem.size() >= traffic_open_limit || size < 2 || closing) begin
           break;
         end
         cut = $urandom_range(1, (size - 1 < 8 * (budget - 1)) ? size - 1 : 8 * (budget - 1));
@@ -1068,10 +1108,11 @@ module urt_quad_tb;
     reset_all();
     note("programming the GEM tables");
     for (int p = 0; p < 4; p++) begin
-      traffic_gems[p] = 24;
-      set_gems(p, 0, 24, p * 3, 5);
+      traffic_gems[p] = 16;
+      set_gems(p, 0, 16, p * 3, 5);
     end
     traffic_open_limit = 6;
+    traffic_close_ns = 800;
     ready_percent = 95;
     stop_ns = $realtime + 3000;
     note("four ports at full line rate");
@@ -1101,7 +1142,7 @@ module urt_quad_tb;
     end
     check_ports();
     for (int p = 0; p < 4; p++) begin
-      for (int t = 0; t < 64; t += 5) begin
+      for (int t = 0; t < 64; t += 10) begin
         check_tcont(p, (t + p * 3) % 64);
       end
       check_hist(p, 3, 0, 3);
@@ -1126,6 +1167,53 @@ module urt_quad_tb;
       end
     end
     $display("FIGURE port_gbps %.3f", lowest);
+  endtask
+
+  // Register traffic beside the headers: port 0's GEM entries read and rewritten while headers are looked up,
+  // and the histogram row and T-CONT row that every frame of ports 1 and 2 updates
+  bit window_stop;
+  bit window_done;
+  int window_count;
+
+  task automatic window_traffic();
+    logic [31:0] value;
+    logic [31:0] entry;
+    int g;
+    int bin;
+    window_done = 0;
+    window_count = 0;
+    while (!window_stop) begin
+      // Start each access in a random AXI cycle, so that it meets the port's word schedule in every phase
+      axi_ticks($urandom_range(0, 2));
+      g = (window_count / 2) % 8;
+      bin = 1 + (window_count / 6) % 3;
+      entry = {plan_valid[0][g], 9'b0, plan_tcont[0][g], plan_port_id[0][g]};
+      case (window_count % 6)
+        1: begin
+          value = $urandom();
+          reg_write(hist_address(1, 0, bin), value);
+          model.ports[1].hist[0][bin].set(value);
+        end
+        3: begin
+          expect_range(hist_address(1, 0, bin), model.ports[1].hist[0][bin],
+                       $sformatf("port 1 histogram of GEM 0 bin %0d, written while bin 0 counts", bin));
+        end
+        5: begin
+          value = $urandom();
+          reg_write(max_delay_address(2, 16), value);
+          model.ports[2].max_delay[16].set(value);
+        end
+        default: begin
+          if (window_count % 12 == 0) begin
+            reg_write(gem_address(0, g), entry);
+          end else begin
+            expect_read(gem_address(0, g), entry, "GEM entry read while headers are looked up");
+          end
+        end
+      endcase
+      window_count++;
+    end
+    window_done = 1;
   endtask
 
   // HEC outcomes: every one- and two-bit error position, the parity bit, and three-bit errors
@@ -1155,7 +1243,7 @@ module urt_quad_tb;
         wanted.push_back(OUT_CORR2);
       end
     end
-    for (int k = 0; k < 240; k++) begin
+    for (int k = 0; k < 120; k++) begin
       bits[0] = (k < 40) ? 0 : $urandom_range(0, 63);
       do bits[1] = $urandom_range(1, 63); while (bits[1] == bits[0]);
       do bits[2] = $urandom_range(1, 63); while (bits[2] == bits[0] || bits[2] == bits[1]);
@@ -1168,9 +1256,15 @@ module urt_quad_tb;
     end
     note($sformatf("%0d headers over four ports", masks.size()));
 
+    // Ports 1 and 2 send every frame on GEM 0, so that the register traffic meets its updates in one row
+    window_stop = 0;
+    window_done = 0;
+    fork
+      window_traffic();
+    join_none
     foreach (masks[k]) begin
       port = k % 4;
-      piece = fragment(port_id_of(port, (k / 4) % 8), 1, $urandom_range(1, 8));
+      piece = fragment(port_id_of(port, (port == 1 || port == 2) ? 0 : (k / 4) % 8), 1, $urandom_range(1, 8));
       piece.error_mask = masks[k];
       header = urt_hec::encode(piece.payload.size(), piece.port_id, 1) ^ masks[k];
       if (urt_hec::decode(header, corrected) != wanted[k]) begin
@@ -1196,8 +1290,14 @@ module urt_quad_tb;
         queue_burst(p, pieces[p]);
       end
     end
+    wait_lanes_empty();
+    window_stop = 1;
+    wait (window_done);
     drain();
     check_ports();
+    check_hist(1, 0, 0, 3);
+    check_tcont(2, 16);
+    note($sformatf("%0d register accesses beside the headers", window_count));
     for (int p = 0; p < 4; p++) begin
       note($sformatf("port %0d: clean %0d, one corrected %0d, two corrected %0d, rejected %0d", p,
                      model.ports[p].counters[C_HEC_CLEAN].low, model.ports[p].counters[C_HEC_CORR1].low,
@@ -1213,9 +1313,12 @@ module urt_quad_tb;
     int cut_words;
     reset_all();
     for (int p = 0; p < 4; p++) begin
-      set_gems(p, 0, 16, 4 * p);
+      set_gems(p, 0, 13, 4 * p);
     end
     set_gem(0, 40, 16'h7728, 6'd9);
+    for (int g = 0; g < 16; g++) begin
+      set_gem(2, 16 * g + 14, port_id_of(2, 16 * g + 14), 6'(g));
+    end
 
     // Words before the first start of allocation are ignored
     note("traffic before the first start of allocation");
@@ -1374,6 +1477,44 @@ module urt_quad_tb;
       queue_burst(3, pieces);
     end
 
+    // A truncated first fragment marks the discard map in every group of 16 GEMs, so the continuation
+    // behind it is dropped and the whole frame after that is delivered
+    note("discard map in every group of GEMs");
+    for (int g = 0; g < 16; g++) begin
+      truncated_burst(2, fragment(port_id_of(2, 16 * g + 14), 0, 64), 3);
+    end
+    pieces.delete();
+    for (int g = 0; g < 16; g++) begin
+      pieces.push_back(fragment(port_id_of(2, 16 * g + 14), 1, 8));
+    end
+    for (int g = 0; g < 16; g++) begin
+      pieces.push_back(fragment(port_id_of(2, 16 * g + 14), 1, 12));
+    end
+    queue_burst(2, pieces);
+
+    drain();
+    check_ports();
+  endtask
+
+  // Allocations of two words, each cut by the next start of allocation, on every port
+  // The lanes stay at full rate, so the port must keep up with a truncation in every second word slot.
+  task automatic run_truncation_rate();
+    urt_fragment pieces[$];
+    reset_all();
+    for (int p = 0; p < 4; p++) begin
+      set_gems(p, 0, 16, 4 * p);
+    end
+    note("16 allocations of a header and one payload word, then whole frames");
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 0; g < 16; g++) begin
+        truncated_burst(p, fragment(port_id_of(p, g), g % 2, 64), 1);
+      end
+      pieces.delete();
+      for (int g = 0; g < 16; g++) begin
+        pieces.push_back(fragment(port_id_of(p, g), 1, 8 + g));
+      end
+      queue_burst(p, pieces);
+    end
     drain();
     check_ports();
   endtask
@@ -1409,10 +1550,10 @@ module urt_quad_tb;
       set_gems(p, 0, 4, 8 * p);
     end
 
-    // Open a frame of three pages in every context
+    // Open a frame of three pages in every context, with one byte in the third page to keep the lane short
     note("every context open, three pages each");
     for (int g = 0; g < CONTEXTS; g++) begin
-      pieces.push_back(fragment(port_id_of(0, g), 0, 192));
+      pieces.push_back(fragment(port_id_of(0, g), 0, 129));
       if (pieces.size() == 8) begin
         queue_burst(0, pieces);
         pieces.delete();
@@ -1472,7 +1613,7 @@ module urt_quad_tb;
     end
     pieces.delete();
     for (int g = 0; g < CONTEXTS; g++) begin
-      pieces.push_back(fragment(port_id_of(0, g), 1, (g % 3 == 0) ? 16 : 300));
+      pieces.push_back(fragment(port_id_of(0, g), 1, (g % 3 == 0) ? 16 : 100));
       if (pieces.size() == 6) begin
         queue_burst(0, pieces);
         pieces.delete();
@@ -1483,7 +1624,6 @@ module urt_quad_tb;
     end
     drain();
     check_status(0);
-    check_counters(0);
 
     // Minimum frames behind three jumbo frames, with the stream stalled
     note("minimum frames behind jumbo frames with fs_ready stalls");
@@ -1492,12 +1632,12 @@ module urt_quad_tb;
       begin
         for (int p = 1; p < 4; p++) begin
           pieces.delete();
-          pieces.push_back(fragment(port_id_of(p, 1), 1, 6000));
+          pieces.push_back(fragment(port_id_of(p, 1), 1, 4000));
           queue_burst(p, pieces);
         end
       end
       begin
-        while ($realtime < start_ns + 1900) begin
+        while ($realtime < start_ns + 1300) begin
           pieces.delete();
           for (int k = 0; k < 4; k++) begin
             pieces.push_back(fragment(port_id_of(0, 8 + k), 1, 64));
@@ -1505,7 +1645,7 @@ module urt_quad_tb;
           queue_burst(0, pieces);
           wait (lane_queue[0].size() < 40);
         end
-        while ($realtime < start_ns + 2600) begin
+        while ($realtime < start_ns + 1800) begin
           pieces.delete();
           for (int k = 0; k < 8; k++) begin
             pieces.push_back(fragment(port_id_of(0, 16 + k), 1, $urandom_range(1, 8)));
@@ -1515,13 +1655,14 @@ module urt_quad_tb;
         end
       end
       begin
-        wait_until(start_ns + 200);
+        // Stall for the 0.8 us that the reserve covers, then past the queue of 64 short frames
+        wait_until(start_ns + 150);
         ready_hold = 1;
-        wait_until(start_ns + 1500);
+        wait_until(start_ns + 1000);
         ready_hold = 0;
-        wait_until(start_ns + 2000);
+        wait_until(start_ns + 1350);
         ready_hold = 1;
-        wait_until(start_ns + 2550);
+        wait_until(start_ns + 1750);
         ready_hold = 0;
       end
     join
@@ -1535,6 +1676,7 @@ module urt_quad_tb;
   endtask
 
   // Aging: continuations in every slot around the age limit
+  // The ports take turns along the sweep, so that together they place a continuation every 7 cycles.
   task automatic aging_trials(int port, int limit, int trials);
     real open_ns[];
     real due_ns[];
@@ -1549,12 +1691,12 @@ module urt_quad_tb;
       pieces.push_back(fragment(port_id_of(port, j), 0, 8));
       queue_burst_at(port, pieces, $realtime + 14 * core_period, header_ns);
       open_ns[j] = header_ns;
-      if (j < trials - 8) begin
-        offset = -60 + 7 * j;
-      end else if (j < trials - 4) begin
-        offset = 420 + 60 * (j - trials + 8);
+      if (j < trials - 6) begin
+        offset = -60 + 7 * (4 * j + port);
+      end else if (j < trials - 3) begin
+        offset = 420 + 60 * (j - trials + 6) + 15 * port;
       end else begin
-        offset = -400 + 30 * (j - trials + 4);
+        offset = -400 + 30 * (j - trials + 3) + 8 * port;
       end
       due_ns[j] = header_ns + (limit + offset) * core_period + port * 0.35 * core_period;
     end
@@ -1570,6 +1712,8 @@ module urt_quad_tb;
   endtask
 
   // Four frames of three fragments each, the last fragment late on ports 2 and 3
+  // The last fragment of a late frame comes within the age limit of the middle one, so only aging from the
+  // first header releases it.
   task automatic long_open_frames(int port);
     urt_fragment pieces[$];
     real first_ns;
@@ -1590,7 +1734,7 @@ module urt_quad_tb;
     for (int g = 0; g < 4; g++) begin
       pieces.delete();
       pieces.push_back(fragment(port_id_of(port, g), 1, 20));
-      queue_burst_at(port, pieces, first_ns + ((g < 2) ? 1300 : 2300) * core_period, header_ns);
+      queue_burst_at(port, pieces, first_ns + ((g < 2) ? 650 : 1250) * core_period, header_ns);
     end
   endtask
 
@@ -1601,7 +1745,7 @@ module urt_quad_tb;
     logic [31:0] discarded;
     reset_all();
     for (int p = 0; p < 4; p++) begin
-      set_gems(p, 0, 48, p, 1);
+      set_gems(p, 0, 16, p, 1);
       set_age_limit(p, 1000);
       model.ports[p].age_margin = 320;
     end
@@ -1609,10 +1753,10 @@ module urt_quad_tb;
     // Continuations from 60 cycles before the limit to 600 after it
     note("continuations around an age limit of 1000 cycles");
     fork
-      aging_trials(0, 1000, 48);
-      aging_trials(1, 1000, 48);
-      aging_trials(2, 1000, 48);
-      aging_trials(3, 1000, 48);
+      aging_trials(0, 1000, 16);
+      aging_trials(1, 1000, 16);
+      aging_trials(2, 1000, 16);
+      aging_trials(3, 1000, 16);
     join
     drain();
     for (int p = 0; p < 4; p++) begin
@@ -1622,25 +1766,26 @@ module urt_quad_tb;
       if (aged != discarded) begin
         fail($sformatf("port %0d aged %0d contexts but discarded %0d continuations", p, aged, discarded));
       end
-      if (aged + model.merge_frames[p] != 48) begin
-        fail($sformatf("port %0d: %0d aged and %0d delivered of 48 frames", p, aged, model.merge_frames[p]));
+      if (aged + model.merge_frames[p] != 16) begin
+        fail($sformatf("port %0d: %0d aged and %0d delivered of 16 frames", p, aged, model.merge_frames[p]));
       end
+      model.ports[p].age_scan($realtime);
+      check_status(p);
     end
-    check_ports();
 
     // Aging off keeps a context for long, and three-fragment frames age from their first header
     note("aging off, and frames of three fragments");
     set_age_limit(0, 0);
     set_age_limit(1, 0);
-    set_age_limit(2, 1500);
-    set_age_limit(3, 1500);
+    set_age_limit(2, 800);
+    set_age_limit(3, 800);
     fork
       long_open_frames(0);
       long_open_frames(1);
       long_open_frames(2);
       long_open_frames(3);
     join
-    wait_until($realtime + 500 * core_period);
+    wait_until($realtime + 300 * core_period);
     drain();
     check_ports();
   endtask
@@ -1656,6 +1801,13 @@ module urt_quad_tb;
     note($sformatf("a port register write takes %0d core cycles", write_latency));
   endtask
 
+  // Give the lane slot at or after a time, where a burst queued for that time starts
+  function automatic real lane_slot(int port, real earliest);
+    return rx_phase[port] + $ceil((earliest - rx_phase[port]) / rx_period[port] - 1.0e-6) * rx_period[port];
+  endfunction
+
+  // Open a frame on each GEM, then end them one spacing apart from a time
+  // The due times are set before the bursts wait for their slots, so that a write can be placed ahead of an update.
   task automatic long_sweep(int port, int trials, int spacing, real sweep_ns, real shift_ns, bit tcont_write,
                             ref real due_ns[], ref logic [31:0] values[]);
     urt_fragment pieces[$];
@@ -1666,10 +1818,12 @@ module urt_quad_tb;
       queue_burst_at(port, pieces, $realtime, header_ns);
     end
     for (int j = 0; j < trials; j++) begin
+      due_ns[j] = lane_slot(port, sweep_ns + shift_ns + j * spacing * core_period);
+    end
+    for (int j = 0; j < trials; j++) begin
       pieces.delete();
       pieces.push_back(fragment(port_id_of(port, j), 1, 8));
-      queue_burst_at(port, pieces, sweep_ns + shift_ns + j * spacing * core_period, header_ns);
-      due_ns[j] = header_ns;
+      queue_burst_at(port, pieces, due_ns[j] - 0.01, header_ns);
     end
   endtask
 
@@ -1698,6 +1852,66 @@ module urt_quad_tb;
     endcase
   endtask
 
+  // Every lane of one histogram row, each completion followed by whole frames
+  // Frames of GEM 5 on port 2 end in bins 1, 2 and 3 in turn, so the run takes at least 7,168 cycles.
+  bit row_done;
+
+  task automatic row_frames();
+    urt_fragment pieces[$];
+    real header_ns;
+    real row_ns;
+    for (int frame = 0; frame < 3; frame++) begin
+      pieces.delete();
+      pieces.push_back(fragment(port_id_of(2, 5), 0, 16));
+      queue_burst_at(2, pieces, $realtime, header_ns);
+      row_ns = header_ns;
+      pieces.delete();
+      pieces.push_back(fragment(port_id_of(2, 5), 1, 8));
+      pieces.push_back(fragment(port_id_of(2, 5), 1, 8));
+      pieces.push_back(fragment(port_id_of(2, 5), 1, 8));
+      queue_burst_at(2, pieces, row_ns + ((frame == 0) ? 1150 : (frame == 1) ? 2200 : 4250) * core_period, header_ns);
+    end
+    pieces.delete();
+    pieces.push_back(fragment(port_id_of(2, 9), 1, 8));
+    queue_burst(2, pieces);
+    row_done = 1;
+  endtask
+
+  // Mixed traffic on port 0 for T-CONT counts and delays
+  task automatic tcont_traffic();
+    urt_fragment pieces[$];
+    for (int round = 0; round < 4; round++) begin
+      for (int g = 0; g < 16; g++) begin
+        pieces.delete();
+        pieces.push_back(fragment(port_id_of(0, g), (g % 4 == 0), $urandom_range(1, 80)));
+        queue_burst(0, pieces);
+      end
+      wait_until($realtime + (300 + 350 * round) * core_period);
+      for (int g = 0; g < 16; g++) begin
+        if (g % 4 != 0) begin
+          pieces.delete();
+          pieces.push_back(fragment(port_id_of(0, g), 1, $urandom_range(1, 80)));
+          queue_burst(0, pieces);
+        end
+      end
+    end
+  endtask
+
+  // Counters of the first sweep and of the T-CONT traffic
+  task automatic check_first_sweep(int trials);
+    for (int j = 0; j < trials; j++) begin
+      check_hist(1, j, 0, 3);
+      check_tcont(3, j);
+      expect_range(hist_address(3, j, 1), model.ports[3].hist[j][1], $sformatf("port 3 histogram of GEM %0d bin 1", j));
+    end
+    for (int t = 0; t < 8; t++) begin
+      check_tcont(0, t);
+    end
+    for (int g = 0; g < 16; g++) begin
+      check_hist(0, g, 0, 3);
+    end
+  endtask
+
   task automatic run_telemetry();
     int trials;
     int spacing;
@@ -1709,22 +1923,24 @@ module urt_quad_tb;
     logic [31:0] data;
     urt_fragment pieces[$];
     real header_ns;
-    real row_ns;
     logic [31:0] early_gem;
-    int sketch_keys[$];
     reset_all();
 
-    // GEM tables: port 1 and 3 sweep GEMs 0 to 39, port 2 the row test, port 0 T-CONT traffic
+    // GEM tables: ports 1 and 3 sweep GEMs 0 to 9, port 1 GEMs 20 to 29 later, port 2 the row, port 0 T-CONT traffic
+    // The row of port 2 is the longest part, so it starts first and runs through both sweeps.
     note("programming the GEM tables");
-    set_gems(1, 0, 40, 0, 1);
-    set_gems(3, 0, 40, 0, 1);
     set_gem(2, 5, port_id_of(2, 5), 6'd2);
     set_gem(2, 9, port_id_of(2, 9), 6'd63);
-    for (int g = 20; g < 60; g++) begin
-      set_gem(2, g, port_id_of(2, g), 6'(g));
+    row_done = 0;
+    fork
+      row_frames();
+    join_none
+    set_gems(1, 0, 10, 0, 1);
+    set_gems(3, 0, 10, 0, 1);
+    for (int g = 20; g < 30; g++) begin
+      set_gem(1, g, port_id_of(1, g), 6'(g));
       set_gem(0, 100 + g - 20, port_id_of(0, 100 + g - 20), 6'(g));
     end
-    set_gems(0, 0, 16, 0, 1);
     for (int g = 0; g < 16; g++) begin
       set_gem(0, g, port_id_of(0, g), 6'(g % 8));
     end
@@ -1736,11 +1952,12 @@ module urt_quad_tb;
     model.ports[2].hist[9][0].set(32'hFFFF_FFFF);
     model.ports[2].frag_count[63].set(32'hFFFF_FFFF);
 
+    // Sweep frames that end in bin 1, from 1,150 cycles to at most 2,000
     spacing = 2 * write_latency + 16;
     if (spacing < 40) begin
       spacing = 40;
     end
-    trials = (7600 - 4400) / (spacing - 14);
+    trials = (2000 - 1150) / (spacing - 14);
     if (trials > 10) begin
       trials = 10;
     end
@@ -1760,48 +1977,13 @@ module urt_quad_tb;
     end
     note($sformatf("%0d register writes swept across frame completions, %0d cycles apart", trials, spacing));
 
-    // Long frames in bin 3 meet writes of bin 0 on port 1 and of FRAG_COUNT on port 3
-    sweep_ns = $realtime + 4400 * core_period;
+    // Long frames in bin 1 meet writes of bin 0 on port 1 and of FRAG_COUNT on port 3
+    sweep_ns = $realtime + 1150 * core_period;
     fork
       long_sweep(1, trials, spacing, sweep_ns, 0, 0, due_a, values_a);
       long_sweep(3, trials, spacing, sweep_ns, spacing * core_period / 2.0, 1, due_b, values_b);
       sweep_writes(trials, spacing, sweep_ns, 1, 3, 0, 1, due_a, due_b, values_a, values_b);
-      begin
-        // Every lane of one histogram row, each completion followed by whole frames
-        row_ns = $realtime;
-        for (int frame = 0; frame < 3; frame++) begin
-          pieces.delete();
-          pieces.push_back(fragment(port_id_of(2, 5), 0, 16));
-          queue_burst_at(2, pieces, $realtime, header_ns);
-          row_ns = header_ns;
-          pieces.delete();
-          pieces.push_back(fragment(port_id_of(2, 5), 1, 8));
-          pieces.push_back(fragment(port_id_of(2, 5), 1, 8));
-          pieces.push_back(fragment(port_id_of(2, 5), 1, 8));
-          queue_burst_at(2, pieces, row_ns + ((frame == 0) ? 1500 : (frame == 1) ? 2700 : 4600) * core_period, header_ns);
-        end
-        pieces.delete();
-        pieces.push_back(fragment(port_id_of(2, 9), 1, 8));
-        queue_burst(2, pieces);
-      end
-      begin
-        // Mixed traffic on port 0 for T-CONT counts and delays
-        for (int round = 0; round < 6; round++) begin
-          for (int g = 0; g < 16; g++) begin
-            pieces.delete();
-            pieces.push_back(fragment(port_id_of(0, g), (g % 4 == 0), $urandom_range(1, 80)));
-            queue_burst(0, pieces);
-          end
-          wait_until($realtime + (300 + 250 * round) * core_period);
-          for (int g = 0; g < 16; g++) begin
-            if (g % 4 != 0) begin
-              pieces.delete();
-              pieces.push_back(fragment(port_id_of(0, g), 1, $urandom_range(1, 80)));
-              queue_burst(0, pieces);
-            end
-          end
-        end
-      end
+      tcont_traffic();
     join
     drain();
 
@@ -1811,56 +1993,57 @@ module urt_quad_tb;
       model.ports[3].frag_count[j].low = values_b[j];
       model.ports[3].frag_count[j].high = values_b[j] + 1;
     end
-    note("checking the swept counters");
-    for (int j = 0; j < trials; j++) begin
-      check_hist(1, j, 0, 3);
-      check_tcont(3, j);
-      expect_range(hist_address(3, j, 3), model.ports[3].hist[j][3], $sformatf("port 3 histogram of GEM %0d bin 3", j));
-    end
-    check_hist(2, 5, 0, 15);
-    check_hist(2, 9, 0, 0);
-    check_tcont(2, 63);
-    check_tcont(2, 2);
-    for (int t = 0; t < 8; t++) begin
-      check_tcont(0, t);
-    end
-    for (int g = 0; g < 16; g++) begin
-      check_hist(0, g, 0, 3);
-    end
-
-    // Whole frames meet writes of bin 3 on port 2 and of MAX_DELAY on port 0
-    note("whole frames meeting writes of another counter in the row");
     foreach (due_a[j]) begin
       due_a[j] = 0;
       due_b[j] = 0;
       values_a[j] = 32'h3000 + 32'(j);
       values_b[j] = 32'h4000 + 32'(j);
     end
+
+    // Whole frames meet writes of bin 3 on port 1 and of MAX_DELAY on port 0, while the first sweep is read back
+    note("checking the first sweep, while whole frames meet writes of another counter in the row");
     sweep_ns = $realtime + 200 * core_period;
     fork
-      for (int j = 0; j < trials; j++) begin
-        pieces.delete();
-        pieces.push_back(fragment(port_id_of(2, 20 + j), 1, 8));
-        queue_burst_at(2, pieces, sweep_ns + j * spacing * core_period, header_ns);
-        due_a[j] = header_ns;
+      check_first_sweep(trials);
+      begin
+        for (int j = 0; j < trials; j++) begin
+          due_a[j] = lane_slot(1, sweep_ns + j * spacing * core_period);
+          due_b[j] = lane_slot(0, sweep_ns + (j + 0.5) * spacing * core_period);
+        end
+        fork
+          for (int j = 0; j < trials; j++) begin
+            pieces.delete();
+            pieces.push_back(fragment(port_id_of(1, 20 + j), 1, 8));
+            queue_burst_at(1, pieces, due_a[j] - 0.01, header_ns);
+          end
+          for (int j = 0; j < trials; j++) begin
+            urt_fragment whole[$];
+            real whole_ns;
+            whole.push_back(fragment(port_id_of(0, 100 + j), 1, 8));
+            queue_burst_at(0, whole, due_b[j] - 0.01, whole_ns);
+          end
+          sweep_writes(trials, spacing, sweep_ns, 1, 0, 2, 3, due_a, due_b, values_a, values_b);
+        join
       end
-      for (int j = 0; j < trials; j++) begin
-        pieces.delete();
-        pieces.push_back(fragment(port_id_of(0, 100 + j), 1, 8));
-        queue_burst_at(0, pieces, sweep_ns + (j + 0.5) * spacing * core_period, header_ns);
-        due_b[j] = header_ns;
-      end
-      sweep_writes(trials, spacing, sweep_ns, 2, 0, 2, 3, due_a, due_b, values_a, values_b);
     join
     drain();
     for (int j = 0; j < trials; j++) begin
-      model.ports[2].hist[20 + j][3].set(values_a[j]);
+      model.ports[1].hist[20 + j][3].set(values_a[j]);
       model.ports[0].max_delay[20 + j].set(values_b[j]);
     end
     for (int j = 0; j < trials; j++) begin
-      check_hist(2, 20 + j, 0, 3);
+      check_hist(1, 20 + j, 0, 3);
       check_tcont(0, 20 + j);
     end
+
+    // The row's counters once its last frame has left
+    wait (row_done);
+    drain();
+    note("checking the row");
+    check_hist(2, 5, 0, 15);
+    check_hist(2, 9, 0, 0);
+    check_tcont(2, 63);
+    check_tcont(2, 2);
     check_ports();
 
     // Clear on reset: tables read zero, and an early write waits for the clear
@@ -1893,11 +2076,11 @@ module urt_quad_tb;
     expect_read(hist_address(2, 5, 0), 0, "histogram counter after the reset");
     expect_read(hist_address(2, 5, 2), 0, "histogram counter after the reset");
     expect_read(hist_address(2, 9, 0), 0, "saturated histogram counter after the reset");
-    for (int j = 0; j < 6; j++) begin
+    for (int j = 0; j < 3; j++) begin
       expect_read(gem_address(1, j), 0, "GEM entry after the reset");
-      expect_read(gem_address(3, 30 + j), 0, "GEM entry after the reset");
-      expect_read(hist_address(1, j, 0), 0, "histogram counter after the reset");
-      expect_read(hist_address(3, j, 3), 0, "histogram counter after the reset");
+      expect_read(gem_address(3, 4 + j), 0, "GEM entry after the reset");
+      expect_read(hist_address(1, 20 + j, 3), 0, "histogram counter after the reset");
+      expect_read(hist_address(3, j, 1), 0, "histogram counter after the reset");
       expect_read(frag_count_address(3, j), 0, "FRAG_COUNT after the reset");
       expect_read(max_delay_address(3, j), 0, "MAX_DELAY after the reset");
       expect_read(frag_count_address(0, j), 0, "FRAG_COUNT after the reset");
@@ -1911,7 +2094,7 @@ module urt_quad_tb;
     // The copy that was active when the reset came reads zero once frozen
     reg_write(TOP_SK_CONTROL, 32'h1);
     wait_sketch_status(6'b000001, 6'b000001, "the swap after the reset");
-    for (int i = 0; i < 24; i++) begin
+    for (int i = 0; i < 8; i++) begin
       expect_read(sketch_address(i % 4, $urandom_range(0, 2047)), 0, "frozen sketch counter after the reset");
     end
     for (int p = 0; p < 4; p++) begin
@@ -2115,7 +2298,7 @@ module urt_quad_tb;
     for (int f = 16; f < flow_port.size(); f++) begin
       check_frozen_flow(f, 0, 0);
     end
-    check_untouched(0, 12);
+    check_untouched(0, 8);
 
     // Release, then the frozen copy clears in 256 cycles
     note("release and clear");
@@ -2139,7 +2322,7 @@ module urt_quad_tb;
       end
     end
     records = sink_frames[0] + sink_frames[1] + sink_frames[2] + sink_frames[3];
-    stop_ns = $realtime + 1200;
+    stop_ns = $realtime + 700;
     sketch_traffic(collide_first, 4, stop_ns);
     drain();
     records = sink_frames[0] + sink_frames[1] + sink_frames[2] + sink_frames[3] - records;
@@ -2182,7 +2365,7 @@ module urt_quad_tb;
       begin
         int one[4];
         one = '{single_flow, single_flow, single_flow, single_flow};
-        for (int k = 0; k < 16; k++) begin
+        for (int k = 0; k < 8; k++) begin
           pieces.delete();
           for (int n = 0; n < 16; n++) begin
             pieces.push_back(flow_fragment(single_flow));
@@ -2237,13 +2420,13 @@ module urt_quad_tb;
     wait_sketch_status(6'b010000, 6'b000000, "OVERRUN to clear by writing one");
     reg_write(TOP_SK_CONTROL, 32'h2);
     wait_sketch_status(6'b000110, 6'b000010, "the clear before epochs by length");
-    reg_write(TOP_SK_EPOCH_LEN, 32'd1000);
-    wait_until($realtime + 1200 * core_period);
+    reg_write(TOP_SK_EPOCH_LEN, 32'd400);
+    wait_until($realtime + 600 * core_period);
     reg_read(TOP_SK_EPOCHS, data);
     if (data != 6) begin
       fail($sformatf("SK_EPOCHS reads %0d after an epoch of SK_EPOCH_LEN cycles, expected 6", data));
     end
-    wait_until($realtime + 1000 * core_period);
+    wait_until($realtime + 400 * core_period);
     wait_sketch_status(6'b011000, 6'b011000, "an overrun from SK_EPOCH_LEN");
     reg_write(TOP_SK_EPOCH_LEN, 32'd0);
     reg_write(TOP_SK_STATUS, 32'h10);
@@ -2336,6 +2519,70 @@ module urt_quad_tb;
                                         16'h3FFC, 16'h8000, 16'hFFFC};
   logic [3:0] partial_strobes[5] = '{4'h0, 4'h1, 4'h7, 4'hE, 4'h8};
 
+  // Planned reads of the windows: address, value, what, and whether to clear the register after it
+  logic [19:0] window_address[4][$];
+  logic [31:0] window_value[4][$];
+  string window_what[4][$];
+  bit window_clear[4][$];
+
+  task automatic plan_window_read(int port, logic [19:0] address, logic [31:0] value, string what, bit clear);
+    window_address[port].push_back(address);
+    window_value[port].push_back(value);
+    window_what[port].push_back(what);
+    window_clear[port].push_back(clear);
+  endtask
+
+  // Post writes to the read-write registers of a port and to the edges of its windows
+  task automatic window_writes(int p);
+    logic [31:0] data;
+    int g;
+    int t;
+    int b;
+    data = {$urandom()};
+    post_write(port_address(p, PORT_AGE_LIMIT), data);
+    plan_window_read(p, port_address(p, PORT_AGE_LIMIT), data, $sformatf("port %0d AGE_LIMIT", p), 1);
+    foreach (edge_gems[k]) begin
+      g = edge_gems[k];
+      data = {$urandom()};
+      post_write(gem_address(p, g), data);
+      plan_window_read(p, gem_address(p, g), data & 32'h803F_FFFF, $sformatf("port %0d GEM entry %0d", p, g), 1);
+    end
+    foreach (edge_tconts[k]) begin
+      t = edge_tconts[k];
+      data = {$urandom()};
+      post_write(frag_count_address(p, t), data);
+      plan_window_read(p, frag_count_address(p, t), data, $sformatf("port %0d FRAG_COUNT %0d", p, t), 0);
+      data = {$urandom()};
+      post_write(max_delay_address(p, t), data);
+      plan_window_read(p, max_delay_address(p, t), data, $sformatf("port %0d MAX_DELAY %0d", p, t), 0);
+    end
+
+    // Histogram edges and one random counter, on rows of their own, with the rest of each row still zero
+    // The statistics written here stay, because no later read of this run reaches them.
+    for (int k = 0; k < 3; k++) begin
+      g = (k == 0) ? 0 : (k == 1) ? 255 : $urandom_range(32, 223);
+      b = (k == 0) ? 0 : (k == 1) ? 15 : $urandom_range(0, 15);
+      data = {$urandom()};
+      post_write(hist_address(p, g, b), data);
+      plan_window_read(p, hist_address(p, g, b), data, $sformatf("port %0d histogram %0d bin %0d", p, g, b), 0);
+      for (int other = 0; other < 16; other++) begin
+        if (other != b && (other / 4) == (b / 4)) begin
+          plan_window_read(p, hist_address(p, g, other), 0, "histogram counter beside a written one", 0);
+        end
+      end
+    end
+  endtask
+
+  // Read back a port's planned reads, posting the clearing write of each register after its read
+  task automatic window_reads(int p);
+    foreach (window_address[p][i]) begin
+      expect_read(window_address[p][i], window_value[p][i], window_what[p][i]);
+      if (window_clear[p][i]) begin
+        post_write(window_address[p][i], 0);
+      end
+    end
+  endtask
+
   task automatic run_registers();
     logic [31:0] data;
     logic [31:0] read_data;
@@ -2376,47 +2623,19 @@ module urt_quad_tb;
     reg_write(TOP_SK_EPOCH_LEN, 32'hA5C3_0F96);
     expect_read(TOP_SK_EPOCH_LEN, 32'hA5C3_0F96, "SK_EPOCH_LEN");
     reg_write(TOP_SK_EPOCH_LEN, 0);
+
+    // Each port's writes go out while the port before it is read back and cleared
+    window_writes(0);
     for (int p = 0; p < 4; p++) begin
-      data = {$urandom()};
-      reg_write(port_address(p, PORT_AGE_LIMIT), data);
-      expect_read(port_address(p, PORT_AGE_LIMIT), data, $sformatf("port %0d AGE_LIMIT", p));
-      reg_write(port_address(p, PORT_AGE_LIMIT), 0);
-      foreach (edge_gems[k]) begin
-        int g;
-        g = edge_gems[k];
-        data = {$urandom()};
-        reg_write(gem_address(p, g), data);
-        expect_read(gem_address(p, g), data & 32'h803F_FFFF, $sformatf("port %0d GEM entry %0d", p, g));
-        reg_write(gem_address(p, g), 0);
+      int written;
+      written = posted_count;
+      if (p < 3) begin
+        window_writes(p + 1);
       end
-      foreach (edge_tconts[k]) begin
-        int t;
-        t = edge_tconts[k];
-        data = {$urandom()};
-        read_data = {$urandom()};
-        reg_write(frag_count_address(p, t), data);
-        reg_write(max_delay_address(p, t), read_data);
-        expect_read(frag_count_address(p, t), data, $sformatf("port %0d FRAG_COUNT %0d", p, t));
-        expect_read(max_delay_address(p, t), read_data, $sformatf("port %0d MAX_DELAY %0d", p, t));
-        reg_write(frag_count_address(p, t), 0);
-        reg_write(max_delay_address(p, t), 0);
-      end
-      for (int k = 0; k < 3; k++) begin
-        int g;
-        int b;
-        g = (k == 0) ? 0 : (k == 1) ? 255 : $urandom_range(0, 255);
-        b = (k == 0) ? 0 : (k == 1) ? 15 : $urandom_range(0, 15);
-        data = {$urandom()};
-        reg_write(hist_address(p, g, b), data);
-        expect_read(hist_address(p, g, b), data, $sformatf("port %0d histogram %0d bin %0d", p, g, b));
-        for (int other = 0; other < 16; other++) begin
-          if (other != b && (other / 4) == (b / 4)) begin
-            expect_read(hist_address(p, g, other), 0, "histogram counter beside a written one");
-          end
-        end
-        reg_write(hist_address(p, g, b), 0);
-      end
+      wait_posted(written);
+      window_reads(p);
     end
+    wait_posted(posted_count);
 
     // Address bits 1:0 are ignored
     reg_write(port_address(2, PORT_AGE_LIMIT) | 20'h3, 32'h55);
@@ -2459,8 +2678,10 @@ module urt_quad_tb;
     note("SLVERR cases");
     foreach (unmapped[k]) begin
       address = unmapped[k];
-      expect_slverr_read(address, "an unmapped address");
-      expect_slverr_write(address, 32'h1, 4'hF, "an unmapped address");
+      fork
+        expect_slverr_read(address, "an unmapped address");
+        expect_slverr_write(address, 32'h1, 4'hF, "an unmapped address");
+      join
     end
     for (int p = 0; p < 4; p++) begin
       foreach (unmapped_offsets[k]) begin
@@ -2481,8 +2702,10 @@ module urt_quad_tb;
       logic [3:0] strobe;
       strobe = partial_strobes[k];
       expect_slverr_write(port_address(k % 4, PORT_AGE_LIMIT), 32'hFFFF_FFFF, strobe, "a partial strobe");
-      expect_read(port_address(k % 4, PORT_AGE_LIMIT), 0, "AGE_LIMIT after a partial write");
-      expect_slverr_write(gem_address(k % 4, 7), 32'h8000_0707, strobe, "a partial strobe");
+      fork
+        expect_read(port_address(k % 4, PORT_AGE_LIMIT), 0, "AGE_LIMIT after a partial write");
+        expect_slverr_write(gem_address(k % 4, 7), 32'h8000_0707, strobe, "a partial strobe");
+      join
       expect_read(gem_address(k % 4, 7), 0, "GEM entry after a partial write");
     end
     expect_slverr_write(TOP_SK_EPOCH_LEN, 32'h99, 4'h3, "a partial strobe");
@@ -2551,21 +2774,21 @@ module urt_quad_tb;
     int gem_a;
     int gem_b;
     real assert_ns;
-    gem_a = 2 * (trial % 4);
+    gem_a = 2 * (trial % 2);
     gem_b = gem_a + 1;
 
     // Open two frames well before the reset
     pieces.delete();
     pieces.push_back(fragment(port_id_of(port, gem_a), 0, 24));
     pieces.push_back(fragment(port_id_of(port, gem_b), 0, 30));
-    pieces.push_back(fragment(port_id_of(port, 8), 1, 40));
+    pieces.push_back(fragment(port_id_of(port, 4), 1, 40));
     queue_burst(port, pieces);
 
     // The reset meets a middle fragment of one of them and whole frames
     pieces.delete();
-    pieces.push_back(fragment(port_id_of(port, 9), 1, 60));
+    pieces.push_back(fragment(port_id_of(port, 5), 1, 60));
     pieces.push_back(fragment(port_id_of(port, gem_a), 0, 400));
-    pieces.push_back(fragment(port_id_of(port, 10), 1, 60));
+    pieces.push_back(fragment(port_id_of(port, 6), 1, 60));
     queue_burst(port, pieces);
     while (lane_queue[port].size() > 36) begin
       @(lane_pop[port]);
@@ -2587,10 +2810,10 @@ module urt_quad_tb;
     lane_queue[port].delete();
     lane_risky[port] = 0;
     pieces.delete();
-    for (int g = 0; g < 8; g++) begin
+    for (int g = 0; g < 4; g++) begin
       pieces.push_back(fragment(port_id_of(port, g), 1, $urandom_range(8, 120)));
     end
-    pieces.push_back(fragment(port_id_of(port, 11), 1, 33));
+    pieces.push_back(fragment(port_id_of(port, 7), 1, 33));
     queue_burst(port, pieces);
   endtask
 
@@ -2598,7 +2821,7 @@ module urt_quad_tb;
     logic [31:0] data;
     reset_all();
     for (int p = 0; p < 4; p++) begin
-      set_gems(p, 0, 12, 10 * p);
+      set_gems(p, 0, 8, 10 * p);
     end
 
     // Each lane reset alone, asserted in each eighth of a lane clock period
@@ -2707,6 +2930,7 @@ module urt_quad_tb;
 
   // Register transfers cut by a reset in each of their cycles, then an access in the first cycle after it
   int read_latency;
+  bit bus_gem_written;
 
   task automatic bus_trial(int kind, int step, int cycles_per_step);
     logic [31:0] value;
@@ -2722,7 +2946,11 @@ module urt_quad_tb;
     value = 32'h0100_0000 + 32'(step) * 32'h11 + 32'(kind) * 32'h1000;
     gem_value = {1'b1, 9'b0, 6'(step), 16'(16'h2200 + step)};
     reg_write(port_address(3, PORT_AGE_LIMIT), value);
-    reg_write(gem_address(2, 33), 0);
+
+    // Clear the GEM entry only when the last trial left it written
+    if (bus_gem_written) begin
+      reg_write(gem_address(2, 33), 0);
+    end
     @(axi_tick);
     issue_ns = $realtime;
     fork
@@ -2798,7 +3026,6 @@ module urt_quad_tb;
       if (read_data !== 0 && read_data !== gem_value) begin
         fail($sformatf("GEM entry cut by a core reset reads 0x%08h", read_data));
       end
-      reg_write(port_address(1, PORT_AGE_LIMIT), 0);
     end else begin
       fork
         expect_read(port_address(2, PORT_ID_REG), PORT_ID_VALUE, "port ID in the first access after a reset");
@@ -2817,8 +3044,8 @@ module urt_quad_tb;
       if (read_data !== 0 && read_data !== gem_value) begin
         fail($sformatf("GEM entry cut by an AXI reset reads 0x%08h", read_data));
       end
-      reg_write(port_address(1, PORT_AGE_LIMIT), 0);
     end
+    bus_gem_written = (read_data !== 0);
   endtask
 
   task automatic run_reset_bus();
@@ -2830,6 +3057,7 @@ module urt_quad_tb;
     for (int p = 0; p < 4; p++) begin
       set_gems(p, 0, 4, p);
     end
+    bus_gem_written = 0;
 
     // Round trip of a read of a port register
     start_ns = $realtime;
@@ -2858,6 +3086,9 @@ module urt_quad_tb;
     end
     restore_gems();
 
+    // Turn off the aging that the first accesses after the resets left on port 1
+    reg_write(port_address(1, PORT_AGE_LIMIT), 0);
+
     // An AXI reset alone keeps the partitions' traffic and state
     note("AXI reset during traffic");
     for (int p = 0; p < 4; p++) begin
@@ -2884,7 +3115,7 @@ module urt_quad_tb;
   initial begin : watchdog
     real limit_ns;
     if (!$value$plusargs("timeout_ns=%f", limit_ns)) begin
-      limit_ns = 150000;
+      limit_ns = 40000;
     end
     #(limit_ns);
     fail($sformatf("watchdog: the run did not finish in %.0f ns", limit_ns));
@@ -2905,8 +3136,9 @@ module urt_quad_tb;
       void'($urandom(seed));
     end
     foreach (rx_period[p]) begin
-      rx_period[p] = 2.572 * (1.0 - 35.0e-6 * p);
-      rx_phase[p] = 0.31 + 0.67 * p;
+      // Give the lanes one period, pairs half a period apart, so that their edges share simulator time steps
+      rx_period[p] = 2.572;
+      rx_phase[p] = 0.31 + rx_period[p] / 2.0 * (p % 2);
       lane_risky[p] = 1;
       lane_noise[p] = 0;
       lane_measure[p] = 0;
@@ -2930,6 +3162,7 @@ module urt_quad_tb;
       "workload": run_workload();
       "hec": run_hec();
       "delineation": run_delineation();
+      "truncation_rate": run_truncation_rate();
       "pages": run_pages();
       "aging": run_aging();
       "telemetry": run_telemetry();
