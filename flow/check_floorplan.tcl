@@ -363,11 +363,11 @@ if {$stage eq "place"} {
       while {$net ne "NULL" && $net ne $enable_net} {
         set driver [$net getFirstOutput]
         set kind [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
-        if {![regexp {^(BUF|INV)} $kind -> cell]} {
+        if {![regexp {^(BUF|INV|CKINVDC)} $kind -> cell]} {
           set net NULL
           break
         }
-        if {$cell eq "INV"} {
+        if {$cell ne "BUF"} {
           incr inversions
         }
         set net [[[$driver getInst] findITerm A] getNet]
