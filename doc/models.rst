@@ -200,7 +200,13 @@ The models had to settle these points, which the specification should state:
    does the cancel need no condition beyond the fragment register.
 #. A truncation takes a word slot of its own (``EV_TRUNC``), ahead of the
    header that ended the fragment, so that the header's match sees the freed
-   context and the discard bit.
+   context and the discard bit. The RTL has since dropped that slot: with it,
+   allocations of two words cut in a row arrive faster than the port drains
+   them, and the lane FIFO overflowed. The header that cuts a fragment now ends
+   it in its own match cycle, the released context is masked out of the match,
+   and an age check due in that cycle waits for the next empty slot. The
+   context pipeline model still gives the truncation its own slot and has not
+   been run on the new rule.
 #. Only headers match Port-IDs. Data words and truncations address the context
    held in the fragment register from the header's update to the update of
    the fragment's last word or truncation.

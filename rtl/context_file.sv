@@ -268,13 +268,18 @@ module context_file
   end
 
   // Register the Port-ID match
+  // A header that ends the fragment in progress releases that fragment's entry
+  // in its match cycle, so the entry is masked out of the match.
   logic [CONTEXTS-1:0] hit_pending;
+  logic [CONTEXTS-1:0] cut_entry;
+  logic                header_cuts;
+  logic                age_commit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       hit_pending <= '0;
     end else if (header_issue) begin
-      hit_pending <= entry_match;
+      hit_pending <= entry_match & ~cut_entry;
     end else begin
       hit_pending <= '0;
     end
@@ -302,15 +307,15 @@ module context_file
   always_ff @(posedge clk) begin
     if (rst) begin
       age_select <= {{(CONTEXTS-1){1'b0}}, 1'b1};
-    end else if (commit_age) begin
+    end else if (age_commit) begin
       age_select <= {age_select[CONTEXTS-2:0], age_select[CONTEXTS-1]};
     end
   end
 
   // Take the registered match as the hit
-  // An entry released in the match cycle can only be an aged one, and its
-  // release marks the discard map, which the header reads in this cycle and
-  // which overrides the hit.
+  // Besides the masked one, an entry released in the match cycle can only be
+  // an aged one, and its release marks the discard map, which the header reads
+  // in this cycle and which overrides the hit.
   logic                hit_any;
   logic [CONTEXTS-1:0] read_select;
 
@@ -479,7 +484,7 @@ module context_file
     step_last <= event_last;
     step_hash_row <= accept && (row_done || frame_ends) && (frame_bytes[13:4] == 10'd0);
     step_bytes_next <= frame_bytes + {10'd0, event_bytes};
-    step_pages <= pages_of(frame_bytes);
+    step_pages <= pages_of(data_accept ? step_bytes_next : frame_bytes);
   end
 
   // Commit a data word
@@ -507,11 +512,22 @@ module context_file
 
   assign hash_next = frame_hash ^ (step_hash_row ? row_hash : 44'd0);
 
+  // End the fragment in progress at a truncation or at the next header
+  // The header ends it in its match cycle, ahead of its read, and takes the
+  // place of an age check that would commit in that cycle. The check is
+  // repeated at the next one.
+  logic truncate;
+
+  assign header_cuts = header_issue && frame_active;
+  assign truncate = commit_trunc || header_cuts;
+  assign cut_entry = keeping && frame_has_entry ? frame_entry : '0;
+  assign age_commit = commit_age && !header_cuts;
+
   // Drop the frame in progress
   logic frame_drop;
   logic frame_release;
 
-  assign frame_drop = (commit_data && step_refuse) || (commit_trunc && keeping);
+  assign frame_drop = (commit_data && step_refuse) || (truncate && keeping);
   assign frame_release = (frame_drop || data_complete) && frame_has_entry;
 
   // Decide a header
@@ -542,7 +558,7 @@ module context_file
     || (frame_active && |(frame_entry & age_select))
     || (read_header && |(hit_pending & age_select))
     || !(|(entry_valid & age_select));
-  assign age_release = commit_age && age_expired && !age_cancel;
+  assign age_release = age_commit && age_expired && !age_cancel;
 
   // Write the entries
   assign open_select = (header_alloc ? header_select : '0)
@@ -571,7 +587,7 @@ module context_file
         if (step_last) begin
           frame_active <= 1'b0;
         end
-      end else if (commit_trunc) begin
+      end else if (truncate) begin
         frame_active <= 1'b0;
         frame_keep <= 1'b0;
       end
@@ -616,7 +632,7 @@ module context_file
   assign discard_set = header_context_drop || (frame_drop && !frame_last_fragment) || age_release;
   assign discard_clear = header_discard_drop && event_lf;
   assign discard_write = discard_set || discard_clear;
-  assign discard_index = commit_age ? latched_port_low : (commit_header ? event_port_id[7:0] : frame_port_id[7:0]);
+  assign discard_index = age_commit ? latched_port_low : (commit_header ? event_port_id[7:0] : frame_port_id[7:0]);
 
   for (genvar g = 0; g < DISCARD_GROUPS; g++) begin : g_discard
     urt_icg u_discard_icg (
@@ -687,7 +703,7 @@ module context_file
   assign holding_take = data_alloc && !frame_has_pages;
   assign open_pages_take = data_alloc && frame_has_entry && !step_complete;
   assign open_pages_give = frame_release || age_release;
-  assign open_pages_amount = commit_age ? pages_of(latched_bytes) : step_pages;
+  assign open_pages_amount = age_commit ? pages_of(latched_bytes) : step_pages;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -720,8 +736,8 @@ module context_file
       cd_valid <= data_complete || (frame_drop && frame_has_pages) || age_release;
       cd_drop <= !data_complete;
     end
-    cd_head <= commit_age ? latched_head : head_next;
-    cd_bytes <= {2'd0, commit_age ? latched_bytes : (step_complete ? step_bytes_next : frame_bytes)};
+    cd_head <= age_commit ? latched_head : head_next;
+    cd_bytes <= {2'd0, age_commit ? latched_bytes : (step_complete ? step_bytes_next : frame_bytes)};
     cd_port_id <= frame_port_id;
     cd_tcont <= frame_tcont;
     cd_hash <= hash_next;
@@ -766,7 +782,7 @@ module context_file
       cnt_drop_context <= header_context_drop;
       cnt_drop_page <= commit_data && step_refuse && !step_queue_full && !step_cap_full;
       cnt_drop_cap <= commit_data && step_refuse && !step_queue_full && step_cap_full;
-      cnt_drop_trunc <= commit_trunc && keeping;
+      cnt_drop_trunc <= truncate && keeping;
       cnt_drop_aged <= age_release;
       cnt_drop_discard <= header_discard_drop;
       cnt_drop_queue <= commit_data && step_refuse && step_queue_full;
@@ -789,8 +805,8 @@ module context_file
   // Check the event spacing and the fragment order
   assert property (@(posedge clk) disable iff (rst || !checks_armed) gt_valid |-> !$past(gt_valid) && !$past(gt_valid, 2))
     else $error("context_file: events closer than one word slot");
-  assert property (@(posedge clk) disable iff (rst || !checks_armed) header_issue |-> !frame_active)
-    else $error("context_file: header while a fragment is in progress");
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) (gt_valid && gt_kind != EV_HEADER) |-> frame_active)
+    else $error("context_file: data word or truncation outside a fragment");
 
   // Check that each entry opens while free and is released while open
   assert property (@(posedge clk) disable iff (rst || !checks_armed) header_alloc |-> !(|(header_select & entry_valid)))

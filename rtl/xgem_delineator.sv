@@ -170,14 +170,15 @@ module xgem_delineator
   end
 
   // Pop the head or insert a break
-  // A break ends the fragment in progress. When a start of allocation arrives
-  // mid-fragment, the break takes this slot and the word waits for the next,
-  // because the truncation and the new header need a slot each.
+  // A break ends the fragment in progress on an rx reset. A start of
+  // allocation mid-fragment is popped in its own slot and ends the fragment as
+  // it is taken as a header, because a slot of its own for the truncation
+  // would let the lane FIFO overflow when short allocations are cut in a row.
   logic payload_open;
   logic take_break;
 
-  assign take_break = slot_start && (rx_reset || (head_ready && fifo_soa && payload_open));
-  assign fifo_pop = slot_start && head_ready && !rx_reset && !(fifo_soa && payload_open);
+  assign take_break = slot_start && rx_reset;
+  assign fifo_pop = slot_start && head_ready && !rx_reset;
 
   // Register the popped word
   logic        word_valid;
@@ -327,7 +328,7 @@ module xgem_delineator
       cnt_idle <= 1'b0;
       reject_pulse <= 1'b0;
     end else begin
-      dl_valid <= header_sent || ((decided_payload || decided_break) && payload_open);
+      dl_valid <= header_sent || ((decided_payload || decided_break || decided_header) && payload_open);
       cnt_hec_clean <= decided_header && decided_clean;
       cnt_hec_corr1 <= decided_header && decided_corr1;
       cnt_hec_corr2 <= decided_header && decided_corr2;
@@ -336,8 +337,11 @@ module xgem_delineator
     end
   end
 
+  // Send a start of allocation mid-fragment as a truncation when it sends no
+  // header. A header that arrives mid-fragment ends the fragment in the
+  // context file.
   always_ff @(posedge clk) begin
-    if (decided_header) begin
+    if (header_sent) begin
       dl_kind <= EV_HEADER;
     end else if (decided_payload) begin
       dl_kind <= EV_DATA;
