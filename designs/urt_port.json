@@ -63,7 +63,7 @@
     "instance": "dut.u_port0",
     "inc": [],
     "data": [],
-    "seconds": 43,
+    "seconds": 32,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -102,7 +102,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 43,
+    "seconds": 32,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -975,6 +975,12 @@ module urt_quad_tb;
     expect_read(port_address(port, PORT_STATUS), model.ports[port].status_idle(), $sformatf("port %0d STATUS", port));
   endtask
 
+  task automatic check_statuses();
+    for (int p = 0; p < 4; p++) begin
+      check_status(p);
+    end
+  endtask
+
   task automatic check_merge();
     for (int p = 0; p < 4; p++) begin
       expect_read(TOP_MERGE_FRAMES + 20'(4 * p), 32'(model.merge_frames[p]), $sformatf("MERGE_FRAMES of port %0d", p));
@@ -1545,85 +1551,91 @@ module urt_quad_tb;
     real start_ns;
     logic [31:0] data;
     reset_all();
-    set_gems(0, 0, 64, 0, 1);
-    for (int p = 1; p < 4; p++) begin
-      set_gems(p, 0, 4, 8 * p);
-    end
 
+    // Every port takes the same load, and each frame starts once its GEM is written
+    // GEM g of port p is on T-CONT 4p + g mod 4, so the largest delay of every context shows in a few T-CONTs.
+    note("every context open on every port, three pages each");
     // Open a frame of three pages in every context, with one byte in the third page to keep the lane short
-    note("every context open, three pages each");
-    for (int g = 0; g < CONTEXTS; g++) begin
-      pieces.push_back(fragment(port_id_of(0, g), 0, 129));
-      if (pieces.size() == 8) begin
-        queue_burst(0, pieces);
-        pieces.delete();
+    for (int g = 0; g < 63; g++) begin
+      for (int p = 0; p < 4; p++) begin
+        set_gem(p, g, port_id_of(p, g), 6'(4 * p + g % 4));
+        if (g < CONTEXTS) begin
+          pieces.delete();
+          pieces.push_back(fragment(port_id_of(p, g), 0, 129));
+          queue_burst(p, pieces);
+        end
       end
     end
-    if (pieces.size() > 0) begin
-      queue_burst(0, pieces);
-    end
     drain();
-    check_status(0);
+    check_statuses();
 
     // One more open frame finds no context
     note("context exhaustion");
-    pieces.delete();
-    pieces.push_back(fragment(port_id_of(0, CONTEXTS), 0, 40));
-    queue_burst(0, pieces);
-    pieces.delete();
-    pieces.push_back(fragment(port_id_of(0, CONTEXTS), 1, 40));
-    queue_burst(0, pieces);
-
-    // Grow six open frames until open frames hold the cap of 192 pages
-    for (int g = 1; g <= (OPEN_PAGE_CAP - 3 * CONTEXTS) / 4; g++) begin
+    for (int p = 0; p < 4; p++) begin
       pieces.delete();
-      pieces.push_back(fragment(port_id_of(0, g), 0, 256));
-      queue_burst(0, pieces);
+      pieces.push_back(fragment(port_id_of(p, CONTEXTS), 0, 40));
+      queue_burst(p, pieces);
+      pieces.delete();
+      pieces.push_back(fragment(port_id_of(p, CONTEXTS), 1, 40));
+      queue_burst(p, pieces);
+
+      // Grow six open frames until open frames hold the cap of 192 pages
+      for (int g = 1; g <= (OPEN_PAGE_CAP - 3 * CONTEXTS) / 4; g++) begin
+        pieces.delete();
+        pieces.push_back(fragment(port_id_of(p, g), 0, 256));
+        queue_burst(p, pieces);
+      end
     end
     drain();
-    check_status(0);
+    check_statuses();
 
     // Whole frames on other GEMs still get pages from the reserve
     note("whole frames beside the open frames");
-    for (int g = 57; g < 59; g++) begin
-      pieces.delete();
-      pieces.push_back(fragment(port_id_of(0, g), 1, 1518));
-      queue_burst(0, pieces);
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 57; g < 59; g++) begin
+        pieces.delete();
+        pieces.push_back(fragment(port_id_of(p, g), 1, 1518));
+        queue_burst(p, pieces);
+      end
     end
     drain();
-    pieces.delete();
-    pieces.push_back(fragment(port_id_of(0, 61), 1, 4097));
-    queue_burst(0, pieces);
-    queue_idle(0, 64);
-    pieces.delete();
-    pieces.push_back(fragment(port_id_of(0, 62), 1, 100));
-    queue_burst(0, pieces);
+    for (int p = 0; p < 4; p++) begin
+      pieces.delete();
+      pieces.push_back(fragment(port_id_of(p, 61), 1, 4097));
+      queue_burst(p, pieces);
+      queue_idle(p, 64);
+      pieces.delete();
+      pieces.push_back(fragment(port_id_of(p, 62), 1, 100));
+      queue_burst(p, pieces);
+    end
     drain();
-    check_status(0);
+    check_statuses();
 
     // Open frames that need a page at the cap drop themselves
     note("open frames past the cap");
-    pieces.delete();
-    pieces.push_back(fragment(port_id_of(0, 0), 0, 120));
-    queue_burst(0, pieces);
-    for (int g = 7; g < 11; g++) begin
+    for (int p = 0; p < 4; p++) begin
       pieces.delete();
-      pieces.push_back(fragment(port_id_of(0, g), 0, 64));
-      queue_burst(0, pieces);
-    end
-    pieces.delete();
-    for (int g = 0; g < CONTEXTS; g++) begin
-      pieces.push_back(fragment(port_id_of(0, g), 1, (g % 3 == 0) ? 16 : 100));
-      if (pieces.size() == 6) begin
-        queue_burst(0, pieces);
+      pieces.push_back(fragment(port_id_of(p, 0), 0, 120));
+      queue_burst(p, pieces);
+      for (int g = 7; g < 11; g++) begin
         pieces.delete();
+        pieces.push_back(fragment(port_id_of(p, g), 0, 64));
+        queue_burst(p, pieces);
+      end
+      pieces.delete();
+      for (int g = 0; g < CONTEXTS; g++) begin
+        pieces.push_back(fragment(port_id_of(p, g), 1, (g % 3 == 0) ? 16 : 100));
+        if (pieces.size() == 6) begin
+          queue_burst(p, pieces);
+          pieces.delete();
+        end
+      end
+      if (pieces.size() > 0) begin
+        queue_burst(p, pieces);
       end
     end
-    if (pieces.size() > 0) begin
-      queue_burst(0, pieces);
-    end
     drain();
-    check_status(0);
+    check_statuses();
 
     // Minimum frames behind three jumbo frames, with the stream stalled
     note("minimum frames behind jumbo frames with fs_ready stalls");
@@ -1668,6 +1680,11 @@ module urt_quad_tb;
     join
     drain();
     check_ports();
+    for (int p = 0; p < 4; p++) begin
+      for (int t = 0; t < 4; t++) begin
+        check_tcont(p, 4 * p + t);
+      end
+    end
     reg_read(counter_address(0, C_DROP_QUEUE), data);
     if (data == 0) begin
       fail("port 0 dropped no short frame while the stream was stalled past its queue of 64");
@@ -2168,6 +2185,37 @@ module urt_quad_tb;
     $error("no flow found");
   endfunction
 
+  // A flow that meets a given counter in one row and no other flow's counter in the other rows
+  function automatic void add_shared_flow(int port, int gem, int bytes, int row, int index);
+    logic [7:0] payload[$];
+    int indices[4];
+    bit clash;
+    for (int tries = 0; tries < 200000; tries++) begin
+      payload.delete();
+      for (int b = 0; b < bytes; b++) begin
+        payload.push_back(8'($urandom()));
+      end
+      flow_indices(port, port_id_of(port, gem), payload, indices);
+      clash = indices[row] != index;
+      for (int r = 0; r < 4; r++) begin
+        clash = clash || (r != row && counter_used[r][indices[r]]);
+      end
+      if (!clash) begin
+        for (int r = 0; r < 4; r++) begin
+          counter_used[r][indices[r]] = 1;
+        end
+        flow_port.push_back(port);
+        flow_port_id.push_back(port_id_of(port, gem));
+        flow_bytes.push_back(payload.size());
+        flow_payload.push_back(payload);
+        flow_index.push_back(indices);
+        return;
+      end
+    end
+    $display("BENCH FAIL no flow found for port %0d GEM %0d on a shared counter", port, gem);
+    $error("no flow found");
+  endfunction
+
   function automatic urt_fragment flow_fragment(int flow);
     urt_fragment piece;
     piece = new(flow_port_id[flow], 1);
@@ -2210,6 +2258,16 @@ module urt_quad_tb;
     end
   endtask
 
+  task automatic check_frozen_row(int flow, int copy, int row);
+    logic [31:0] data;
+    string problem;
+    reg_read(sketch_address(row, flow_index[flow][row]), data);
+    problem = model.sketch.check(copy, row, flow_index[flow][row], data);
+    if (problem != "") begin
+      fail(problem);
+    end
+  endtask
+
   task automatic check_untouched(int copy, int count);
     int row;
     int index;
@@ -2231,6 +2289,8 @@ module urt_quad_tb;
     int collide_first[4];
     int single_flow;
     int split_first;
+    int shared_first;
+    int shared_index;
     logic [31:0] data;
     logic [31:0] status;
     logic [31:0] drops;
@@ -2263,6 +2323,13 @@ module urt_quad_tb;
       end
     end
 
+    // One flow of each port on a counter that the four share in row 2
+    shared_first = flow_port.size();
+    do shared_index = $urandom_range(0, 2047); while (counter_used[2][shared_index]);
+    for (int p = 0; p < 4; p++) begin
+      add_shared_flow(p, 6, 8, 2, shared_index);
+    end
+
     // Full line rate on all ports with 2-word frames: no record may be dropped
     note("2-word frames of random flows at full line rate on all ports");
     for (int p = 0; p < 4; p++) begin
@@ -2285,6 +2352,27 @@ module urt_quad_tb;
           end
         end
       end
+      begin
+        // Port 0's shared flow grows the shared counter first, then all four update it in lockstep, so that
+        // each minimum is taken over unequal counters while the update before is still in flight
+        urt_fragment shared_pieces[$];
+        wait_until($realtime + 50);
+        for (int p = 0; p < 4; p++) begin
+          shared_pieces.delete();
+          for (int n = 0; n < 6; n++) begin
+            shared_pieces.push_back(flow_fragment((p == 0) ? shared_first : rate_flows[p] + n));
+          end
+          queue_burst(p, shared_pieces);
+        end
+        for (int n = 0; n < 6; n++) begin
+          wait_until($realtime + 100);
+          for (int p = 0; p < 4; p++) begin
+            shared_pieces.delete();
+            shared_pieces.push_back(flow_fragment(shared_first + p));
+            queue_burst(p, shared_pieces);
+          end
+        end
+      end
     join
     drain();
     expect_read(TOP_SK_DROPS, 0, "SK_DROPS at full line rate with random flows");
@@ -2295,8 +2383,11 @@ module urt_quad_tb;
     for (int f = 0; f < 16; f++) begin
       check_frozen_flow(f, 0, 1);
     end
-    for (int f = 16; f < flow_port.size(); f++) begin
+    for (int f = 16; f < shared_first; f++) begin
       check_frozen_flow(f, 0, 0);
+    end
+    for (int f = shared_first; f < shared_first + 4; f++) begin
+      check_frozen_flow(f, 0, 1);
     end
     check_untouched(0, 8);
 
@@ -2471,12 +2562,25 @@ module urt_quad_tb;
     pieces.delete();
     pieces.push_back(new_piece(flow_port_id[split_first + 2], 1, flow_payload[split_first + 2], 13, 30));
     queue_burst(3, pieces);
+
+    // Lockstep frames of the flows that share a row, now in the other copy
+    wait_lanes_empty();
+    for (int n = 0; n < 8; n++) begin
+      for (int p = 0; p < 4; p++) begin
+        pieces.delete();
+        pieces.push_back(flow_fragment(4 * (n % 4) + p));
+        queue_burst(p, pieces);
+      end
+    end
     drain();
     reg_write(TOP_SK_CONTROL, 32'h1);
     wait_sketch_status(6'b000010, 6'b000000, "the swap after the fragmented frames");
     model.sketch.active = !model.sketch.active;
     for (int f = split_first; f < split_first + 3; f++) begin
       check_frozen_flow(f, !model.sketch.active, 1);
+    end
+    for (int f = 0; f < 16; f++) begin
+      check_frozen_row(f, !model.sketch.active, f / 4);
     end
     check_ports();
   endtask
