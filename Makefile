@@ -1,6 +1,6 @@
 # abbeville-urt build
 
-THREADS := 4
+THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VIEWER := openroad -exit

@@ -97,5 +97,9 @@ scan_port_timing axi_clk [get_ports scan_in_axi] [get_ports scan_out_axi]
 foreach port $ports {
   scan_port_timing rx_clk$port [get_ports "scan_in_rx\[$port\]"] [get_ports "scan_out_rx\[$port\]"] -clock_fall
 }
+
+# Cut scan input setup: the chains shift only in the shift mode, which times it
 set_false_path -setup -from [get_ports scan_in_*]
+
+# Cut scan output setup: the shift mode times it at 250 MHz from each chain's end
 set_false_path -setup -to [get_ports scan_out_*]

@@ -44,8 +44,14 @@ reason = "the chains are stitched by location after the first placement, and the
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.held", "u_core_reset.meta", "u_port*.core_rst_n"]
-reason = "asynchronous reset pin, released through the top's synchronizer and through each partition's own"
+to = ["u_core_reset.held", "u_core_reset.meta"]
+reason = "asynchronous reset pin, released through the top's own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_port*.core_rst_n"]
+reason = "the reset pin goes on to each partition, which releases it through its own synchronizer (its crossings pass in the partition's run)"
 
 [[crossing]]
 scheme = "reset"
@@ -54,10 +60,17 @@ to = ["u_axi_reset.held", "u_axi_reset.meta"]
 reason = "asynchronous reset pin, released through its own synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rx_rst_n*"]
 to = ["u_port*.rx_rst_n"]
-reason = "each port's lane reset goes straight to its partition, which synchronizes it"
+reason = "each port's lane reset goes straight to its partition, which releases it through its own synchronizer (its crossings pass in the partition's run)"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in_rx", "scan_in_core"]
+to = ["u_port*.scan_in_rx", "u_port*.scan_in_core"]
+modes = ["func"]
+reason = "scan inputs pass straight to the partitions' chains; they shift only in the shift mode and are idle in functional operation"
 
 # AXI addresses are word aligned
 [[allow]]
