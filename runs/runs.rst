@@ -98,3 +98,25 @@ adjusted capacity (all with free tracks left).
      - 0
      - 811.94 x 369.09
      - 67%
+   * - `full sign-off <full_signoff.rst>`_
+     - ``urt_port``
+     - GDS, full sign-off
+     - 53,203
+     - +32.8 (``core_clk``, sign-off)
+     - 0
+     - +10.0 (FF)
+     - not recorded
+     - 0
+     - 194.40 x 213.84
+     - 66.9%
+   * - `full sign-off <full_signoff.rst>`_
+     - ``urt_quad``
+     - GDS, full sign-off
+     - 34,918
+     - -11.4 (``core_clk``, 5 endpoints)
+     - -33.6
+     - +5.7
+     - not recorded
+     - 0
+     - 811.94 x 369.09
+     - 67%
