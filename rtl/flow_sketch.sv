@@ -678,7 +678,11 @@ module flow_sketch
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       r6_data[r] = r6_base[r];
-      r6_data[r][32*r6_index[r][1:0] +: 32] = r6_new[r];
+      for (int lane = 0; lane < 4; lane++) begin
+        if (r6_index[r][1:0] == 2'(lane)) begin
+          r6_data[r][32*lane +: 32] = r6_new[r];
+        end
+      end
     end
   end
 
