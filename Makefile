@@ -55,7 +55,7 @@ define run
 	@$(call stage_env,$(1)) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2).log; false; }
 endef
 
-.PHONY: all ci signoff synth floorplan grid scan place views images check $(addprefix check.,$(LEVELS)) check-cases clean FORCE
+.PHONY: all ci signoff bench-cases synth floorplan grid scan place views images check $(addprefix check.,$(LEVELS)) check-cases clean FORCE
 
 # Keep every built file, also those that only lead to another
 .SECONDARY:
@@ -208,6 +208,10 @@ clean:
 # Landing checks: function at both levels, the flow, floorplan checks, early sign-off
 ci:
 	scripts/ci.sh
+
+# Show that the testbench refuses three bad designs
+bench-cases:
+	scripts/bench_cases.sh
 
 # Full sign-off of both levels with the project's own checks
 signoff:
