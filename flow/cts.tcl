@@ -11,12 +11,16 @@ set_wire_rc -clock -layer M5
 
 # Build the trees from LVT buffers
 # The skew bound keeps the builder from spending skew on data paths, and
-# leaves room under the 60 ps share for routing.
+# leaves room under the 60 ps share for routing. Leaves aim at a 60 ps slew at
+# SS, which is about 40 ps at TT, against the 60 ps limit there. Against the
+# libraries' own 37.5 ps aim, that takes one level and about 35 ps out of the
+# partition's tree.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -max_skew 30 \
-  -apply_ndr half
+  -apply_ndr half \
+  -max_slew 60
 
 # Match axi_clk to core_clk at the top
 # The 2:1 paths between the two clocks are timed as synchronous, so the AXI
@@ -34,10 +38,12 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 
 # Repair setup, then hold at both corners
+# Hold repair pads only the ends that miss its margin. Padding every end that
+# meets it narrowly put a buffer on most of the short scan links.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5 -hold_missed_only
 detailed_placement
 check_placement
 
