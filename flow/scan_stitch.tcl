@@ -139,7 +139,7 @@ proc serpentine {items away start_u} {
 }
 
 # Find the buffer whose input the tie of a scan output drives
-# On a second run the input is already a scan flop, which is accepted too.
+# On a second run the driver is already the output's gate, which is returned.
 proc scan_out_buffer {bterm} {
   set net [$bterm getNet]
   while {1} {
@@ -149,6 +149,9 @@ proc scan_out_buffer {bterm} {
     }
     set inst [$driver getInst]
     set cell [[$inst getMaster] getName]
+    if {[string match scan_out_gate* [$inst getName]]} {
+      return $inst
+    }
     if {![regexp {^(BUF|HB[0-9])} $cell]} {
       error "scan stitch: [$bterm getName] is driven by [$inst getName] ($cell), not by a buffer"
     }
@@ -157,10 +160,52 @@ proc scan_out_buffer {bterm} {
     if {$source eq "NULL"} {
       error "scan stitch: buffer [$inst getName] before [$bterm getName] has no driver"
     }
-    if {[regexp {^(TIELO|TIEHI|SDF)} [[[$source getInst] getMaster] getName]]} {
+    if {[regexp {^TIE} [[[$source getInst] getMaster] getName]]} {
       return $inst
     }
   }
+}
+
+# Find the net that scan_mode drives behind its input buffer
+proc scan_mode_net {} {
+  set bterm [[ord::get_db_block] findBTerm scan_mode]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no scan_mode port"
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+# Put an AND gate with scan_mode in place of a scan output's buffer
+# In functional operation the scan outputs then stay low, as the RTL ties them,
+# instead of showing the last flop of each chain, which no reset sets.
+proc gate_scan_output {buffer mode_net} {
+  set block [ord::get_db_block]
+  if {[string match scan_out_gate* [$buffer getName]]} {
+    return $buffer
+  }
+  set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+  set name "scan_out_gate_[$buffer getName]"
+  set gate [odb::dbInst_create $block $master $name]
+  $gate setLocation {*}[$buffer getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $mode_net
+  [$gate findITerm Y] connect [[$buffer findITerm Y] getNet]
+  set old [[$buffer findITerm A] getNet]
+  odb::dbInst_destroy $buffer
+  set tie [$old getFirstOutput]
+  if {$tie ne "NULL" && [llength [$old getITerms]] == 1 && [regexp {^TIE} [[[$tie getInst] getMaster] getName]]} {
+    odb::dbInst_destroy [$tie getInst]
+    odb::dbNet_destroy $old
+  }
+  return $gate
 }
 
 # Find the net behind a scan input, past any input buffer
@@ -318,6 +363,7 @@ dict for {clock chains} $chains_of {
 }
 
 # Connect each chain from its scan input to its scan output
+set mode_net [scan_mode_net]
 set link_count 0
 set chain_lines {}
 foreach chain $chain_orders {
@@ -340,17 +386,11 @@ foreach chain $chain_orders {
     set previous $item
   }
 
-  # Drive the scan output from the last flop and drop a tie left without loads
-  set buffer [scan_out_buffer $out_port]
-  set input [$buffer findITerm A]
-  set old [$input getNet]
+  # Drive the scan output from the last flop through its gate
+  set gate [gate_scan_output [scan_out_buffer $out_port] $mode_net]
+  set input [$gate findITerm B]
   $input disconnect
   $input connect $net
-  set tie [$old getFirstOutput]
-  if {$tie ne "NULL" && [llength [$old getITerms]] == 1 && [regexp {^TIE} [[[$tie getInst] getMaster] getName]]} {
-    odb::dbInst_destroy [$tie getInst]
-    odb::dbNet_destroy $old
-  }
 
   # Report the chain
   set length [llength $order]
