@@ -125,7 +125,7 @@ $(BUILD)/%/4_place.def: $(BUILD)/%/4_place.hash
 	@cat $(BUILD)/$*/reports/4_place/timing_summary.txt
 
 # Clock trees, with hold repaired at the slow and fast corners
-$(BUILD)/%/5_cts.hash: $(BUILD)/%/4_place.def flow/open.tcl flow/cts.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
+$(BUILD)/%/5_cts.hash: $(BUILD)/%/4_place.def flow/open.tcl flow/cts.tcl flow/rx_branch.tcl flow/clock_balance.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
 	$(call stamp,$(TOP_LAYER_$*))
 
 $(BUILD)/urt_quad/5_cts.hash: $(BUILD)/urt_port/urt_port_FF.lib
@@ -143,7 +143,7 @@ $(BUILD)/%/6_route.def: $(BUILD)/%/6_route.hash
 	@grep -h "violations\|overflow" $(BUILD)/$*/6_route.log | tail -4
 
 # Timing repair on the routed layout, with the changed nets routed again
-$(BUILD)/%/7_eco.hash: $(BUILD)/%/6_route.def flow/open.tcl flow/eco.tcl constraints/%.func.sdc $(RX_LANES) FORCE
+$(BUILD)/%/7_eco.hash: $(BUILD)/%/6_route.def flow/open.tcl flow/eco.tcl flow/clock_balance.tcl constraints/%.func.sdc $(RX_LANES) FORCE
 	$(call stamp,$(TOP_LAYER_$*))
 
 $(BUILD)/%/7_eco.def: $(BUILD)/%/7_eco.hash

@@ -22,6 +22,11 @@ clock_tree_synthesis \
   -apply_ndr half \
   -max_slew 60
 
+# Hang the capture flops on a branch of their own
+if {$level eq "urt_port"} {
+  source flow/rx_branch.tcl
+}
+
 # Match axi_clk to core_clk at the top
 # The 2:1 paths between the two clocks are timed as synchronous, so the AXI
 # registers must see their edge when the bridge's core registers see theirs.
