@@ -98,6 +98,12 @@ because no ASAP7 scan flop has an asynchronous reset. The asynchronous pair in
 each synchronizer is the only asynchronously reset logic, and in ``scan_mode``
 the reset is taken straight from the pin so that the tester controls it.
 
+The partitions do not take ``core_rst_n`` from the quad's pin. They take the
+output of the top's asynchronous pair, which asserts with the pin and releases
+on a ``core_clk`` edge, and synchronize it again. The release then crosses the
+700 um of spine as an ordinary ``core_clk`` path, and the partitions leave
+reset two cycles after the top.
+
 **Lane FIFO.** Both halves of ``rx_fifo`` are reset when either ``rx_rst_n`` or
 ``core_rst_n`` is asserted. Either reset first stops the read half. The write
 half sees the stop through a synchronizer, clears its pointer and reports that
@@ -615,8 +621,10 @@ The block has one VDD/VSS pair. In a partition the rails run on M1 and M2, with
 straps on M5 and M6 that cross the SRAMs and reach their M4 power pins. The
 partition's supply pins are its M6 straps. The top has the same lower grid over
 its own rows, and M8 and M9 straps over the whole L except the notch, joined by
-stacked vias to the partitions' M6 pins. The top is fed from bump locations on
-M9.
+stacked vias to the partitions' M6 pins. The M8 and M9 straps are 1.6 um wide,
+with a VDD and VSS pair every 10.8 um, so that every 5.4 um M5 strap of the
+top and every M6 pin of a partition meets many stacks. The top is fed from
+bump locations on M9, each rail on a 64.8 um grid.
 
 The static IR-drop limit is 3% of the supply on each rail, from the top's M9 to
 any cell. A cell in a partition sees the top's drop to the partition pin plus

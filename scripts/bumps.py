@@ -3,15 +3,14 @@
 #
 # Usage: scripts/bumps.py TOP.def OUT.toml
 #
-# Each rail's bumps stand on a 64.8 um grid, every third M9 strap of the rail,
-# with the ground rows half a pitch above the supply rows. A bump pad of about
-# 16 um lands on the strap beneath it, so each bump feeds three points along
-# that strap, 6 um apart.
+# Each rail's bumps stand on a 64.8 um grid, on the M9 straps of the rail that
+# lie on that grid, with the ground rows half a pitch above the supply rows. A
+# bump pad of about 16 um lands on the strap beneath it, so each bump feeds
+# three points along that strap, 6 um apart.
 
 import re
 import sys
 
-BUMP_PITCH_STRAPS = 3
 BUMP_PITCH_UM = 64.8
 PAD_POINTS_UM = (-6.0, 0.0, 6.0)
 
@@ -42,8 +41,15 @@ def main():
     total = 0
     for net, row_offset in (("VDD", 0.0), ("VSS", 0.5)):
         points = []
-        for index, (x, y_low, y_high) in enumerate(straps(text, net)):
-            if index % BUMP_PITCH_STRAPS:
+        rail = straps(text, net)
+        if len(rail) < 2:
+            sys.exit(f"bumps: {net} has fewer than two M9 straps")
+        strap_pitch = (rail[1][0] - rail[0][0]) / units
+        every = round(BUMP_PITCH_UM / strap_pitch)
+        if abs(every * strap_pitch - BUMP_PITCH_UM) > 0.01:
+            sys.exit(f"bumps: {net} straps at {strap_pitch} um miss the {BUMP_PITCH_UM} um bump grid")
+        for index, (x, y_low, y_high) in enumerate(rail):
+            if index % every:
                 continue
             low, high = y_low / units, y_high / units
             y = low + 20.0 + row_offset * BUMP_PITCH_UM
