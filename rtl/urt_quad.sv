@@ -69,13 +69,17 @@ module urt_quad
 
   // Resets
   logic core_rst;
+  logic core_release_n;
   logic axi_rst;
 
+  // Give the partitions a release already timed to core_clk, so that the
+  // spine's long reset wires are timed as a core path and not as a crossing
   urt_reset_sync u_core_reset (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .scan_mode(scan_mode),
-    .rst(core_rst)
+    .rst(core_rst),
+    .release_n(core_release_n)
   );
 
   urt_reset_sync u_axi_reset (
@@ -130,7 +134,7 @@ module urt_quad
   // Partitions
   urt_port u_port0 (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(core_release_n),
     .rx_clk(rx_clk0),
     .rx_rst_n(rx_rst_n0),
     .rx_data(rx_data0),
@@ -164,7 +168,7 @@ module urt_quad
 
   urt_port u_port1 (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(core_release_n),
     .rx_clk(rx_clk1),
     .rx_rst_n(rx_rst_n1),
     .rx_data(rx_data1),
@@ -198,7 +202,7 @@ module urt_quad
 
   urt_port u_port2 (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(core_release_n),
     .rx_clk(rx_clk2),
     .rx_rst_n(rx_rst_n2),
     .rx_data(rx_data2),
@@ -232,7 +236,7 @@ module urt_quad
 
   urt_port u_port3 (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(core_release_n),
     .rx_clk(rx_clk3),
     .rx_rst_n(rx_rst_n3),
     .rx_data(rx_data3),

@@ -48,12 +48,6 @@ to = ["u_core_reset.held", "u_core_reset.meta"]
 reason = "asynchronous reset pin, released through the top's own synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-to = ["u_port*.core_rst_n"]
-reason = "the reset pin goes on to each partition, which releases it through its own synchronizer (its crossings pass in the partition's run)"
-
-[[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
 to = ["u_axi_reset.held", "u_axi_reset.meta"]

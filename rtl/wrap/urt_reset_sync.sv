@@ -3,7 +3,8 @@ module urt_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_mode,
-  output logic rst
+  output logic rst,
+  output logic release_n
 );
 
   logic clear_n;
@@ -34,5 +35,8 @@ module urt_reset_sync (
   end
 
   assign rst = !retime2;
+
+  // Pass the synchronized release on to lower levels, which synchronize it again
+  assign release_n = held;
 
 endmodule
