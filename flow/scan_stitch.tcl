@@ -139,7 +139,7 @@ proc serpentine {items away start_u} {
 }
 
 # Find the buffer whose input the tie of a scan output drives
-# On a second run the driver is already the output's gate, which is returned.
+# On a second run that input is already the output's gate, which is accepted.
 proc scan_out_buffer {bterm} {
   set net [$bterm getNet]
   while {1} {
@@ -149,9 +149,6 @@ proc scan_out_buffer {bterm} {
     }
     set inst [$driver getInst]
     set cell [[$inst getMaster] getName]
-    if {[string match scan_out_gate* [$inst getName]]} {
-      return $inst
-    }
     if {![regexp {^(BUF|HB[0-9])} $cell]} {
       error "scan stitch: [$bterm getName] is driven by [$inst getName] ($cell), not by a buffer"
     }
@@ -160,7 +157,8 @@ proc scan_out_buffer {bterm} {
     if {$source eq "NULL"} {
       error "scan stitch: buffer [$inst getName] before [$bterm getName] has no driver"
     }
-    if {[regexp {^TIE} [[[$source getInst] getMaster] getName]]} {
+    set source_inst [$source getInst]
+    if {[regexp {^TIE} [[$source_inst getMaster] getName]] || [string match scan_out_gate* [$source_inst getName]]} {
       return $inst
     }
   }
@@ -183,26 +181,29 @@ proc scan_mode_net {} {
   return $net
 }
 
-# Put an AND gate with scan_mode in place of a scan output's buffer
+# Put an AND gate with scan_mode in front of a scan output's buffer
 # In functional operation the scan outputs then stay low, as the RTL ties them,
-# instead of showing the last flop of each chain, which no reset sets.
+# instead of showing the last flop of each chain, which no reset sets. The
+# port keeps its buffer.
 proc gate_scan_output {buffer mode_net} {
   set block [ord::get_db_block]
-  if {[string match scan_out_gate* [$buffer getName]]} {
-    return $buffer
+  set input [$buffer findITerm A]
+  set old [$input getNet]
+  set source [[$old getFirstOutput] getInst]
+  if {[string match scan_out_gate* [$source getName]]} {
+    return $source
   }
   set master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
-  set name "scan_out_gate_[$buffer getName]"
-  set gate [odb::dbInst_create $block $master $name]
+  set gate [odb::dbInst_create $block $master "scan_out_gate_[$buffer getName]"]
   $gate setLocation {*}[$buffer getLocation]
   $gate setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "scan_out_gated_[$buffer getName]"]
   [$gate findITerm A] connect $mode_net
-  [$gate findITerm Y] connect [[$buffer findITerm Y] getNet]
-  set old [[$buffer findITerm A] getNet]
-  odb::dbInst_destroy $buffer
-  set tie [$old getFirstOutput]
-  if {$tie ne "NULL" && [llength [$old getITerms]] == 1 && [regexp {^TIE} [[[$tie getInst] getMaster] getName]]} {
-    odb::dbInst_destroy [$tie getInst]
+  [$gate findITerm Y] connect $net
+  $input disconnect
+  $input connect $net
+  if {[llength [$old getITerms]] == 1 && [regexp {^TIE} [[$source getMaster] getName]]} {
+    odb::dbInst_destroy $source
     odb::dbNet_destroy $old
   }
   return $gate
