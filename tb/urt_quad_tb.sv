@@ -1311,6 +1311,12 @@ module urt_quad_tb;
     end
   endtask
 
+  // GEMs of a group of 16 for the discard trials: one whose discard bit is marked, and one beside it whose
+  // bit must stay clear. Both move with the group and the port.
+  function automatic int discard_gem(int port, int group, bit marked);
+    return 16 * group + (group + 4 * port + (marked ? 5 : 0)) % 16;
+  endfunction
+
   // Idle frames, PLI 0, unknown Port-IDs, loss of delineation and truncation
   task automatic run_delineation();
     urt_fragment pieces[$];
@@ -1322,8 +1328,11 @@ module urt_quad_tb;
       set_gems(p, 0, 13, 4 * p);
     end
     set_gem(0, 40, 16'h7728, 6'd9);
-    for (int g = 0; g < 16; g++) begin
-      set_gem(2, 16 * g + 14, port_id_of(2, 16 * g + 14), 6'(g));
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 0; g < 16; g++) begin
+        set_gem(p, discard_gem(p, g, 1), port_id_of(p, discard_gem(p, g, 1)), 6'(g));
+        set_gem(p, discard_gem(p, g, 0), port_id_of(p, discard_gem(p, g, 0)), 6'(g + 16));
+      end
     end
 
     // Words before the first start of allocation are ignored
@@ -1483,20 +1492,26 @@ module urt_quad_tb;
       queue_burst(3, pieces);
     end
 
-    // A truncated first fragment marks the discard map in every group of 16 GEMs, so the continuation
-    // behind it is dropped and the whole frame after that is delivered
+    // A truncated first fragment marks the discard map in every group of 16 GEMs on every port, so the
+    // continuation behind it is dropped and the whole frame after that is delivered. A whole frame of
+    // another GEM of the group, sent while the marks stand, is delivered.
     note("discard map in every group of GEMs");
-    for (int g = 0; g < 16; g++) begin
-      truncated_burst(2, fragment(port_id_of(2, 16 * g + 14), 0, 64), 3);
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 0; g < 16; g++) begin
+        truncated_burst(p, fragment(port_id_of(p, discard_gem(p, g, 1)), 0, 64), 3);
+      end
+      pieces.delete();
+      for (int g = 0; g < 16; g++) begin
+        pieces.push_back(fragment(port_id_of(p, discard_gem(p, g, 0)), 1, 8));
+      end
+      for (int g = 0; g < 16; g++) begin
+        pieces.push_back(fragment(port_id_of(p, discard_gem(p, g, 1)), 1, 8));
+      end
+      for (int g = 0; g < 16; g++) begin
+        pieces.push_back(fragment(port_id_of(p, discard_gem(p, g, 1)), 1, 12));
+      end
+      queue_burst(p, pieces);
     end
-    pieces.delete();
-    for (int g = 0; g < 16; g++) begin
-      pieces.push_back(fragment(port_id_of(2, 16 * g + 14), 1, 8));
-    end
-    for (int g = 0; g < 16; g++) begin
-      pieces.push_back(fragment(port_id_of(2, 16 * g + 14), 1, 12));
-    end
-    queue_burst(2, pieces);
 
     drain();
     check_ports();
@@ -1580,9 +1595,10 @@ module urt_quad_tb;
       queue_burst(p, pieces);
 
       // Grow six open frames until open frames hold the cap of 192 pages
-      for (int g = 1; g <= (OPEN_PAGE_CAP - 3 * CONTEXTS) / 4; g++) begin
+      // The last of them is context 21, whose tail page then lies above page 127.
+      for (int k = 1; k <= (OPEN_PAGE_CAP - 3 * CONTEXTS) / 4; k++) begin
         pieces.delete();
-        pieces.push_back(fragment(port_id_of(p, g), 0, 256));
+        pieces.push_back(fragment(port_id_of(p, (k < 6) ? k : 21), 0, 256));
         queue_burst(p, pieces);
       end
     end
@@ -1636,6 +1652,18 @@ module urt_quad_tb;
     end
     drain();
     check_statuses();
+
+    // Frames that ended in a context after an earlier fragment carry the hash kept in their context
+    note("sketch counters of frames reassembled in contexts 11, 27 and 43");
+    expect_read(TOP_SK_DROPS, 0, "SK_DROPS after the reassembled frames");
+    reg_write(TOP_SK_CONTROL, 32'h1);
+    model.sketch.active = 1;
+    wait_sketch_status(6'b100011, 6'b000001, "the swap after the reassembled frames");
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 11; g < CONTEXTS; g += 16) begin
+        check_frozen_gem(0, p, g);
+      end
+    end
 
     // Minimum frames behind three jumbo frames, with the stream stalled
     note("minimum frames behind jumbo frames with fs_ready stalls");
@@ -2258,6 +2286,28 @@ module urt_quad_tb;
     end
   endtask
 
+  // Check every row of a frozen copy for the keys of one GEM of a port
+  task automatic check_frozen_gem(int copy, int port, int gem);
+    string names[$];
+    logic [31:0] data;
+    string problem;
+    int index;
+    model.sketch.keys_of(copy, port, port_id_of(port, gem), names);
+    if (names.size() == 0) begin
+      fail($sformatf("no frame of port %0d GEM %0d reached the sketch to be checked", port, gem));
+    end
+    foreach (names[k]) begin
+      for (int r = 0; r < 4; r++) begin
+        index = model.sketch.key_row_index[copy][names[k]][r];
+        reg_read(sketch_address(r, index), data);
+        problem = model.sketch.check(copy, r, index, data);
+        if (problem != "") begin
+          fail($sformatf("port %0d GEM %0d: %s", port, gem, problem));
+        end
+      end
+    end
+  endtask
+
   task automatic check_frozen_row(int flow, int copy, int row);
     logic [31:0] data;
     string problem;
@@ -2282,6 +2332,69 @@ module urt_quad_tb;
     end
   endtask
 
+  // Light keys on port 2 whose least counter is in row 0, 1, 2 or 3, because their counters in the rows
+  // before it meet heavier keys. Each light key then updates beside a key of port 0 that shares one of its
+  // counters, so that the update two cycles ahead is folded into its minimum.
+  task automatic later_minimum();
+    urt_fragment pieces[$];
+    int light;
+    int ahead;
+    int weight;
+    light = flow_port.size();
+    for (int k = 0; k < 4; k++) begin
+      add_flow(2, k, 8);
+    end
+
+    // Keys ahead of each light key, sharing row 1 with the first and row 0 with the others
+    ahead = flow_port.size();
+    add_shared_flow(0, 4, 8, 1, flow_index[light][1]);
+    for (int k = 1; k < 4; k++) begin
+      add_shared_flow(0, 4 + k, 8, 0, flow_index[light + k][0]);
+    end
+
+    // Heavier keys on row 1 of the third and fourth light keys, and on row 2 of the fourth
+    weight = flow_port.size();
+    add_shared_flow(1, 1, 8, 1, flow_index[light + 2][1]);
+    add_shared_flow(1, 2, 8, 1, flow_index[light + 3][1]);
+    add_shared_flow(3, 3, 8, 2, flow_index[light + 3][2]);
+
+    // Two frames of each key ahead, three of each heavier key, then two of each light key
+    wait_lanes_empty();
+    pieces.delete();
+    for (int k = 0; k < 8; k++) begin
+      pieces.push_back(flow_fragment(ahead + k % 4));
+    end
+    queue_burst(0, pieces);
+    for (int w = 0; w < 3; w++) begin
+      pieces.delete();
+      for (int n = 0; n < 3; n++) begin
+        pieces.push_back(flow_fragment(weight + w));
+      end
+      queue_burst((w < 2) ? 1 : 3, pieces);
+    end
+    wait_lanes_empty();
+    core_cycles(60);
+    pieces.delete();
+    for (int k = 0; k < 8; k++) begin
+      pieces.push_back(flow_fragment(light + k % 4));
+    end
+    queue_burst(2, pieces);
+    wait_lanes_empty();
+    core_cycles(60);
+
+    // Lanes 0 and 2 share their clock phase, so each pair of frames completes in the same cycle
+    for (int k = 0; k < 4; k++) begin
+      pieces.delete();
+      pieces.push_back(flow_fragment(ahead + k));
+      queue_burst(0, pieces);
+      pieces.delete();
+      pieces.push_back(flow_fragment(light + k));
+      queue_burst(2, pieces);
+      wait_lanes_empty();
+      core_cycles(40);
+    end
+  endtask
+
   task automatic run_sketch();
     int first[4];
     int rate_flows[4];
@@ -2289,6 +2402,7 @@ module urt_quad_tb;
     int collide_first[4];
     int single_flow;
     int split_first;
+    int minimum_first;
     int shared_first;
     int shared_index;
     logic [31:0] data;
@@ -2572,11 +2686,16 @@ module urt_quad_tb;
         queue_burst(p, pieces);
       end
     end
+    minimum_first = flow_port.size();
+    later_minimum();
     drain();
     reg_write(TOP_SK_CONTROL, 32'h1);
     wait_sketch_status(6'b000010, 6'b000000, "the swap after the fragmented frames");
     model.sketch.active = !model.sketch.active;
     for (int f = split_first; f < split_first + 3; f++) begin
+      check_frozen_flow(f, !model.sketch.active, 1);
+    end
+    for (int f = minimum_first; f < flow_port.size(); f++) begin
       check_frozen_flow(f, !model.sketch.active, 1);
     end
     for (int f = 0; f < 16; f++) begin
@@ -2861,6 +2980,27 @@ module urt_quad_tb;
       if (read_resp !== RESP_OKAY || write_resp !== RESP_OKAY) begin
         fail("a read and a write of one register together were refused");
       end
+
+      // Keep a statistics read and a statistics write of one port outstanding together
+      if (k % 2 == 0) begin
+        write_address = frag_count_address(k % 4, 40 + k);
+        read_address = max_delay_address(k % 4, 40 + k);
+      end else begin
+        write_address = hist_address(k % 4, 20 + k, k);
+        read_address = frag_count_address(k % 4, 40 + k);
+      end
+      fork
+        axi_write(write_address, data, write_resp, abandoned);
+        axi_read(read_address, read_data, read_resp, abandoned);
+      join
+      if (write_resp !== RESP_OKAY || read_resp !== RESP_OKAY || read_data !== 0) begin
+        fail($sformatf("statistics read of 0x%05h beside a write of the same port: %b 0x%08h, write %b", read_address,
+                       read_resp, read_data, write_resp));
+      end
+      expect_read(write_address, data, "statistics counter written beside a read of the same port");
+      if (k % 2 == 0) begin
+        reg_write(write_address, 0);
+      end
     end
     for (int p = 0; p < 4; p++) begin
       reg_write(port_address(p, PORT_AGE_LIMIT), 0);
@@ -2908,11 +3048,21 @@ module urt_quad_tb;
     wait (lane_queue[port].size() == 0);
   endtask
 
-  task automatic lane_resume(int port);
+  task automatic lane_resume(int port, bit undelineated = 0);
     urt_fragment pieces[$];
     wait_until($realtime + 17 * rx_period[port]);
     lane_queue[port].delete();
     lane_risky[port] = 0;
+
+    // Send whole frames with no start of allocation first. A lane reset loses delineation, so they are
+    // ignored, and they outnumber the payload words of the longest fragment that the reset can cut.
+    if (undelineated) begin
+      pieces.delete();
+      for (int k = 0; k < 30; k++) begin
+        pieces.push_back(fragment(port_id_of(port, 5 + k % 2), 1, 8));
+      end
+      queue_burst(port, pieces, 0);
+    end
     pieces.delete();
     for (int g = 0; g < 4; g++) begin
       pieces.push_back(fragment(port_id_of(port, g), 1, $urandom_range(8, 120)));
@@ -2934,18 +3084,18 @@ module urt_quad_tb;
       fork
         begin
           lane_trial(1, trial, 0);
-          lane_resume(1);
+          lane_resume(1, 1);
         end
         begin
-          lane_trial(trial % 2 ? 0 : 2, trial, (trial % 4 == 0) ? 0 : 1);
-          if (trial % 4 == 0) begin
-            lane_resume(trial % 2 ? 0 : 2);
+          lane_trial(trial % 2 ? 0 : 2, trial, (trial < 2) ? 0 : 1);
+          if (trial < 2) begin
+            lane_resume(trial % 2 ? 0 : 2, 1);
           end
         end
         begin
           lane_trial(3, trial, trial % 2);
           if (trial % 2 == 0) begin
-            lane_resume(3);
+            lane_resume(3, 1);
           end
         end
       join

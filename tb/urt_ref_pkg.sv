@@ -909,14 +909,22 @@ package urt_ref_pkg;
   endclass
 
   // Count-min sketch with copies A and B
+  // Each record raises every counter of its key to max(counter, minimum of the key's four counters + bytes).
+  // The order of updates is free, so a counter is known exactly only where no order can change it. A counter
+  // that no other key uses always equals its key's bytes and is the key's minimum, so a counter on which only
+  // keys with such a counter of their own meet ends at the largest byte count of those keys.
   class urt_sketch_model;
     int active;
     bit ready;
     bit dropped[2];
     longint key_bytes[2][string];
     int key_row_index[2][string][4];
+    int key_port[2][string];
+    logic [15:0] key_port_id[2][string];
     longint counter_sum[2][4][int];
     longint counter_max[2][4][int];
+    longint counter_update[2][4][int];
+    string counter_keys[2][4][int][$];
 
     function new();
       reset();
@@ -934,9 +942,13 @@ package urt_ref_pkg;
       dropped[copy] = 0;
       key_bytes[copy].delete();
       key_row_index[copy].delete();
+      key_port[copy].delete();
+      key_port_id[copy].delete();
       for (int r = 0; r < 4; r++) begin
         counter_sum[copy][r].delete();
         counter_max[copy][r].delete();
+        counter_update[copy][r].delete();
+        counter_keys[copy][r].delete();
       end
     endfunction
 
@@ -944,38 +956,77 @@ package urt_ref_pkg;
       return $sformatf("%037h", key_bits);
     endfunction
 
-    // A completed frame's record in a given copy
-    function void record(int copy, int port, logic [15:0] port_id, logic [7:0] bytes[$]);
-      logic [145:0] key_bits;
-      logic [43:0] hash_bits;
-      string name;
-      int index;
-      key_bits = urt_h3::key(port, port_id, bytes);
-      hash_bits = urt_h3::hash(key_bits);
-      name = key_name(key_bits);
-      if (!key_bytes[copy].exists(name)) begin
-        key_bytes[copy][name] = 0;
-      end
-      key_bytes[copy][name] += bytes.size();
-      for (int r = 0; r < 4; r++) begin
-        index = urt_h3::index(hash_bits, r);
-        key_row_index[copy][name][r] = index;
-        if (!counter_sum[copy][r].exists(index)) begin
-          counter_sum[copy][r][index] = 0;
-          counter_max[copy][r][index] = 0;
-        end
-        counter_sum[copy][r][index] += bytes.size();
-        if (key_bytes[copy][name] > counter_max[copy][r][index]) begin
-          counter_max[copy][r][index] = key_bytes[copy][name];
-        end
-      end
-    endfunction
-
     function longint bound(longint value);
       return (value > 64'hFFFF_FFFF) ? 64'hFFFF_FFFF : value;
     endfunction
 
-    // Check one counter of a copy: at least its largest key, at most the sum of its keys
+    // A completed frame's record in a given copy, applied as a conservative update in arrival order
+    function void record(int copy, int port, logic [15:0] port_id, logic [7:0] bytes[$]);
+      logic [145:0] key_bits;
+      logic [43:0] hash_bits;
+      string name;
+      int index[4];
+      longint least;
+      bit fresh;
+      key_bits = urt_h3::key(port, port_id, bytes);
+      hash_bits = urt_h3::hash(key_bits);
+      name = key_name(key_bits);
+      fresh = !key_bytes[copy].exists(name);
+      if (fresh) begin
+        key_bytes[copy][name] = 0;
+        key_port[copy][name] = port;
+        key_port_id[copy][name] = port_id;
+      end
+      key_bytes[copy][name] += bytes.size();
+      least = 64'hFFFF_FFFF;
+      for (int r = 0; r < 4; r++) begin
+        index[r] = urt_h3::index(hash_bits, r);
+        if (!counter_sum[copy][r].exists(index[r])) begin
+          counter_sum[copy][r][index[r]] = 0;
+          counter_max[copy][r][index[r]] = 0;
+          counter_update[copy][r][index[r]] = 0;
+        end
+        if (fresh) begin
+          counter_keys[copy][r][index[r]].push_back(name);
+        end
+        key_row_index[copy][name][r] = index[r];
+        if (counter_update[copy][r][index[r]] < least) begin
+          least = counter_update[copy][r][index[r]];
+        end
+      end
+      for (int r = 0; r < 4; r++) begin
+        counter_sum[copy][r][index[r]] += bytes.size();
+        if (key_bytes[copy][name] > counter_max[copy][r][index[r]]) begin
+          counter_max[copy][r][index[r]] = key_bytes[copy][name];
+        end
+        if (bound(least + bytes.size()) > counter_update[copy][r][index[r]]) begin
+          counter_update[copy][r][index[r]] = bound(least + bytes.size());
+        end
+      end
+    endfunction
+
+    // Keys of a copy that came from one Port-ID of a port
+    function void keys_of(int copy, int port, logic [15:0] port_id, ref string names[$]);
+      names.delete();
+      foreach (key_port[copy][name]) begin
+        if (key_port[copy][name] == port && key_port_id[copy][name] == port_id) begin
+          names.push_back(name);
+        end
+      end
+    endfunction
+
+    // Whether a key has a counter that no other key of the copy uses
+    function bit owns_counter(int copy, string name);
+      for (int r = 0; r < 4; r++) begin
+        if (counter_keys[copy][r][key_row_index[copy][name][r]].size() == 1) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // Check one counter of a copy: exact when no order of updates can change it, else at least its largest
+    // key and at most the sum of its keys
     function string check(int copy, int row, int index, logic [31:0] value);
       longint low;
       longint high;
@@ -984,8 +1035,19 @@ package urt_ref_pkg;
       if (counter_sum[copy][row].exists(index)) begin
         high = bound(counter_sum[copy][row][index]);
         low = dropped[copy] ? 0 : bound(counter_max[copy][row][index]);
+        if (exact(copy, row, index)) begin
+          if (counter_update[copy][row][index] != low) begin
+            return $sformatf("the sketch model gives %0d in order and %0d by its largest key for copy %s row %0d counter %0d",
+                             counter_update[copy][row][index], low, copy ? "B" : "A", row, index);
+          end
+          high = low;
+        end
       end
       if (longint'(value) < low || longint'(value) > high) begin
+        if (low == high) begin
+          return $sformatf("sketch copy %s row %0d counter %0d reads %0d, expected %0d",
+                           copy ? "B" : "A", row, index, value, low);
+        end
         return $sformatf("sketch copy %s row %0d counter %0d reads %0d, expected %0d to %0d",
                          copy ? "B" : "A", row, index, value, low, high);
       end
@@ -993,10 +1055,15 @@ package urt_ref_pkg;
     endfunction
 
     function bit exact(int copy, int row, int index);
-      if (!counter_sum[copy][row].exists(index)) begin
-        return 1;
+      if (dropped[copy]) begin
+        return 0;
       end
-      return !dropped[copy] && counter_sum[copy][row][index] == counter_max[copy][row][index];
+      foreach (counter_keys[copy][row][index][k]) begin
+        if (!owns_counter(copy, counter_keys[copy][row][index][k])) begin
+          return 0;
+        end
+      end
+      return 1;
     endfunction
   endclass
 
