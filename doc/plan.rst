@@ -621,9 +621,10 @@ The block has one VDD/VSS pair. In a partition the rails run on M1 and M2, with
 straps on M5 and M6 that cross the SRAMs and reach their M4 power pins. The
 partition's supply pins are its M6 straps. The top has the same lower grid over
 its own rows, and M8 and M9 straps over the whole L except the notch, joined by
-stacked vias to the partitions' M6 pins. The M8 straps are 0.8 um wide and
-the M9 straps 1.6 um, each with a VDD and VSS pair every 10.8 um, so that every
-5.4 um M5 strap of the top and every M6 pin of a partition meets many stacks. The top is fed from
+stacked vias to the partitions' M6 pins. The M8 straps are 0.8 um wide with a
+VDD and VSS pair every 10.8 um, and the M9 straps 1.2 um wide with a pair every
+5.4 um, so that every M5 strap of the top and every M6 pin of a partition meets
+many stacks. The top is fed from
 bump locations on M9, each rail on a 64.8 um grid.
 
 The static IR-drop limit is 3% of the supply on each rail, from the top's M9 to

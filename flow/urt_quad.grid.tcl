@@ -16,8 +16,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The top's own cells get rails on M1 and M2 and straps on M5. Straps on M8
 # and M9 carry the supply over the whole quad and are its pins, where the bumps
 # land on M9. M6 stays free for the spine, and M8, which runs the same way,
-# meets the M5 straps by stacked vias. A pair of straps every 10.8 um doubles
-# the stacked vias down to M5 and to the partitions against a 21.6 um pitch.
+# meets the M5 straps by stacked vias. M8 has a pair of straps every 10.8 um
+# and M9 one every 5.4 um, the pitch of the partitions' M6 pins, because the
+# partitions' current enters through the stacks where M9 crosses those pins.
 # The M8 straps are kept to 0.8 um: at 1.6 um and this pitch the top's clock
 # tree came out about 100 ps later, at 0.8 um it did not.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -25,7 +26,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.2 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
