@@ -82,9 +82,9 @@ route_step() {
   fi
 }
 
-# Function: lock, design and testbench at both levels
-step port.function signoff_step port_function signoff/urt_port.toml --only lock,design,bench
-step quad.function signoff_step quad_function signoff/urt_quad.toml --only lock,design,bench
+# Function: lock, design, testbench and mutants at both levels
+step port.function signoff_step port_function signoff/urt_port.toml --only lock,design,bench,mutants
+step quad.function signoff_step quad_function signoff/urt_quad.toml --only lock,design,bench,mutants
 
 # Flow at full size through routing and GDS, both levels
 step flow make gds images
@@ -98,6 +98,9 @@ step scan make scan-shift
 
 # The last netlist of each level against the RTL, and the changed gate case
 step equivalence make equiv equiv-case
+
+# No control output unknown after reset, on the final netlists
+step reset make reset-check-netlist reset-check-case
 
 # Floorplan and scan targets, and the check's own bad case
 step floorplan make check
