@@ -66,13 +66,6 @@ to = ["u_port*.scan_in_rx", "u_port*.scan_in_core"]
 modes = ["func"]
 reason = "scan inputs pass straight to the partitions' chains; they shift only in the shift mode and are idle in functional operation"
 
-[[crossing]]
-scheme = "other"
-from = ["u_port*.scan_out_core", "u_port*.scan_out_rx"]
-to = ["scan_out_core", "scan_out_rx"]
-modes = ["func"]
-reason = "the partitions' scan outputs pass straight to the quad's; scan_mode holds them low in functional operation, so the partition's functional views give them no clock, and they shift only in the shift mode"
-
 # AXI addresses are word aligned
 [[allow]]
 what = "unread_input"
