@@ -120,3 +120,25 @@ adjusted capacity (all with free tracks left).
      - 0
      - 811.94 x 369.09
      - 67%
+   * - `second pass <second_pass.rst>`_
+     - ``urt_port``
+     - GDS, full sign-off
+     - 52,994
+     - +27.9 (``core_clk``, sign-off)
+     - 0
+     - +3.4 (FF, sign-off)
+     - not recorded
+     - 0
+     - 194.40 x 213.84
+     - 63.6% (sign-off), 64.23% (own check)
+   * - `second pass <second_pass.rst>`_
+     - ``urt_quad``
+     - GDS, full sign-off
+     - 34,825
+     - +24.4 (``core_clk``, sign-off)
+     - 0
+     - +4.0 (FF, sign-off)
+     - not recorded
+     - 0
+     - 811.94 x 369.09
+     - 67.0%
