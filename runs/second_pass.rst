@@ -174,3 +174,78 @@ on faults of the command, and ``levels`` on the partition's run. This run did
 not take the partitions' power from their own run, which was made on the
 earlier views: its power (28.9 mW) and IR drop (1.30%) count the top's own
 cells alone. The configuration now states each partition's 18.03 mW.
+
+Report excerpts
+---------------
+
+Verdict and checks of the partition's whole run at ``c66849a`` (before its stale pending rows were removed):
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 51 s
+   PASS  placement    4 of 4 items passed, 53 s
+   PASS  structure    7 of 7 items passed, 63 s
+   PASS  grid         7 of 7 items passed, 96 s
+   PASS  design       14 of 14 items passed, 100 s
+   PASS  equiv        6 of 6 items passed, 169 s
+   PASS  lvs          7 of 7 items passed, 352 s
+   PASS  crossings    9 of 9 items passed, 562 s
+   FAIL  coverage     3 of 4 items passed, 614 s
+   PASS  bench        15 of 15 items passed, 704 s
+   PASS  parasitics   3 of 3 items passed, 749 s
+   PASS  electrical   13 of 13 items passed, 749 s
+   PASS  slack        39 of 39 items passed, 753 s
+   PASS  corners      11 of 11 items passed, 753 s
+   PASS  rtl          7 of 7 items passed, 781 s
+   PASS  power        4 of 4 items passed, 1490 s
+   PASS  macros       15 of 15 items passed, 1562 s
+   OPEN  exceptions   2 of 3 items passed, 1562 s
+   PASS  constrained  19 of 19 items passed, 1562 s
+   PASS  clocks       16 of 16 items passed, 1563 s
+   PASS  sdc          23 of 23 items passed, 1563 s
+   PASS  routing      6 of 6 items passed, 1605 s
+   FAIL  gatesim      22 of 24 items passed, 1618 s
+   PASS  ir           2 of 2 items passed, 1712 s
+   PASS  drc          3 of 3 items passed, 1799 s
+   FAIL  mutants      2 of 3 items passed, 1987 s
+   SIGNOFF FAIL urt_port (not signed off): 23 passed; failed: coverage, mutants, gatesim; open: exceptions; not applicable: frozen, antenna, rebuilt, levels, go
+
+The top's whole run at ``8625784``, its crossings alone at ``7cf71a5`` and its IR drop alone at ``2a9183d``:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  design       14 of 14 items passed, 60 s
+   PASS  equiv        6 of 6 items passed, 67 s
+   PASS  rtl          6 of 6 items passed, 109 s
+   PASS  bench        19 of 19 items passed, 145 s
+   PASS  coverage     3 of 3 items passed, 165 s
+   PASS  placement    4 of 4 items passed, 298 s
+   PASS  gatesim      22 of 22 items passed, 315 s
+   PASS  grid         7 of 7 items passed, 473 s
+   FAIL  crossings    6 of 7 items passed, 565 s
+   PASS  mutants      2 of 2 items passed, 1175 s
+   PASS  macros       11 of 11 items passed, 1558 s
+   PASS  power        8 of 8 items passed, 1564 s
+   PASS  lvs          7 of 7 items passed, 1797 s
+   PASS  parasitics   3 of 3 items passed, 2128 s
+   OPEN  electrical   12 of 13 items passed, 2128 s
+   PASS  slack        39 of 39 items passed, 2129 s
+   PASS  corners      11 of 11 items passed, 2129 s
+   PASS  ir           2 of 2 items passed, 2343 s
+   PASS  constrained  19 of 19 items passed, 3120 s
+   OPEN  exceptions   2 of 3 items passed, 3120 s
+   PASS  clocks       16 of 16 items passed, 3120 s
+   PASS  sdc          27 of 27 items passed, 3121 s
+   PASS  routing      6 of 6 items passed, 3473 s
+   PASS  drc          3 of 3 items passed, 3885 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   SIGNOFF FAIL urt_quad (not signed off): 25 passed; failed: crossings; open: electrical, exceptions, levels; not applicable: frozen, antenna, rebuilt, faults,
+   PASS  crossings    6 of 6 items passed, 184 s
+   FAIL  ir           0 of 2 items passed, 916 s
+   fail drop/VDD: 2.0629 % (at most 2), 14.4 mV at u_port1 (303.792, 109.424)
+   fail drop/VSS: 2.2333 % (at most 2), 15.6 mV at u_port1 (303.792, 109.04)
