@@ -9,15 +9,32 @@ load_stage 4_place
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M5-M6
 set_wire_rc -clock -layer M5
 
-# Build the trees from LVT buffers
+# Size the clock gates for the tree
+# The design instantiates the kit's smallest regular-threshold gate, which
+# spends about 40 ps driving its branch. A three-times super-low-threshold
+# gate drives the branch's first level itself, and the tree no longer pads
+# every free branch to the gated ones' late arrival.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "clock gates sized to ICGx3_ASAP7_75t_SL: $gates"
+detailed_placement
+
+# Build the trees from SLVT buffers
 # The skew bound keeps the builder from spending skew on data paths, and
 # leaves room under the 60 ps share for routing. Leaves aim at a 60 ps slew at
 # SS, which is about 40 ps at TT, against the 60 ps limit there. Against the
 # libraries' own 37.5 ps aim, that takes one level and about 35 ps out of the
-# partition's tree.
+# partition's tree. Super-low-threshold buffers take about 40 ps more out of
+# it than low-threshold ones, for a few thousand cells of the share.
 clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -max_skew 30 \
   -apply_ndr half \
   -max_slew 60
