@@ -29,13 +29,13 @@ reset-check:
 
 # Kit cell models for every threshold
 # The kit ships RVT models only, so the LVT and SLVT names are made from
-# them. The clock gate comes from models/, whose cell is left out here.
-$(RESET_WORK)/cells/stamp: $(wildcard $(KIT_CELLS)/*.v)
+# them. The clock gates come from models/, whose cells are left out here.
+$(RESET_WORK)/cells/stamp: $(wildcard $(KIT_CELLS)/*.v) tools/reset_check.mk
 	@mkdir -p $(@D)
 	@for vt in R L SL; do \
 	  for file in $(KIT_CELLS)/asap7sc7p5t_*_RVT_TT_*.v $(KIT_CELLS)/empty.v; do \
 	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$file \
-	      | awk '/^module ICGx1_ASAP7_75t_R[ (]/ {skip = 1} !skip {print} skip && /^endmodule/ {skip = 0}' \
+	      | awk '/^module (ICGx1_ASAP7_75t_R|ICGx3_ASAP7_75t_SL)[ (]/ {skip = 1} !skip {print} skip && /^endmodule/ {skip = 0}' \
 	      > $(@D)/$${vt}_$$(basename $$file); \
 	  done; \
 	done
