@@ -43,8 +43,8 @@ case.
        against the edge 1.286 ns earlier. A lane whose clock lags its data by
        400 ps reports 1.2 ns of hold slack and really fails by about 50 ps.
      - high
-     - Setup is cut only from rise to rise and fall to fall, hold only from
-       rise to fall and fall to rise, and only from the rx ports.
+     - No edge pair is cut. The opposite-edge setup and the same-edge hold
+       checks bind, and the other two pairs are looser by half a period.
      - flow run, with a min-delay report on each capture flop, and the
        capture-margin script
    * - R4
