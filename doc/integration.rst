@@ -145,7 +145,8 @@ Power
 
 Connect VDD and VSS to the block's M9 straps, which run north-south over the
 whole L except the notch, above the block's M8 straps. The block's IR analysis
-feeds the grid from bump locations on M9, and it holds the static drop from
+feeds the grid from bump locations on M9 (16 um pads on a 64.8 um grid for
+each rail, each reaching the three straps of its rail beneath it), and it holds the static drop from
 those points to any cell within 3% of the supply on each rail. Your own drop to
 the M9 straps is outside that budget. The SRAMs draw about 93.6 mW in all
 (est.). The logic's power comes from the workload run, and the figures are

@@ -5,13 +5,15 @@
 #
 # Each rail's bumps stand on a 64.8 um grid, on the M9 straps of the rail that
 # lie on that grid, with the ground rows half a pitch above the supply rows. A
-# bump pad of about 16 um lands on the strap beneath it, so each bump feeds
-# three points along that strap, 6 um apart.
+# bump pad of 16 um sits above M9 and reaches every strap of its own rail
+# under its footprint through the passivation, so each bump feeds three points
+# 6 um apart along each of those straps.
 
 import re
 import sys
 
 BUMP_PITCH_UM = 64.8
+PAD_UM = 16.0
 PAD_POINTS_UM = (-6.0, 0.0, 6.0)
 
 def straps(def_text, net):
@@ -24,8 +26,8 @@ def straps(def_text, net):
     if not found:
         sys.exit(f"bumps: {net} has no M9 straps")
     result = []
-    for _width, x, y_low, _x_high, y_high in found:
-        result.append((int(x), int(y_low), int(y_high)))
+    for width, x, y_low, _x_high, y_high in found:
+        result.append((int(x), int(y_low), int(y_high), int(width)))
     return sorted(result)
 
 def main():
@@ -48,15 +50,18 @@ def main():
         every = round(BUMP_PITCH_UM / strap_pitch)
         if abs(every * strap_pitch - BUMP_PITCH_UM) > 0.01:
             sys.exit(f"bumps: {net} straps at {strap_pitch} um miss the {BUMP_PITCH_UM} um bump grid")
-        for index, (x, y_low, y_high) in enumerate(rail):
+        for index, (x, y_low, y_high, _width) in enumerate(rail):
             if index % every:
                 continue
             low, high = y_low / units, y_high / units
+            under = [strap for strap in rail
+                     if abs(strap[0] - x) / units + strap[3] / units / 2 <= PAD_UM / 2]
             y = low + 20.0 + row_offset * BUMP_PITCH_UM
             while y < high - 10.0:
-                for offset in PAD_POINTS_UM:
-                    if low < y + offset < high:
-                        points.append(f'["M9", {x / units:.3f}, {y + offset:.3f}]')
+                for strap_x, strap_low, strap_high, _ in under:
+                    for offset in PAD_POINTS_UM:
+                        if strap_low / units < y + offset < strap_high / units:
+                            points.append(f'["M9", {strap_x / units:.3f}, {y + offset:.3f}]')
                 y += BUMP_PITCH_UM
         if not points:
             sys.exit(f"bumps: no feed point on {net}")
