@@ -76,10 +76,3 @@ reason = "registers are 32-bit words, so the two low address bits are not decode
 synth = "build/urt_quad/synth.v"
 def = "build/urt_quad/final.def"
 gds = "build/urt_quad/final.gds"
-
-# Partition power for the IR drop
-# Each partition draws the power of its own sign-off run on the workload
-# (18.03 mW at TT), stated here so that a run of the top counts it even where
-# the partition's run was made on earlier timing views.
-[power]
-macro_mw.urt_port = 18.03
