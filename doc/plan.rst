@@ -563,8 +563,12 @@ north edge. The farthest sinks are at the end of a trunk of about 200 um (about
 is 210 to 225 ps, and the rest of the 280 ps covers the SRAM clock pins and the
 spread between corners. At the top the trunk from the west ``core_clk`` pin to
 the pin of ``u_port3`` is about 680 um, which takes 320 to 360 ps with RVT
-clock cells. Clock buffers are therefore LVT on M5 and M6 with double width and
-spacing, which keeps the trunk within 350 ps. The two shares add to 630 ps and
+clock cells. Clock buffers are therefore SLVT on M5 and M6 with double width
+and spacing, which keeps the trunk within 350 ps. The RTL instantiates the
+kit's smallest RVT clock gate, which spends about 40 ps driving its branch, so
+the flow sizes every gate to the 3x SLVT cell before the tree is built. The
+tree pads every free branch to the gated ones, so the gate's delay sets the
+partition's insertion. The two shares add to 630 ps and
 leave 20 ps of the 650 ps limit. The top balances the four partition pins to
 the farthest one, and its other sinks to the pins plus the partition's internal
 latency from its timing view. The top's sinks are near the clock pins, and
@@ -677,7 +681,8 @@ Threshold voltages
 SLVT cells may be at most 28% of the cells at each level, to limit leakage on
 the line card. Synthesis maps to RVT and LVT cells, and SLVT cells are allowed
 only in timing repair after placement. The share is checked after each stage of
-the flow. Clock buffers are LVT.
+the flow. Clock buffers and clock gates are SLVT, about 3% of the partition's
+cells.
 
 Verification
 ------------
