@@ -18,6 +18,18 @@ if {$level eq "urt_quad"} {
 # inputs under case analysis are left to the clock tree and to repair.
 buffer_ports -inputs -outputs
 
+# Keep the port buffers
+# Setup repair otherwise removes a port's buffer where the port's path is
+# short of time, and the port then meets logic directly.
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    lappend port_buffers [$inst getName]
+  }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "port buffers kept: [llength $port_buffers]"
+
 # Place globally, timing driven
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
