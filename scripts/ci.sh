@@ -82,9 +82,9 @@ route_step() {
   fi
 }
 
-# Function: lock, design, testbench and mutants at both levels
-step port.function signoff_step port_function signoff/urt_port.toml --only lock,design,bench,mutants
-step quad.function signoff_step quad_function signoff/urt_quad.toml --only lock,design,bench,mutants
+# Function: lock, design, testbench, coverage and mutants at both levels
+step port.function signoff_step port_function signoff/urt_port.toml --only lock,design,bench,coverage,mutants
+step quad.function signoff_step quad_function signoff/urt_quad.toml --only lock,design,bench,coverage,mutants
 
 # Flow at full size through routing and GDS, both levels
 step flow make gds images
