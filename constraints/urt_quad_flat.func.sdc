@@ -13,3 +13,13 @@ foreach port $ports {
   set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to $rx_clock
   set_false_path -hold -from [get_clocks core_clk] -to $rx_clock
 }
+
+# Partition reset release
+# The top's synchronized core release enters each partition's own reset
+# synchronizer, which takes it as asynchronous, as the partition's constraints
+# do at its core_rst_n pin. The release keeps its recovery bound and has no
+# removal check. A release that misses removal is taken one edge later: the
+# first stage samples a constant 1 and the second samples the first, which the
+# clear held at 0, so the partition leaves reset at most one cycle later and
+# still after the top.
+set_false_path -hold -to [get_pins u_port*/u_core_reset.*/RESETN]
