@@ -135,10 +135,32 @@ adjusted capacity (all with free tracks left).
      - ``urt_quad``
      - GDS, full sign-off
      - 34,825
-     - +24.4 (``core_clk``, sign-off)
+     - +6.1 (``core_clk``, sign-off)
+     - 0
+     - +3.9 (FF, sign-off)
+     - not recorded
+     - 0
+     - 811.94 x 369.09
+     - 67.0%
+   * - `third pass <third_pass.rst>`_
+     - ``urt_port``
+     - GDS, SIGNOFF PASS
+     - 53,217
+     - +18.6 (``core_clk``, sign-off)
+     - 0
+     - +4.8 (FF, sign-off)
+     - not recorded
+     - 0
+     - 194.40 x 213.84
+     - 62.9%
+   * - `third pass <third_pass.rst>`_
+     - ``urt_quad``
+     - GDS, full sign-off (OPEN)
+     - 34,825
+     - +0.2 (``core_clk``, sign-off)
      - 0
      - +4.0 (FF, sign-off)
      - not recorded
      - 0
      - 811.94 x 369.09
-     - 67.0%
+     - 67.1%

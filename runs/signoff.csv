@@ -1,29 +1,29 @@
 name,figure,value
 urt_port,bench_port_gbps,24.883
-urt_port,cell_area_um2,13540
+urt_port,cell_area_um2,13271.7
 urt_port,core_area_um2,40693.4
 urt_port,die_area_um2,41570.5
 urt_port,excepted_endpoints,312
-urt_port,exceptions,19
-urt_port,hold_slack_ns,0.003404
+urt_port,exceptions,15
+urt_port,hold_slack_ns,0.004783
 urt_port,max_delays_ns,0.709
 urt_port,period_ns,0.709
-urt_port,power_mw,18.0285
-urt_port,setup_slack_ns,0.02791
-urt_port,synth_cells,52994
+urt_port,power_mw,17.7023
+urt_port,setup_slack_ns,0.018612
+urt_port,synth_cells,53217
 urt_port,timed_endpoints,102929
-urt_port,wire_length_um,569785
+urt_port,wire_length_um,562378
 urt_quad,bench_port_gbps,24.883
-urt_quad,cell_area_um2,8430.77
+urt_quad,cell_area_um2,8412.43
 urt_quad,core_area_um2,294597
 urt_quad,die_area_um2,299680
 urt_quad,excepted_endpoints,59
-urt_quad,exceptions,13
-urt_quad,hold_slack_ns,0.00394
+urt_quad,exceptions,9
+urt_quad,hold_slack_ns,0.003989
 urt_quad,max_delays_ns,0.709
 urt_quad,period_ns,0.709
-urt_quad,power_mw,28.9369
-urt_quad,setup_slack_ns,0.00608
+urt_quad,power_mw,99.4745
+urt_quad,setup_slack_ns,0.000237
 urt_quad,synth_cells,34825
 urt_quad,timed_endpoints,48440
-urt_quad,wire_length_um,770676
+urt_quad,wire_length_um,782005
