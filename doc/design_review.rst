@@ -70,8 +70,8 @@ case.
        top's trunk to ``u_port3`` takes 320 to 360 ps. The split of 400 and 220
        ps cannot be built within 650 ps.
      - high
-     - 350 ps in the top and 280 ps inside, with LVT clock buffers on wide M5
-       and M6.
+     - 350 ps in the top and 280 ps inside, with SLVT clock buffers on wide M5
+       and M6 and the clock gates sized to the 3x SLVT cell.
      - flat timing script, insertion per sink at SS
    * - R7
      - Of the 39,711 three-bit error patterns, 18,900 decode as a wrong two-bit
