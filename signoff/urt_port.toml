@@ -118,3 +118,11 @@ reason = "registers are 32-bit words, so the two low address bits are not decode
 synth = "build/urt_port/synth.v"
 def = "build/urt_port/final.def"
 gds = "build/urt_port/final.gds"
+
+# SRAM power for the IR drop
+# The memories' views give typical power only. Each instance is counted with
+# the specification's estimate for its size on top of that.
+[power]
+macro_mw.fakeram_256x128 = 1.8
+macro_mw.fakeram_256x64 = 1.1
+macro_mw.fakeregfile_64x64 = 0.7

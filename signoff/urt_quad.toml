@@ -76,3 +76,10 @@ reason = "registers are 32-bit words, so the two low address bits are not decode
 synth = "build/urt_quad/synth.v"
 def = "build/urt_quad/final.def"
 gds = "build/urt_quad/final.gds"
+
+# SRAM power for the IR drop
+# The memories' views give typical power only. Each instance is counted with
+# the specification's estimate for its size on top of that. The top holds
+# only 256x128 SRAMs; the partitions' own count with their runs' power.
+[power]
+macro_mw.fakeram_256x128 = 1.8
