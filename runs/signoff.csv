@@ -8,7 +8,7 @@ urt_port,exceptions,15
 urt_port,hold_slack_ns,0.004783
 urt_port,max_delays_ns,0.709
 urt_port,period_ns,0.709
-urt_port,power_mw,17.7023
+urt_port,power_mw,33.9023
 urt_port,setup_slack_ns,0.018612
 urt_port,synth_cells,53217
 urt_port,timed_endpoints,102929
