@@ -127,6 +127,45 @@ now do the same, with the recovery bound kept (+118.4 ps at SS). A release that
 misses removal is taken one edge later, and the partition still leaves reset
 after the top.
 
+SRAM power in the IR analysis
+-----------------------------
+
+After the whole runs, the configuration was found to count the SRAMs at their
+typical views' power, about 0.25 mW for a 256x128 SRAM, where the plan's IR
+analysis counts each at no less than the specification's estimate (1.8, 1.1
+and 0.7 mW). Each SRAM now counts with the estimate added. The partition's
+whole run again at ``4d8ef86`` gave SIGNOFF PASS with 33.9 mW and the same
+drop (0.55%), since the memories' current reaches the partition's pins
+through the M5 and M6 straps above them. The top was not run whole again.
+``signoff run ... --only ir`` on the layouts of ``e91c8da``, with each
+partition stated at 33.9 mW:
+
+::
+
+   fail drop/VDD: 3.0826 % (at most 2), 21.6 mV at u_port1 (303.792, 109.424)
+   fail drop/VSS: 3.2627 % (at most 2), 22.8 mV at u_port0 (99.36, 109.04)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst drop, VDD and VSS (mV)
+     - Nodes of the four partitions
+     - Top cells in the partition row
+     - All top cells
+   * - SRAMs at their Liberty power (whole run)
+     - 3.5 to 11.5, 3.1 to 11.9
+     - 3.9, 4.7
+     - 8.1, 9.0
+   * - SRAMs at the estimates (``--only ir``)
+     - 6.6 to 21.6, 5.9 to 22.8
+     - 4.1, 5.6
+     - 12.4, 14.0
+
+The worst points are the single nodes where each partition's current enters
+the top's grid, and they differ by a factor of three between four equal
+partitions, while the top's own cells beside the partitions stay low. Both
+rails and the sum over both levels (3.63% and 3.76%) are listed as misses.
+
 Results
 -------
 
@@ -165,7 +204,8 @@ Flow reports and own checks on the layouts of ``e91c8da``:
    * - Top SLVT share, channels
      - 17.9%, 10.0 um
      - 19.4%, 10.0 um
-   * - Static IR drop, top (sign-off), sum of both levels
+   * - Static IR drop, top (sign-off), sum of both levels, SRAMs at their
+       Liberty power
      - 2.06% and 2.23%, 2.57% and 2.71%
      - 1.64% and 1.70%, 2.19% and 2.20%
 
