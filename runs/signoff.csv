@@ -22,7 +22,7 @@ urt_quad,exceptions,9
 urt_quad,hold_slack_ns,0.003989
 urt_quad,max_delays_ns,0.709
 urt_quad,period_ns,0.709
-urt_quad,power_mw,99.4745
+urt_quad,power_mw,193.074
 urt_quad,setup_slack_ns,0.000237
 urt_quad,synth_cells,34825
 urt_quad,timed_endpoints,48440

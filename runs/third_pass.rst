@@ -136,10 +136,10 @@ analysis counts each at no less than the specification's estimate (1.8, 1.1
 and 0.7 mW). Each SRAM now counts with the estimate added. The partition's
 whole run again at ``4d8ef86`` gave SIGNOFF PASS with 33.9 mW and the same
 drop (0.55%), since the memories' current reaches the partition's pins
-through the M5 and M6 straps above them. The top was not run whole again.
-``signoff run ... --only ir`` on the layouts of ``e91c8da``, with each
-partition stated at 33.9 mW:
-
+through the M5 and M6 straps above them. The top's whole run again at
+``a60ab66`` (SIGNOFF OPEN, 27 checks passed, power 193.1 mW, ``levels`` on the
+new partition run) read the same drop as ``--only ir`` before it, on the
+layouts of ``e91c8da``:
 ::
 
    fail drop/VDD: 3.0826 % (at most 2), 21.6 mV at u_port1 (303.792, 109.424)
