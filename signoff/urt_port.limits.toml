@@ -36,3 +36,8 @@ name = ["rx_clk"]
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.060]
+
+# Outline at RTL freeze: 63% utilization at 1:1.1 (194.40 x 213.84 um)
+[[goal]]
+figure = "die_area_um2"
+max = 41600

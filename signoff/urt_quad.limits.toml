@@ -95,3 +95,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_port_gbps"
 min = 24.88
+
+# Outline at RTL freeze: the L's 2.2:1 bounding box over four partitions in a
+# row with channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 304400
