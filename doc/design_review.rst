@@ -54,8 +54,9 @@ case.
        backpressure.
      - high
      - Records leave each partition at frame completion. The scheduler starts
-       any queued update whose SRAMs are not being written, at least 705 M/s
-       for any keys. Only a sustained excess is dropped, counted and flagged.
+       any queued update whose SRAMs are not being written, 705 M/s for
+       identical keys and 604 M/s for the colliding key set of the interface
+       specification. Only a sustained excess is dropped, counted and flagged.
      - sketch and workload runs
    * - R5
      - With 128 pages of 128 bytes, about 20 half-received 1,518-byte frames

@@ -6,7 +6,7 @@ reassembles fragmented frames and keeps per-GEM and per-flow telemetry. It is
 built in ASAP7 for a 1.41 GHz core clock as two levels. The port partition
 ``urt_port`` is hardened once and placed four times, and the quad top
 ``urt_quad`` holds the merge, the count-min sketch and the register port.
-Together they hold about 318,000 placed cells and 56 SRAMs. What is seen at the
+Together they hold about 310,000 placed cells and 56 SRAMs. What is seen at the
 ports and registers is given in the interface specification, and this plan
 describes how the block is built to meet it.
 
@@ -24,18 +24,18 @@ Levels and names
    * - Partition
      - ``urt_port``
      - ``u_port0`` to ``u_port3``, all R0
-     - 72,000 each
+     - 62,400 each
      - 8 x 256x128, 1 x 256x64, 1 x 64x64 two-port
    * - Top
      - ``urt_quad``
      - one
-     - 30,000 of its own
+     - 59,900 of its own
      - 16 x 256x128
 
 Each level has its own design file and sign-off configuration, named after its
 module, and each configuration includes the level's locked limits. The
 partition is instantiated with no parameter override, and its size parameter
-``CONTEXTS`` (open contexts per port, 48 planned, 12 to 56 accepted) is set in
+``CONTEXTS`` (open contexts per port, 12 to 56 accepted) is set to 56 in
 ``urt_pkg``. ``CONTEXTS`` bounds how many bursts may end in the middle of a
 frame. It does not affect throughput. A partition knows nothing of its own
 index. The top adds the port number to each frame and decodes register
@@ -258,6 +258,16 @@ across its range moves the total by about 3,000 either way. If the first
 synthesis is far from this estimate, the planned size is corrected and the
 design is not padded.
 
+The first synthesis at ``CONTEXTS`` = 56 (commit ``01e145d``,
+``runs/contexts_and_sketch.rst``) gave 53,265 synthesized and 63,519 placed
+cells, well short of the 72,000 first planned, and the layouts of ``32312e5``
+have 53,217 and 62,433. The planned partition is therefore corrected to about
+62,400 placed cells (53,200 synthesized) at ``CONTEXTS`` = 56, which stays at
+the top of its range, and the quad to about 310,000 placed cells. The locked
+``cells`` limits of the sign-off configurations (144,000 for ``urt_port`` and
+60,000 for ``urt_quad``) are a ceiling that the synthesized count is held to,
+not a size to aim at.
+
 **Delineation.** Because a header can follow a header in the next slot,
 syndrome, error location and correction finish within one slot. The outcome
 table and its counters are in the interface specification. A rejected header
@@ -341,7 +351,8 @@ Top units
 
 The top's units add to about 26,000 synthesized cells. The spine adds repeaters
 and the top's clock tree carries delay to match the partitions' latency. The
-placed figure is expected between 30,000 and 34,000.
+layouts of ``32312e5`` have 34,825 synthesized and 59,895 placed cells of the
+top's own, and the planned figure is corrected to about 59,900 placed.
 
 **Sketch.** Each row's 2,048 counters lie in two 256x128 SRAMs. Index bit 10
 selects the SRAM, bits 9:2 the address and bits 1:0 the lane. An update reads
@@ -355,10 +366,12 @@ most once per two ``rx_clk`` cycles. Four ports therefore offer at most 4 x
 388.8 / 2 = 778 M records/s on average, and at most 4 records per 6 core cycles
 in a burst. The single-port SRAMs cannot be read and written in one cycle. If
 all updates use the same four SRAMs, each start blocks the cycle of its write,
-and the scheduler reaches one update per two cycles, 1,410 / 2 = 705 M/s. That
-is the rate guaranteed for any key set. Only a sustained excess over what the
-scheduler achieves is dropped, counted and flagged, and the frame stream is not
-held for the sketch.
+and the scheduler reaches one update per two cycles, 1,410 / 2 = 705 M/s, for
+identical keys. That is not a floor for every key set. A constructed key set in
+which every key shares one counter and the other rows meet on one SRAM at
+different addresses gets 604 M/s, and the rates of the interface specification
+stand. Only a sustained excess over what the scheduler achieves is dropped,
+counted and flagged, and the frame stream is not held for the sketch.
 
 An update whose indices differ in bit 10 in all four rows from those of the
 update being written uses none of its SRAMs and can start in that cycle. Such
@@ -467,6 +480,10 @@ add about 0.5% of the core. An outline drawn from the area before the scan swap
 which is why the outline is sized on the placed design. It is redrawn from the
 first placement, and the measured utilization is recorded in runs/.
 
+The outline goal of the partition is at most 41,600 um2, which is 194.40 x
+213.84 um at 63% on the placed design at ``CONTEXTS`` = 56. The layout of
+``32312e5`` has 41,570 um2.
+
 All macro pins face the middle of the partition.
 
 - The fragment buffer is two columns of two 256x128 SRAMs at the west edge,
@@ -516,6 +533,10 @@ Under the notch the height is 65% of the box. That must hold a partition (194
 um) and the spine (about 30 um), which makes the height (194 + 30) / 0.65 = 345
 um and the width 2.2 x 345 = 760 um.
 
+With the redrawn partition the outline goal of the top is at most 304,400 um2,
+the 2.2:1 bounding box over four partitions in a row with channels of at most
+12 um. The layout of ``32312e5`` has 299,680 um2 (811.94 x 369.09 um).
+
 - The partitions sit in a row on the south edge, all R0, ``u_port0`` at the
   west. Each top rx pin lies directly below the matching partition pin, and the
   top adds a short and equal wire to each lane.
@@ -545,8 +566,9 @@ Clocking
    * - Budget
      - Value
    * - ``core_clk`` insertion
-     - at most 350 ps from the top's pin to a partition pin, at most 280 ps
-       inside a partition (ICG level included), 650 ps in total
+     - at most 350 ps from the top's pin to a partition pin and at most 280 ps
+       inside a partition (ICG level included). The 20 ps from their 630 ps to
+       650 ps is a reserve, and 650 ps in total is the specification's bound.
    * - ``core_clk`` skew
      - 60 ps within a partition, 120 ps over all core sinks of the quad
    * - ``axi_clk``
@@ -568,10 +590,11 @@ and spacing, which keeps the trunk within 350 ps. The RTL instantiates the
 kit's smallest RVT clock gate, which spends about 40 ps driving its branch, so
 the flow sizes every gate to the 3x SLVT cell before the tree is built. The
 tree pads every free branch to the gated ones, so the gate's delay sets the
-partition's insertion. The two shares add to 630 ps and
-leave 20 ps of the 650 ps limit. The top balances the four partition pins to
-the farthest one, and its other sinks to the pins plus the partition's internal
-latency from its timing view. The top's sinks are near the clock pins, and
+partition's insertion. The two shares add to 630 ps. The 20 ps left up to
+650 ps is a reserve for the partition's tree, which moves with each netlist,
+and only the 650 ps total is the specification's bound. The top balances the
+four partition pins to the farthest one, and its other sinks to the pins plus
+the partition's internal latency from its timing view. The top's sinks are near the clock pins, and
 their branch carries delay cells.
 
 **Skew.** The 120 ps across the quad is shared as 60 ps inside each partition
