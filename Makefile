@@ -104,6 +104,8 @@ $(BUILD)/%/1_floorplan.def: $(BUILD)/%/1_floorplan.hash
 $(BUILD)/%/2_grid.hash: $(BUILD)/%/1_floorplan.def flow/open.tcl flow/%.grid.tcl FORCE
 	$(call stamp,)
 
+$(BUILD)/urt_quad/2_grid.hash: $(BUILD)/urt_port/urt_port.lef
+
 $(BUILD)/%/2_grid.def: $(BUILD)/%/2_grid.hash
 	$(call run,$*,2_grid,$(ROUTER) flow/$*.grid.tcl)
 
@@ -138,6 +140,8 @@ $(BUILD)/%/5_cts.def: $(BUILD)/%/5_cts.hash
 $(BUILD)/%/6_route.hash: $(BUILD)/%/5_cts.def flow/open.tcl flow/route.tcl constraints/%.func.sdc $(RX_LANES) FORCE
 	$(call stamp,$(TOP_LAYER_$*))
 
+$(BUILD)/urt_quad/6_route.hash: $(BUILD)/urt_port/urt_port_SS.lib $(BUILD)/urt_port/urt_port_FF.lib
+
 $(BUILD)/%/6_route.def: $(BUILD)/%/6_route.hash
 	$(call run,$*,6_route,CORNERS="SS FF" $(ROUTER) flow/route.tcl)
 	@grep -h "violations\|overflow" $(BUILD)/$*/6_route.log | tail -4
@@ -146,12 +150,16 @@ $(BUILD)/%/6_route.def: $(BUILD)/%/6_route.hash
 $(BUILD)/%/7_eco.hash: $(BUILD)/%/6_route.def flow/open.tcl flow/eco.tcl flow/clock_balance.tcl constraints/%.func.sdc $(RX_LANES) FORCE
 	$(call stamp,$(TOP_LAYER_$*))
 
+$(BUILD)/urt_quad/7_eco.hash: $(BUILD)/urt_port/urt_port_SS.lib $(BUILD)/urt_port/urt_port_FF.lib
+
 $(BUILD)/%/7_eco.def: $(BUILD)/%/7_eco.hash
 	$(call run,$*,7_eco,CORNERS="SS FF" $(ROUTER) flow/eco.tcl)
 
 # Extraction, reports on the routed wires, netlist and DEF
 $(BUILD)/%/final.hash: $(BUILD)/%/7_eco.def flow/open.tcl flow/final.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
 	$(call stamp,)
+
+$(BUILD)/urt_quad/final.hash: $(BUILD)/urt_port/urt_port_SS.lib $(BUILD)/urt_port/urt_port_FF.lib
 
 $(BUILD)/%/final.def: $(BUILD)/%/final.hash
 	$(call run,$*,final,CORNERS="SS FF" $(ROUTER) flow/final.tcl)
