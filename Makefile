@@ -120,7 +120,7 @@ $(BUILD)/%/3_scan.def: $(BUILD)/%/3_scan.hash
 $(BUILD)/%/4_place.hash: $(BUILD)/%/3_scan.def flow/open.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
 	$(call stamp,$(TOP_LAYER_$*) $(PLACE_DENSITY_$*))
 
-$(BUILD)/urt_quad/4_place.hash: $(BUILD)/urt_port/urt_port_SS.lib
+$(BUILD)/urt_quad/4_place.hash: $(BUILD)/urt_port/urt_port_SS.lib flow/lane_buffers.tcl
 
 $(BUILD)/%/4_place.def: $(BUILD)/%/4_place.hash
 	$(call run,$*,4_place,$(ROUTER) flow/place.tcl)
@@ -201,13 +201,24 @@ $(addprefix check.,$(LEVELS)): check.%: $(BUILD)/%/4_place.def flow/check_floorp
 	@$(call stage_env,$*) CHECK_DEF=$< CHECK_STAGE=place $(VIEWER) flow/check_floorplan.tcl
 
 # Show that the check refuses a fragment buffer bank turned to R0
-check-cases:
+check-cases: $(BUILD)/urt_quad/4_place.def
 	@echo "check of tests/cases/urt_port_frag_buffer_r0.def, which must fail ..."
 	@if $(call stage_env,urt_port) CHECK_DEF=tests/cases/urt_port_frag_buffer_r0.def CHECK_STAGE=floorplan \
 	    $(VIEWER) flow/check_floorplan.tcl > $(BUILD)/check_cases.log 2>&1; then \
 	  echo "the check passed a bad floorplan"; false; \
 	else \
 	  grep "FAIL" $(BUILD)/check_cases.log; echo "refused as expected"; \
+	fi
+	@echo "check of the top with tests/cases/check_lane_buffer_moved.sed, which must fail ..."
+	@sed -f tests/cases/check_lane_buffer_moved.sed $(BUILD)/urt_quad/4_place.def > $(BUILD)/check_lane_case.def
+	@if cmp -s $(BUILD)/check_lane_case.def $(BUILD)/urt_quad/4_place.def; then \
+	  echo "the case changed nothing"; false; \
+	fi
+	@if $(call stage_env,urt_quad) CHECK_DEF=$(BUILD)/check_lane_case.def CHECK_STAGE=place \
+	    $(VIEWER) flow/check_floorplan.tcl > $(BUILD)/check_lane_case.log 2>&1; then \
+	  echo "the check passed a moved lane buffer"; false; \
+	else \
+	  grep "FAIL" $(BUILD)/check_lane_case.log; echo "refused as expected"; \
 	fi
 
 clean:

@@ -153,13 +153,15 @@ if {$level eq "urt_port"} {
   check_macros gem_table u_gem_table.* MY 1 {{box} {expr 1}}
 } else {
   # Partitions in a row on the south edge, u_port0 at the west
+  # They stand nine rows up, above the lane buffers' row and its keep-out.
   set row {}
   set wrong {}
+  set partition_bottom [expr {$core_bottom + 9 * 0.270}]
   foreach port {0 1 2 3} {
     set inst [$block findInst u_port$port]
     lassign [microns [$inst getBBox]] left bottom right top
     lappend row [list $left $right]
-    if {[$inst getOrient] ne "R0" || ![near $bottom $core_bottom 0.01]} {
+    if {[$inst getOrient] ne "R0" || ![near $bottom $partition_bottom 0.01]} {
       lappend wrong u_port$port
     }
   }
@@ -298,6 +300,56 @@ if {$level eq "urt_port"} {
     }
   }
   verdict lane_pins [expr {![llength $strays]}] "[llength $lanes] lane pins under their partition's pins[expr {[llength $strays] ? ", off: [lrange $strays 0 4]" : ""}]"
+}
+
+# Check the lane buffers of the top
+# Each lane, clock and lane reset port drives one buffer in the lowest row,
+# right under its pin, and the buffer drives the partition's pin alone. All of
+# them are one cell in one orientation, so the clock and its lanes match.
+if {$level eq "urt_quad" && $stage ne "floorplan"} {
+  set lowest ""
+  foreach row [$block getRows] {
+    set y [lindex [$row getOrigin] 1]
+    if {$lowest eq "" || $y < $lowest} {
+      set lowest $y
+    }
+  }
+  set wrong {}
+  set kinds {}
+  set rows {}
+  foreach lane [lsort -real -index 0 $lanes] {
+    lassign $lane x name
+    set loads [[[$block findBTerm $name] getNet] getITerms]
+    set buffer [[lindex $loads 0] getInst]
+    set master [[$buffer getMaster] getName]
+    set output [$buffer findITerm Y]
+    set driven [expr {$output eq "" || [$output getNet] eq "" ? {} : [[$output getNet] getITerms]}]
+    set box [microns [$buffer getBBox]]
+    set center [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+    if {[llength $loads] != 1 || ![string match BUF* $master] || [llength $driven] != 2 ||
+        [$buffer getBBox] eq "" || [[$buffer getBBox] yMin] != $lowest || ![near $center $x 0.6]} {
+      lappend wrong $name
+    }
+    foreach term $driven {
+      if {[$term getInst] ne $buffer && ![string match u_port* [[$term getInst] getName]]} {
+        lappend wrong $name
+      }
+    }
+    lappend kinds "$master [$buffer getOrient]"
+    regexp {^rx_[a-z_]+(\d)} $name -> port
+    lappend order($port) [list $center $name]
+  }
+  set sorted 1
+  foreach port [array names order] {
+    set by_pin [lmap item $order($port) {lindex $item 1}]
+    set by_buffer [lmap item [lsort -real -index 0 $order($port)] {lindex $item 1}]
+    if {$by_pin ne $by_buffer} {
+      set sorted 0
+    }
+  }
+  set kinds [lsort -unique $kinds]
+  verdict lane_buffers [expr {![llength $wrong] && $sorted && [llength $kinds] == 1 && [llength $lanes] == 140}] \
+    "[llength $lanes] lane ports, cells [join $kinds {, }], in lane order [expr {$sorted ? "yes" : "no"}][expr {[llength $wrong] ? ", wrong: [lrange $wrong 0 4]" : ""}]"
 }
 
 # Check the supply layers, once the grid is built

@@ -5,12 +5,13 @@ load_stage 3_scan
 
 set_routing_layers -signal M2-$::env(TOP_LAYER)
 
-# Leave the top's lane inputs unbuffered
-# Each lane pin of the top lies right under the partition's own lane pin, whose
-# input buffer sits beside the capture flops. A buffer at the top would have to
-# stand outside the partition row, so these nets stay plain wires.
+# Buffer the lanes in the row under the partitions
+# Repair and the clock tree leave these buffers and their nets as placed, so
+# every lane keeps the delay of its clock.
 if {$level eq "urt_quad"} {
-  set_dont_touch [get_nets -of_objects [get_ports {rx_data* rx_ctl* rx_rst_n*}]]
+  source flow/lane_buffers.tcl
+  set_dont_touch [get_cells $lane_buffers]
+  set_dont_touch [get_nets $lane_nets]
 }
 
 # Buffer the ports

@@ -63,9 +63,12 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 
 # Place the partitions in a row on the south edge, u_port0 at the west
+# They stand nine rows above the core's edge. The lowest row then stays clear
+# of their keep-out and holds the lane port buffers under their lane pins.
+set partition_bottom [expr {$margin + 9 * $row_height}]
 foreach port {0 1 2 3} {
   set x [expr {$margin + $port * ($partition_width + $channel)}]
-  place_macro -macro_name u_port$port -location [list $x $margin] -orientation R0
+  place_macro -macro_name u_port$port -location [list $x $partition_bottom] -orientation R0
 }
 
 # Place the sketch SRAMs in the west leg
@@ -102,6 +105,19 @@ foreach {west east} $banks {
 # Keep rows clear of the macros
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
+# Run the lowest row under the partitions again
+# Cutting takes the partitions' whole columns out of the rows, but the lowest
+# row stands clear of their keep-out and holds the lane buffers.
+set lowest [expr {round($margin * $dbu)}]
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] == $lowest} {
+    set lane_site [$row getSite]
+    odb::dbRow_destroy $row
+  }
+}
+set sites [expr {round(($core_right - $margin) * $dbu) / [$lane_site getWidth]}]
+odb::dbRow_create $block ROW_LANES $lane_site [expr {round($margin * $dbu)}] $lowest R0 HORIZONTAL $sites [$lane_site getWidth]
+
 # Lane pins on the south edge, under each partition's own lane pins
 foreach port {0 1 2 3} {
   set origin [[$block findInst u_port$port] getLocation]
@@ -125,7 +141,7 @@ foreach port [$block getBTerms] {
     lappend west $name
   }
 }
-set west_bottom [expr {$margin + $partition_height + $halo}]
+set west_bottom [expr {$partition_bottom + $partition_height + $halo}]
 set_io_pin_constraint -pin_names $west -region left:$west_bottom-$die_height
 foreach bus {fs_data fs_port_id s_axi_awaddr s_axi_wdata s_axi_araddr s_axi_rdata} {
   set_io_pin_constraint -pin_names [lsort -dictionary [lsearch -all -inline $west "$bus\\\[*"]] -group -order

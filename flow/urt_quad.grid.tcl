@@ -4,7 +4,10 @@ source flow/open.tcl
 load_stage 1_floorplan
 
 # Taps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+# The floorplan has already cut the rows around the macros. A smaller keep-out
+# here leaves the lane buffers' row under the partitions.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2.0 -halo_width_y 1.0
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
