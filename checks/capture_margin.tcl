@@ -193,23 +193,37 @@ foreach port $ports {
 }
 close $details
 
+# Find the lane that sets a figure
+# Returns {value lane} for the lowest or highest value in one column.
+proc extreme {rows column which} {
+  set row [lindex [lsort -real -index $column [expr {$which eq "low" ? "-increasing" : "-decreasing"}] $rows] 0]
+  list [lindex $row $column] [lindex $row 0]
+}
+
 # Tabulate each port and edge
+# The same figures go to a table with the lane that sets each one.
 report [format "%-4s %-4s %9s %9s %9s %9s %9s %-6s" port edge setup_ps hold_ps c-d_min c-d_max spread window]
+set table [open $reports/${tag}_ports.txt w]
+puts $table "# capture margin of $top ($view) at $corner, spread limit $limit(lane_spread) ps"
+puts $table [join {port edge setup_ps setup_lane hold_ps hold_lane c-d_min_ps c-d_min_lane c-d_max_ps c-d_max_lane spread_ps window} \t]
 set results {}
-foreach key [dict keys $summary] {
+foreach key [lsort -dictionary [dict keys $summary]] {
   lassign $key port edge
   set rows [dict get $summary $key]
-  set setup [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 1}]]
-  set hold [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 2}]]
-  set skews [lmap row $rows {lindex $row 3}]
-  set low [tcl::mathfunc::min {*}$skews]
-  set high [tcl::mathfunc::max {*}$skews]
+  lassign [extreme $rows 1 low] setup setup_lane
+  lassign [extreme $rows 2 low] hold hold_lane
+  lassign [extreme $rows 3 low] low low_lane
+  lassign [extreme $rows 3 high] high high_lane
   set spread [expr {$high - $low}]
   set met [expr {$setup >= 0 && $hold >= 0}]
-  report [format "%-4s %-4s %9.1f %9.1f %9.1f %9.1f %9.1f %-6s" [expr {$port eq "" ? "-" : $port}] $edge \
+  set label [expr {$port eq "" ? "-" : $port}]
+  report [format "%-4s %-4s %9.1f %9.1f %9.1f %9.1f %9.1f %-6s" $label $edge \
     $setup $hold $low $high $spread [expr {$met ? "met" : "missed"}]]
+  puts $table [join [list $label $edge [format %.1f $setup] $setup_lane [format %.1f $hold] $hold_lane \
+    [format %.1f $low] $low_lane [format %.1f $high] $high_lane [format %.1f $spread] [expr {$met ? "met" : "missed"}]] \t]
   lappend results [list $port $edge $setup $hold $spread $met $rows]
 }
+close $table
 
 # Judge each port and edge, and name the lanes that miss
 foreach result $results {
@@ -224,7 +238,7 @@ foreach result $results {
   verdict $name [expr {$met && $spread <= $limit(lane_spread)}] \
     [format "spread %.1f ps of %s, worst setup %.1f ps, worst hold %.1f ps" $spread $limit(lane_spread) $setup $hold]
 }
-report "lanes in $reports/$tag.txt"
+report "lanes in $reports/$tag.txt, ports in $reports/${tag}_ports.txt"
 
 report "capture margin of $top at $corner: $failures failed"
 exit [expr {$failures > 0}]
