@@ -64,7 +64,6 @@ all: place
 
 # Stages of both levels
 $(STAGES): %: urt_port.% urt_quad.%
-views: $(BUILD)/urt_port/urt_port.lef
 images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.png)
 
 # Stages of one level
@@ -246,6 +245,9 @@ include tools/scan_shift.mk
 # Timing checks across the levels
 CHECK_SPEF := final.spef
 include checks/checks.mk
+
+# Hand-off views
+include flow/handoff.mk
 
 # Project checks of the layout targets and of the IR drop over both levels
 include tools/reset_check.mk
