@@ -1,14 +1,16 @@
-# Hand-off views
+# Hand-off views and timing reports
 
 VIEWS := $(BUILD)/views
+REPORTS := $(BUILD)/reports
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
+REPORT_VIEWS := urt_port urt_quad flat
 
-.PHONY: views
+.PHONY: views reports
 
 # Routed files of each level
 # They are read as files and hashed by content, never reached through the
-# stage rules, so that no view starts the flow. make gds comes first.
+# stage rules, so that no view or report starts the flow. make gds comes first.
 VIEW_INPUTS_urt_port := $(addprefix $(BUILD)/urt_port/,final.odb final.def final.v final.spef final.gds)
 VIEW_INPUTS_urt_quad := $(addprefix $(BUILD)/urt_quad/,final.odb final.def final.v final.spef final.gds) \
   $(BUILD)/urt_port/urt_port.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/urt_port/urt_port_$(corner).lib)
@@ -72,3 +74,41 @@ $(VIEWS)/arcs.txt: $(foreach level,$(LEVELS),$(VIEW_ARCS_$(level)))
 
 views: $(foreach level,$(LEVELS),$(VIEW_FILES_$(level))) $(VIEWS)/arcs.txt
 	@echo "views in $(VIEWS)/urt_quad and $(VIEWS)/urt_port"
+
+# Timing reports, one session for each view, mode and corner
+# make -j3 reports runs three sessions side by side.
+REPORT_FILES := $(foreach view,$(REPORT_VIEWS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(REPORTS)/$(view)_$(mode)_$(corner).txt)))
+REPORT_INPUTS := $(VIEWS)/urt_port/inputs.hash $(VIEWS)/urt_quad/inputs.hash flow/reports.tcl flow/check_report.py flow/open.tcl \
+  $(wildcard constraints/*.sdc)
+
+report_env_urt_port = $(call stage_env,urt_port)
+report_env_urt_quad = $(call stage_env,urt_quad)
+report_env_flat = LEVEL=urt_quad BUILD_DIR=$(REPORTS) MACROS="$(sort $(MACROS_urt_port) $(MACROS_urt_quad))" BLOCK_LEFS= BLOCK_LIBS= \
+  QUAD_DIR=$(BUILD)/urt_quad PORT_DIR=$(BUILD)/urt_port
+
+# Run the report session of view $(1) in mode $(2) at corner $(3)
+# A report is kept only when its session ends and every section is there.
+define report_session
+	@mkdir -p $(REPORTS)
+	@echo "report of $(1) in $(2) mode at $(3) ..."
+	@rm -f $@ $@.failed
+	@env $(report_env_$(1)) REPORT_VIEW=$(1) MODE=$(2) CORNER=$(3) REPORTS=$(REPORTS) $(ROUTER) flow/reports.tcl \
+	  > $(REPORTS)/$(1)_$(2)_$(3).log 2>&1 || { tail -20 $(REPORTS)/$(1)_$(2)_$(3).log; [ ! -f $@ ] || mv $@ $@.failed; exit 1; }
+	@python3 flow/check_report.py $@ || { mv $@ $@.failed; exit 1; }
+endef
+
+define view_reports
+$(filter $(REPORTS)/$(1)_%,$(REPORT_FILES)): $(REPORTS)/$(1)_%.txt: $(REPORT_INPUTS)
+	$$(call report_session,$(1),$$(word 1,$$(subst _, ,$$*)),$$(word 2,$$(subst _, ,$$*)))
+endef
+
+$(foreach view,$(REPORT_VIEWS),$(eval $(call view_reports,$(view))))
+
+# Gather the summaries and name the groups with failing endpoints
+$(REPORTS)/summary.txt: $(REPORT_FILES)
+	@for report in $^; do sed -n '/^== summary/,/^== setup/p' $$report | grep -v '^== setup'; echo; done > $@
+	@awk '/^== summary/ { name = $$0; sub(/^== summary of /, "", name) } \
+	  NF == 5 && $$5 ~ /^[0-9]+$$/ && $$5 > 0 { print name ": " $$0; count++ } \
+	  END { print count + 0 " groups with failing endpoints in " FILENAME }' $@
+
+reports: $(REPORTS)/summary.txt
