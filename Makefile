@@ -246,7 +246,7 @@ include tools/scan_shift.mk
 CHECK_SPEF := final.spef
 include checks/checks.mk
 
-# Hand-off views and timing reports
+# Hand-off views, timing reports and the capture table
 include flow/handoff.mk
 
 # Project checks of the layout targets and of the IR drop over both levels

@@ -1,12 +1,13 @@
-# Hand-off views and timing reports
+# Hand-off views, timing reports and the capture table
 
 VIEWS := $(BUILD)/views
 REPORTS := $(BUILD)/reports
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
 REPORT_VIEWS := urt_port urt_quad flat
+LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 
-.PHONY: views reports
+.PHONY: views reports capture-table capture-table-case
 
 # Routed files of each level
 # They are read as files and hashed by content, never reached through the
@@ -112,3 +113,31 @@ $(REPORTS)/summary.txt: $(REPORT_FILES)
 	  END { print count + 0 " groups with failing endpoints in " FILENAME }' $@
 
 reports: $(REPORTS)/summary.txt
+
+# Capture margin of each port from flat timing, as a table in doc/capture.rst
+# LAYOUT_COMMIT names the commit whose layouts are in $(BUILD).
+CAPTURE_REPORTS := $(REPORTS)/capture
+
+capture-table: $(VIEWS)/urt_port/inputs.hash $(VIEWS)/urt_quad/inputs.hash
+	@mkdir -p $(CAPTURE_REPORTS); failed=0; \
+	for corner in SS FF; do \
+	  echo "capture margin of the flat view at $$corner ..."; \
+	  env $(check_env) CHECK_REPORTS=$(CAPTURE_REPORTS) VIEW=flat CORNER=$$corner timeout $(CHECK_TIMEOUT) $(ROUTER) checks/capture_margin.tcl \
+	    > $(CAPTURE_REPORTS)/capture_flat_$$corner.log 2>&1 || failed=$$((failed + 1)); \
+	  cat $(CAPTURE_REPORTS)/capture_flat_$${corner}_summary.txt 2>/dev/null || tail -20 $(CAPTURE_REPORTS)/capture_flat_$$corner.log; \
+	done; \
+	python3 checks/capture_table.py --commit "$(LAYOUT_COMMIT)" --reports $(CAPTURE_REPORTS) --out doc/capture.rst || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
+
+# Show that the script and the table refuse a late lane read flat
+capture-table-case:
+	$(call check_case,tests/cases/capture_late_lane_flat.sdc,$(check_env) VIEW=flat CORNER=SS CHECK_SDC=tests/cases/capture_late_lane_flat.sdc,checks/capture_margin.tcl,^lane rx_data2\[7\] rise: .*outside the window)
+	@echo "capture table of the late lane, which must fail ..."
+	@if python3 checks/capture_table.py --commit case --corners SS --reports $(CASE_REPORTS) --out $(CASE_REPORTS)/capture.rst \
+	    > $(CASE_REPORTS)/capture_table.log; then \
+	  cat $(CASE_REPORTS)/capture_table.log; echo "the table passed a late lane"; false; \
+	elif grep -q "port 2 rise at SS: window missed, setup .* (rx_data2\[7\])" $(CASE_REPORTS)/capture_table.log; then \
+	  grep "port 2" $(CASE_REPORTS)/capture_table.log; echo "refused as expected"; \
+	else \
+	  cat $(CASE_REPORTS)/capture_table.log; echo "the table failed, but not on rx_data2[7]"; false; \
+	fi
