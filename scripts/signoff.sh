@@ -36,6 +36,13 @@ signoff_level() {
 # Every level to GDS, the partition first
 step flow make gds images
 
+# Hand-off views, timing reports and the capture table of the new layouts
+# Three report sessions run side by side at four threads each.
+step views make views
+step reports make -j3 THREADS=4 reports
+step capture make capture-table
+step capture.case make capture-table-case
+
 # The sign-off command, one level at a time
 step port.signoff signoff_level urt_port
 step quad.signoff signoff_level urt_quad
