@@ -294,3 +294,18 @@ ir-cases:
 	  fi; \
 	done
 	@echo "refused as expected"
+
+# Cells of both levels by class and by the stage that added them
+CELL_BUILD ?= $(BUILD)
+
+.PHONY: cell-classes cell-classes-cases
+
+cell-classes:
+	@python3 scripts/cell_classes.py $(foreach level,$(LEVELS),$(CELL_BUILD)/$(level))
+
+# Show that the count refuses a cell that no class takes
+cell-classes-cases:
+	@echo "cell classes of tests/cases/cell_classes_stray, which must fail ..."
+	@if python3 scripts/cell_classes.py tests/cases/cell_classes_stray; then \
+	  echo "the count passed a layout with a stray cell"; false; \
+	else echo "refused as expected"; fi
