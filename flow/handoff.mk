@@ -12,16 +12,16 @@ LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 # Routed files of each level
 # They are read as files and hashed by content, never reached through the
 # stage rules, so that no view or report starts the flow. make gds comes first.
-VIEW_INPUTS_urt_port := $(addprefix $(BUILD)/urt_port/,final.odb final.def final.v final.spef final.gds)
-VIEW_INPUTS_urt_quad := $(addprefix $(BUILD)/urt_quad/,final.odb final.def final.v final.spef final.gds) \
+VIEW_INPUTS_urt_port := $(addprefix $(BUILD)/urt_port/,final.odb final.def final.v final.spef final.gds scan_chains.txt)
+VIEW_INPUTS_urt_quad := $(addprefix $(BUILD)/urt_quad/,final.odb final.def final.v final.spef final.gds scan_chains.txt) \
   $(BUILD)/urt_port/urt_port.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/urt_port/urt_port_$(corner).lib)
 
-# Hash the routed files and the scripts into a stamp
-define view_stamp
+# Hash the routed files into a stamp
+define layout_stamp
 	@mkdir -p $(@D)
 	@for file in $(1); do [ -f $$file ] || { echo "$$file is missing: run make gds first"; exit 1; }; done
-	@{ sha256sum $(1) $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: routed files or scripts changed"; fi
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: routed files changed"; fi
 endef
 
 # Run one views session of level $(1), named $(2), with the settings $(3)
@@ -34,26 +34,30 @@ endef
 
 # Views of one level
 define level_views
-$(VIEWS)/$(1)/inputs.hash: flow/views.tcl flow/open.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(RX_LANES) FORCE
-	$$(call view_stamp,$(VIEW_INPUTS_$(1)))
+$(VIEWS)/$(1)/layout.hash: FORCE
+	$$(call layout_stamp,$(VIEW_INPUTS_$(1)))
 
-# Copy the database, layout, netlist and wires
+VIEW_SOURCES_$(1) := $(VIEWS)/$(1)/layout.hash flow/views.tcl flow/open.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(RX_LANES)
+
+# Copy the database, layout, netlist, wires and scan chains
 # The kit's extraction rules hold one process corner, so each corner's SPEF
 # is the same extraction.
-$(VIEWS)/$(1)/$(1).odb $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef) &: $(VIEWS)/$(1)/inputs.hash
-	@echo "views of $(1): database, GDS, netlist and SPEF ..."
+$(VIEWS)/$(1)/$(1).odb $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)/$(1).scan_chains.txt \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef) &: $(VIEWS)/$(1)/layout.hash
+	@echo "views of $(1): database, GDS, netlist, SPEF and scan chains ..."
 	@cp $(BUILD)/$(1)/final.odb $(VIEWS)/$(1)/$(1).odb
+	@cp $(BUILD)/$(1)/scan_chains.txt $(VIEWS)/$(1)/$(1).scan_chains.txt
 	@cp $(BUILD)/$(1)/final.gds $(VIEWS)/$(1)/$(1).gds
 	@cp $(BUILD)/$(1)/final.v $(VIEWS)/$(1)/$(1).v
 	@$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(1)/final.spef $(VIEWS)/$(1)/$(1)_$(corner).spef;)
 
-$(VIEWS)/$(1)/$(1).lef: $(VIEWS)/$(1)/inputs.hash
+$(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).pins.txt &: $(VIEW_SOURCES_$(1))
 	$$(call view_session,$(1),lef,VIEW_STEP=lef)
 
-$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(1).$(mode).sdc): $(VIEWS)/$(1)/$(1).%.sdc: $(VIEWS)/$(1)/inputs.hash
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(1).$(mode).sdc): $(VIEWS)/$(1)/$(1).%.sdc: $(VIEW_SOURCES_$(1))
 	$$(call view_session,$(1),sdc_$$*,VIEW_STEP=sdc MODE=$$* CORNER=SS)
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib): $(VIEWS)/$(1)/$(1)_%.lib: $(VIEWS)/$(1)/inputs.hash
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib): $(VIEWS)/$(1)/$(1)_%.lib: $(VIEW_SOURCES_$(1))
 	$$(call view_session,$(1),liberty_$$*,VIEW_STEP=liberty CORNER=$$*)
 
 # Time the layout's arcs through each Liberty view
@@ -61,7 +65,7 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/check/$(1)_$(corner).arcs.txt): $
     $(VIEWS)/$(1)/$(1)_%.lib $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).v
 	$$(call view_session,$(1),model_$$*,VIEW_STEP=model CORNER=$$* BLOCK_LEFS=$(VIEWS)/$(1)/$(1).lef BLOCK_LIBS=$(VIEWS)/$(1)/$(1)_CORNER.lib)
 
-VIEW_FILES_$(1) := $(addprefix $(VIEWS)/$(1)/$(1),.odb .gds .v .lef $(foreach mode,$(VIEW_MODES),.$(mode).sdc) \
+VIEW_FILES_$(1) := $(addprefix $(VIEWS)/$(1)/$(1),.odb .gds .v .lef .pins.txt .scan_chains.txt $(foreach mode,$(VIEW_MODES),.$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
 VIEW_ARCS_$(1) := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/check/$(1)_$(corner).arcs.txt)
 endef
@@ -79,7 +83,7 @@ views: $(foreach level,$(LEVELS),$(VIEW_FILES_$(level))) $(VIEWS)/arcs.txt
 # Timing reports, one session for each view, mode and corner
 # make -j3 reports runs three sessions side by side.
 REPORT_FILES := $(foreach view,$(REPORT_VIEWS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(REPORTS)/$(view)_$(mode)_$(corner).txt)))
-REPORT_INPUTS := $(VIEWS)/urt_port/inputs.hash $(VIEWS)/urt_quad/inputs.hash flow/reports.tcl flow/check_report.py flow/open.tcl \
+REPORT_INPUTS := $(VIEWS)/urt_port/layout.hash $(VIEWS)/urt_quad/layout.hash flow/reports.tcl flow/check_report.py flow/open.tcl \
   $(wildcard constraints/*.sdc)
 
 report_env_urt_port = $(call stage_env,urt_port)
@@ -118,7 +122,7 @@ reports: $(REPORTS)/summary.txt
 # LAYOUT_COMMIT names the commit whose layouts are in $(BUILD).
 CAPTURE_REPORTS := $(REPORTS)/capture
 
-capture-table: $(VIEWS)/urt_port/inputs.hash $(VIEWS)/urt_quad/inputs.hash
+capture-table: $(VIEWS)/urt_port/layout.hash $(VIEWS)/urt_quad/layout.hash
 	@mkdir -p $(CAPTURE_REPORTS); failed=0; \
 	for corner in SS FF; do \
 	  echo "capture margin of the flat view at $$corner ..."; \

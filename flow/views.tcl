@@ -181,6 +181,50 @@ if {$step eq "lef"} {
     puts $report "obstructed area ($box) on [join [lsort -dictionary $layers] {, }]"
   }
 
+  # List the signal pins by edge, in order along it
+  # South and north run west to east, west and east run south to north.
+  set width [expr {[[$block getDieArea] xMax] * 1000 / $dbu}]
+  set height [expr {[[$block getDieArea] yMax] * 1000 / $dbu}]
+  set edges {}
+  dict for {name shape} $shapes {
+    if {$name in {VDD VSS OBS}} {
+      continue
+    }
+    lassign $shape pin_layer rect
+    lassign $rect x0 y0 x1 y1
+    if {$y0 <= 0} {
+      set edge south
+      set along $x0
+    } elseif {$y1 >= $height} {
+      set edge north
+      set along $x0
+    } elseif {$x0 <= 0} {
+      set edge west
+      set along $y0
+    } elseif {$x1 >= $width} {
+      set edge east
+      set along $y0
+    } else {
+      give_up "pin $name is not on an edge of $lef"
+    }
+    dict lappend edges $edge [list $along $name $pin_layer [expr {($x0 + $x1) / 2000.0}] [expr {($y0 + $y1) / 2000.0}]]
+  }
+  set listing [open $views/$level.pins.txt w]
+  puts $listing "# Signal pins of $level by edge, written from $level.lef by flow/views.tcl"
+  puts $listing [format "%-6s %5s %-24s %-5s %10s %10s" edge order pin layer x_um y_um]
+  foreach edge {south west north east} {
+    if {![dict exists $edges $edge]} {
+      continue
+    }
+    set order 0
+    foreach pin [lsort -real -index 0 [dict get $edges $edge]] {
+      lassign $pin along name pin_layer x y
+      puts $listing [format "%-6s %5d %-24s %-5s %10.3f %10.3f" $edge [incr order] $name $pin_layer $x $y]
+    }
+    puts $report "$edge edge: $order pins"
+  }
+  close $listing
+
   # Count the signal pins
   set signal_pins [llength [lsearch -all -inline -not -regexp [dict keys $shapes] {^(VDD|VSS|OBS)$}]]
   set ports [expr {[llength [$block getBTerms]] - 2}]
