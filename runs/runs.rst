@@ -164,3 +164,6 @@ adjusted capacity (all with free tracks left).
      - 0
      - 811.94 x 369.09
      - 67.1%
+
+Runs that read the routed layouts without a stage of the flow have records of
+their own: `hand-off views and reports <views.rst>`_ (layouts of ``32312e5``).
