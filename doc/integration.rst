@@ -1,84 +1,86 @@
 Integration notes
 =================
 
-``urt_quad`` is delivered as one hardened block for each quad of the chip. Its
-outline is an L shape in a bounding box of about 760 x 345 um, with a notch of
-304 x 121 um in the northeast corner that belongs to the downstream framer. The
-four port partitions sit in a row along the south edge, and the lane pins of
-each port are on the south edge directly below its partition. Every other
-signal pin is on the west edge. The block has one VDD/VSS pair, which it takes
-on its M8 and M9 straps. Port behaviour, the register map and the resets are
-given in the interface specification, and these notes cover what you need to
-place, connect and constrain the block.
+``urt_quad`` is delivered as one hardened block for each quad of the chip. It
+contains four instances of the port partition ``urt_port`` (``u_port0`` to
+``u_port3``) in a row along its south edge, and the frame merge, the sketch and
+the register port of the quad between and above them. The lane pins of each
+port are on the south edge under their partition, and every other signal pin
+is on the west edge. The block takes one VDD/VSS pair on its M9 straps. Port
+behaviour, the register map and the resets are given in the interface
+specification (``doc/interface.rst``), and these notes cover what you need to
+place, connect, power and constrain the block.
 
-Views
------
+Outline
+-------
 
-The Makefile builds every view from a clean checkout.
+The outline is an L shape in a rectangular bounding box of width to height
+2.2:1. The downstream framer holds a notch in the northeast corner, 40% of the
+width by 35% of the height, and the block places no cell, pin, wire or power
+strap in it. The floorplan blocks the notch for placement and puts a routing
+obstruction over it on every layer from M1 to M9. The rows under the notch end
+a core margin short of it.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - The full layout of ``urt_quad``, with the four ``urt_port`` instances
-       and all 56 SRAMs merged in
-   * - LEF
-     - The L outline, the pins with their layers, obstructions on M1 to M7,
-       and the VDD and VSS straps on M8 and M9
-   * - Liberty
-     - One file for each corner, slow (SS, 0.63 V, 100 C) and fast (FF,
-       0.77 V, 0 C). The arcs count from the block's clock pins and include
-       its own clock insertion.
-   * - Netlist
-     - The routed netlist of ``urt_quad`` with the partitions as instances,
-       and the routed netlist of ``urt_port``
-   * - SPEF
-     - Parasitics of each level at each corner. The partition's file applies
-       to each of ``u_port0`` to ``u_port3``.
-   * - SDC
-     - One for each mode, ``func`` and ``shift``, with the port budgets below
+   * - Item
+     - ``urt_quad`` at ``32312e5``
+   * - Bounding box
+     - 811.944 x 369.090 um
+   * - Notch
+     - x from 487.188 um to the east edge, y from 240.030 um to the north
+       edge (324.756 x 129.060 um)
+   * - Core margin inside the die edge
+     - 2.16 um
+   * - Partitions
+     - four, R0, 194.40 x 213.84 um each, 10 um apart
 
-Every pin is registered inside the block, so no SRAM path reaches a pin and the
-SRAMs' typical-only timing models do not enter the Liberty arcs.
+The figures are those of the routed layouts of commit ``32312e5``, measured on
+the LEF view. The floorplan of the partition row is being reworked, so take
+positions from the LEF of the release that you integrate, not from this table.
+
+The LEF gives the bounding box as the block's size and obstructs the whole box,
+the notch included, on M1 to M9. It carries no shape that marks the notch as
+free, so your floorplan must let the framer overlap the block's box in the
+notch. Do not route over the block on any layer up to M9.
 
 Pins
 ----
-
-Coordinates are measured from the southwest corner of the bounding box. The LEF
-gives the exact positions.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins, in order
+     - Pins
      - Count
      - Layer
    * - South
-     - Four groups, port 0 at the west. Group P holds, from west to east,
-       ``rx_dataP[0]`` to ``rx_dataP[15]``, ``rx_clkP``, ``rx_dataP[16]`` to
-       ``rx_dataP[31]``, ``rx_ctlP`` and ``rx_rst_nP`` at a pitch of about
-       1.15 um, with ``rx_clkP`` at about x = 98 + 188 P um.
-     - 4 x 35 = 140
+     - Four groups of 35 lane pins, port 0 at the west end, each group under
+       its own partition
+     - 140
      - M5
-   * - West, from y = 194 um to the north corner, south to north
-     - ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``, then
-       ``fs_*`` (160), ``s_axi_*`` (122) and the scan ports (48)
+   * - West
+     - ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``, ``fs_*``
+       (160), ``s_axi_*`` (122), ``scan_en``, ``scan_mode`` and the scan
+       ports, above the partition row
      - 334
-     - M4, M6
+     - M4
    * - North, east and the notch's edges
      - none
      - 0
      -
 
-The notch
----------
-
-The notch spans x = 456 to 760 um and y = 224 to 345 um. The block places no
-cell, pin, wire or power strap in it on any layer, and its LEF outline leaves
-it out. The framer may use every layer in the notch.
+Each lane group holds, from west to east, ``rx_dataP[0]`` to
+``rx_dataP[15]``, ``rx_clkP``, ``rx_dataP[16]`` to ``rx_dataP[31]``,
+``rx_ctlP`` and ``rx_rst_nP``, at the 1.152 um pitch of the partition's own
+lane pins, each right below the partition pin that it feeds. On the west edge
+the buses ``fs_data``, ``fs_port_id``, ``s_axi_awaddr``, ``s_axi_wdata``,
+``s_axi_araddr`` and ``s_axi_rdata`` each stand together in bit order, bit 0
+at the south end. The positions of the other west pins are chosen by the pin
+placer for the shortest wires inside the block. ``make views`` lists every pin
+by edge, in order along it, with its layer and centre
+(``views/urt_quad/urt_quad.pins.txt``).
 
 Clocks
 ------
@@ -91,66 +93,165 @@ Clocks
      - Source
      - What you must provide
    * - ``core_clk``
-     - 1.41 GHz
+     - 1.41 GHz (709 ps)
      - chip PLL
      - the clock at the west pin
    * - ``axi_clk``
-     - 705 MHz
+     - 705 MHz (1,418 ps)
      - chip PLL, ``core_clk`` divided by two
      - its own pin, with its rising edges aligned to those of ``core_clk`` at
        the pins
    * - ``rx_clk0`` to ``rx_clk3``
-     - 388.8 MHz
+     - 388.8 MHz (2,572 ps)
      - forwarded by the PHY quad with its lanes
      - each port's clock in its own lane group, asynchronous to the others
 
 The block times the paths between ``axi_clk`` and ``core_clk`` as synchronous,
-and its own trees keep the two within 30 ps of each other. Any offset between
-the two at the pins comes out of the margin of those paths, so you must include
-it when you time the block in the chip. The ``rx_clk`` pins feed a dedicated
-capture branch inside each partition, and must not be buffered apart from their
-data between the PHY and the block.
+and its clock trees are built to keep the two within 30 ps of each other at
+the registers. Any offset between the two at the pins comes out of the margin
+of those paths, so you must include it when you time the block in the chip.
+Each ``rx_clkP`` pin feeds a dedicated capture branch inside its partition, so
+it must not be buffered apart from its data between the PHY and the block. All
+other clock pairs are asynchronous and cross through synchronizers inside the
+block.
+
+The block's constraints use a setup uncertainty of 21 ps on ``core_clk``,
+28 ps on ``axi_clk`` and 60 ps on each ``rx_clkP``, a hold uncertainty of 8 ps,
+and a 5% derate (late 1.05, early 0.95) at every corner.
 
 Resets
 ------
 
-``core_rst_n``, ``axi_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3`` are active
-low. You may assert and release them at any time, because each is synchronized
-inside the block. What each one clears, its minimum length and what is lost
-around it are given in the interface specification. Every clock that a reset
-clears must be running for the whole of its minimum length. ``core_rst_n`` also
-clears both halves of each lane FIFO, so it needs the four ``rx_clk`` running
-as well as ``core_clk`` and ``axi_clk``.
+Every reset is active low, asserted asynchronously and released through a
+synchronizer inside the block, so you may assert and release it at any time.
+Every clock that a reset clears must run for the whole of its minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum length
+     - Clocks that must run
+   * - ``core_rst_n``
+     - all ``core_clk`` logic, both halves of each lane FIFO and the core half
+       of the register bridge
+     - 32 ``core_clk`` cycles
+     - ``core_clk``, ``axi_clk`` and the four ``rx_clkP``
+   * - ``axi_rst_n``
+     - the AXI slave and both halves of the register bridge
+     - 256 ``axi_clk`` cycles
+     - ``axi_clk`` and ``core_clk``
+   * - ``rx_rst_nP``
+     - port P's lane capture and both halves of its lane FIFO
+     - 16 ``rx_clkP`` cycles
+     - ``rx_clkP`` and ``core_clk``
 
 A typical start-up runs as follows.
 
-1. Start ``core_clk``, ``axi_clk`` and the PHY clocks, with every reset
+1. Start ``core_clk``, ``axi_clk`` and the PHY clocks with every reset
    asserted.
 2. Hold each reset for at least its minimum length, then release them in any
    order.
-3. Wait for the hardware clear after ``core_rst_n`` (256 ``core_clk`` cycles).
-   Register accesses to the cleared memories are held until it ends, and
-   software need not poll for the end.
+3. Wait for the hardware clear after ``core_rst_n`` (256 ``core_clk``
+   cycles). Register accesses to the cleared memories are held until it ends,
+   so software need not poll for the end.
 4. Program the GEM table. Until an entry is valid, every fragment of its
    Port-ID is dropped and counted as unknown.
 
 If a PHY clock stops, or was not running through ``core_rst_n``, assert that
 port's ``rx_rst_nP`` for its minimum length once the clock runs again. The
-other ports and their frames are not affected. While ``axi_rst_n`` or
-``core_rst_n`` is asserted the AXI ready signals stay low, and a transfer cut
-off by a core reset is answered with SLVERR.
+other ports are not affected. Words that arrive on the lanes while a port's rx
+reset or the core reset is asserted, or within 16 ``rx_clkP`` cycles after
+both end, may be lost. While ``axi_rst_n`` or ``core_rst_n`` is asserted the
+AXI ready signals stay low, and a transfer cut off by a core reset is answered
+with SLVERR.
+
+Port budgets
+------------
+
+The block is constrained in two modes, ``func`` with ``scan_en`` and
+``scan_mode`` at 0 and ``shift`` with both at 1. The budgets below are what the
+block leaves to the chip. Except on the lanes, they count from the mean clock
+arrival at the block's port registers, so the capture and launch clocks
+outside must be balanced to that arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``: outside the block
+     - ``shift``: outside the block
+   * - ``rx_dataP``, ``rx_ctlP``
+     - ``rx_clkP``, both edges
+     - stable from 380 ps before to 380 ps after each edge at the pins
+       (input delays of 906 ps max and 380 ps min on both edges, against the
+       clock pin)
+     - held still by the tester, not timed
+   * - ``fs_*``
+     - ``core_clk``
+     - 250 ps in and out
+     - 1.0 ns in and out
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 780 ps in and out
+     - 1.0 ns in and out
+   * - ``core_rst_n``, ``axi_rst_n``, ``rx_rst_nP``
+     - asynchronous
+     - the release reaches the synchronizers within 709 ps, no hold check
+     - 1.0 ns, against the clock of the logic that each clears
+   * - ``scan_in_*``, ``scan_out_*``
+     - the chain's clock
+     - hold only, with no budget outside (setup is timed in ``shift``)
+     - 1.0 ns in and out; ``scan_in_rx`` against the falling edge
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` in the constraints, every
+output loads 4 fF and the ``s_axi_*`` outputs 8 fF. In ``shift`` every clock
+runs at 250 MHz (4.0 ns), and 1.0 ns is a quarter of that period.
+
+**PHY lanes.** Of each 1,286 ps half period of ``rx_clkP``, 760 ps is the
+window at the pins, so the PHY's launch skew and jitter and the mismatch of the
+34 wires of a group must fit in the remaining 526 ps. Route each group as a
+matched bundle from the PHY quad to the south edge. The margin that the block
+leaves inside the window at each port, edge and corner is given in
+``doc/capture.rst``.
+
+**Frame stream.** 250 ps of the 709 ps period leaves room only for a short
+wire. Place the packet buffer against the west edge and balance its capture
+clock to the block's ``core_clk`` arrival.
+
+**AXI.** 780 ps of the 1,418 ps period is left for the path to the distant
+register fabric in each direction.
 
 Power
 -----
 
-Connect VDD and VSS to the block's M9 straps, which run north-south over the
-whole L except the notch, above the block's M8 straps. The block's IR analysis
-feeds the grid from bump locations on M9 (16 um pads on a 64.8 um grid for
-each rail, each reaching the three straps of its rail beneath it), and it holds the static drop from
-those points to any cell within 3% of the supply on each rail. Your own drop to
-the M9 straps is outside that budget. The SRAMs draw about 93.6 mW in all
-(est.). The logic's power comes from the workload run, and the figures are
-recorded in runs/.
+The block has one VDD/VSS pair. A partition has rails on M1 and M2 and straps
+on M5 and M6, and its supply pins are its M6 straps. The top has the same
+rails and M5 straps over its own rows, and straps on M8 and M9 over the whole
+L except the notch. The M8 straps are 0.8 um wide, a VDD and VSS pair every
+10.8 um. The M9 straps run north to south, 1.2 um wide with a pair every
+5.4 um, and are the block's supply pins. Stacked vias join them to the
+partitions' M6 pins. Signals route on M1 to M7 in the top and on M1 to M6 in a
+partition, and M8 and M9 carry only power.
+
+Connect VDD and VSS to the M9 straps from bumps. The block's IR analysis
+assumes the following pattern, which ``scripts/bumps.py`` generates from the
+routed layout.
+
+- Each rail's bumps stand on a 64.8 um grid, on the M9 straps of that rail, and
+  the VSS rows are half a pitch (32.4 um) above the VDD rows.
+- Each bump's 16 um pad sits above M9 and feeds every strap of its own rail
+  under its footprint (three straps 5.4 um apart, two at the west edge), each
+  at three points 6 um apart along the strap.
+
+The static IR drop from the top's M9 to any cell must stay within 3% of the
+supply on each rail. A cell in a partition sees the top's drop to the
+partition's pins plus the partition's own drop, so the limit is shared out as
+1% inside a partition and 2% in the top. Your own drop from the bumps to the
+M9 straps is outside that budget. The measured drops, and the runs that made
+them, are given in the README and in ``runs/``.
 
 Scan
 ----
@@ -173,49 +274,119 @@ Scan
        top
    * - ``scan_in_rx``, ``scan_out_rx``
      - 4
-     - one ``rx_clkP`` chain for each port
+     - one ``rx_clkP`` chain for each port, bit P
    * - ``scan_in_axi``, ``scan_out_axi``
      - 1
      - the ``axi_clk`` chain
 
-In the functional mode both ``scan_en`` and ``scan_mode`` must be 0. In the
-shift mode both are 1 and ``core_clk``, ``axi_clk`` and every ``rx_clkP`` run
-at 250 MHz. The PHY cannot shift, so you must be able to drive each ``rx_clkP``
-from the test clock. The shift SDC allows the tester 1.0 ns of the 4.0 ns
-period on every input and output. Chains never mix clock domains, and the SRAMs
-are not in the chains. Only the functional and shift modes are constrained.
+Chains never mix clock domains, and the SRAMs are not in them. The PHY cannot
+shift, so you must be able to drive each ``rx_clkP`` from the test clock. Each
+level's chains, with their lengths and whether a chain inverts its data, are
+listed in ``views/LEVEL/LEVEL.scan_chains.txt``. At ``32312e5`` a partition's
+four core chains hold 6,023 or 6,024 flops and its rx chain 673, the top's two
+core chains 5,282 each and its axi chain 173. Core chains 0 and 1 and the rx
+chain of each partition, and the top's axi chain, invert their data.
 
-Constraints outside the block
------------------------------
+Views
+-----
 
-**PHY lanes.** At the block's pins every ``rx_dataP`` and ``rx_ctlP`` bit must
-be stable from 380 ps before to 380 ps after each edge of ``rx_clkP``, at SS
-and at FF. The block's SDC states this as input delays of -max 0.906 and -min
-0.380 ns on both edges, against the clock pin. Of each 1,286 ps half period,
-760 ps is that window, so the PHY's launch skew and jitter and the mismatch of
-the 34 wires of a group must fit in the remaining 526 ps. Route each group as a
-matched bundle from the PHY quad to the south edge.
+``make views`` builds every view from the routed layouts in ``$(BUILD)``
+(``build/`` unless you set ``BUILD``), after ``make gds``. It reads the routed
+files by their content and never starts a stage of the flow. Each view lands in
+``$(BUILD)/views/urt_quad/`` for the block and ``$(BUILD)/views/urt_port/``
+for the partition, named after its level.
 
-**Frame stream.** ``fs_*`` has an input and output budget of 250 ps of the 709
-ps ``core_clk`` period outside the block, counted from the mean clock arrival
-at the block's port registers. That leaves room only for a short wire. The
-packet buffer must be placed adjacent to the west edge, and its capture clock
-must be balanced to the block's ``core_clk`` arrival.
+.. list-table::
+   :header-rows: 1
 
-**AXI.** ``s_axi_*`` leaves 780 ps of the 1,418 ps ``axi_clk`` period outside
-the block in each direction, for the path to the distant register fabric.
+   * - View
+     - File
+     - Contents
+   * - Database
+     - ``urt_quad.odb``
+     - the routed database
+   * - GDS
+     - ``urt_quad.gds``
+     - the full layout, with the four partitions and every standard cell
+       merged in; the SRAM cells are left empty, because the kit gives them
+       as abstracts only
+   * - LEF
+     - ``urt_quad.lef``
+     - the bounding box, the signal pins, the VDD and VSS pins shape for shape
+       as the layout draws them (M9 at the top, M6 in the partition), and
+       obstructions over the whole box on every layer that the level uses
+   * - Pin list
+     - ``urt_quad.pins.txt``
+     - every signal pin by edge, in order, with its layer and centre
+   * - Netlist
+     - ``urt_quad.v``
+     - the routed netlist, with the partitions as instances of ``urt_port``
+   * - SPEF
+     - ``urt_quad_SS.spef``, ``_TT``, ``_FF``
+     - parasitics of the level's own wires. The kit's extraction rules have
+       one process corner, so the three files hold the same extraction. The
+       partition's file applies to each of ``u_port0`` to ``u_port3``
+       (``read_spef -path``).
+   * - SDC
+     - ``urt_quad.func.sdc``, ``urt_quad.shift.sdc``
+     - the constraints of each mode as the level is timed, written out with
+       the clock trees propagated. Times are in ps.
+   * - Liberty
+     - ``urt_quad_SS.lib``, ``_TT``, ``_FF``
+     - a timing view of the ``func`` mode at SS (0.63 V, 100 C), TT (0.70 V,
+       25 C) and FF (0.77 V, 0 C)
+   * - Scan chains
+     - ``urt_quad.scan_chains.txt``
+     - the level's own chains
+
+The Liberty views are written one corner to a session, from the level's
+functional constraints without port drivers, so that their arcs start at the
+pins. The arcs count from the block's clock pins and include its clock
+insertion. Their delays are stored without the derate, so time them with the
+same 5% derate as the block. ``scan_mode`` is left free in them, so the scan
+outputs keep their arcs, with an arc from ``scan_mode`` to each. The
+constraints cut the setup checks to the scan outputs, which the views do not
+carry, so those arcs are timed there. Only the ``func`` mode has a view.
+``make views`` times a few arcs of each view beside the layout at its corner
+(``$(BUILD)/views/arcs.txt``), and ``runs/views.rst`` records the comparison.
+
+The SDC files are meant for the block's own netlist and SPEF. Their port
+budgets refer to a register clock pin inside the block, which stands for the
+mean clock arrival, and they do not apply to the Liberty view as written. Time
+the Liberty view with the chip's constraints.
+
+``make reports`` writes the block's timing in ``$(BUILD)/reports``, for each
+level alone and flat across the levels, in each mode at SS, TT and FF: the
+setup, hold, recovery and removal summary of each clock group, the worst paths
+of each group, and the slew, capacitance and fanout checks. ``make -j3
+reports`` runs three sessions at a time. ``make capture-table`` remakes
+``doc/capture.rst`` from flat timing, naming the commit of the layouts
+(``LAYOUT_COMMIT``, by default the checked-out commit). ``make signoff`` runs
+all three after the flow.
+
+Estimates
+---------
+
+The SRAMs come from an abstract model with a typical corner only, and the
+figures that rest on it are estimates.
+
+- Timing. The SRAM cells take a 10% derate (late 1.10, early 0.90) at every
+  corner in place of slow and fast views.
+- Power. Each SRAM is counted at no less than the specification's estimate:
+  1.8 mW for a 256x128, 1.1 mW for a 256x64 and 0.7 mW for a 64x64. That is
+  8 x 1.8 + 1.1 + 0.7 = 16.2 mW in each partition and 16 x 1.8 = 28.8 mW in
+  the top, 93.6 mW in the quad. The static IR drop rests on these figures.
+- Layout. The SRAM cells are empty in the GDS.
 
 Known limitations
 -----------------
 
 - A lost middle fragment cannot be seen in XGEM. Its frame is delivered short,
   and the downstream FCS check finds it.
-- The sketch takes 705 M updates/s for identical keys and 604 M/s for the
-  colliding key set of ``doc/interface.rst``, against up to 778 M records/s
-  offered on average. A key set that keeps hitting the same SRAMs can lose
-  records, which are counted in ``SK_DROPS`` and flag the epoch as incomplete.
+- The sketch is guaranteed 705 M updates/s for any key set, against up to 778 M
+  records/s offered on average. A key set that keeps hitting the same SRAMs can
+  lose records, which are counted in ``SK_DROPS`` and flag the epoch as
+  incomplete.
 - An ``fs_ready`` stall longer than about 1.3 us at full line rate, or one that
   fills a port's queue of 64 frames, makes that port drop arriving frames. The
   block never holds the PHY.
-- The SRAMs' sizes, timing and power come from an abstract model with a typical
-  corner only, and the figures that rest on them are estimates.
