@@ -51,13 +51,13 @@ $(VIEWS)/$(1)/$(1).odb $(VIEWS)/$(1)/$(1).gds $(VIEWS)/$(1)/$(1).v $(VIEWS)/$(1)
 	@cp $(BUILD)/$(1)/final.v $(VIEWS)/$(1)/$(1).v
 	@$(foreach corner,$(VIEW_CORNERS),cp $(BUILD)/$(1)/final.spef $(VIEWS)/$(1)/$(1)_$(corner).spef;)
 
-$(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).pins.txt &: $(VIEW_SOURCES_$(1))
+$(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).pins.txt &: $$(VIEW_SOURCES_$(1))
 	$$(call view_session,$(1),lef,VIEW_STEP=lef)
 
-$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(1).$(mode).sdc): $(VIEWS)/$(1)/$(1).%.sdc: $(VIEW_SOURCES_$(1))
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(1).$(mode).sdc): $(VIEWS)/$(1)/$(1).%.sdc: $$(VIEW_SOURCES_$(1))
 	$$(call view_session,$(1),sdc_$$*,VIEW_STEP=sdc MODE=$$* CORNER=SS)
 
-$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib): $(VIEWS)/$(1)/$(1)_%.lib: $(VIEW_SOURCES_$(1))
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib): $(VIEWS)/$(1)/$(1)_%.lib: $$(VIEW_SOURCES_$(1))
 	$$(call view_session,$(1),liberty_$$*,VIEW_STEP=liberty CORNER=$$*)
 
 # Time the layout's arcs through each Liberty view

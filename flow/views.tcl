@@ -48,17 +48,17 @@ proc measure_arcs {inputs outputs} {
     }
   }
   foreach port $outputs {
-    foreach path [find_timing_paths -to [get_ports $port] -path_delay min_max -group_path_count 200 -endpoint_path_count 8] {
-      set role [$path check_role]
-      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^])} [[lindex [$path points] 0] tag] -> clock mark]} {
-        give_up "no launching clock in the path to $port"
-      }
-      set transition [expr {$mark eq "^" ? "rise" : "fall"}]
-      set arc [sta::time_sta_ui [expr {[$path data_arrival_time] - [[sta::find_clock $clock] time $transition]}]]
-      set late [expr {$role eq "output setup"}]
-      set key [list $port $clock [expr {$mark eq "^" ? "^" : "v"}] [expr {$late ? "clock-to-output max" : "clock-to-output min"}]]
-      if {![dict exists $arcs $key] || ($late ? $arc > [dict get $arcs $key] : $arc < [dict get $arcs $key])} {
-        dict set arcs $key $arc
+    foreach delay {max min} {
+      foreach path [find_timing_paths -to [get_ports $port] -path_delay $delay -group_path_count 200 -endpoint_path_count 8] {
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^])} [[lindex [$path points] 0] tag] -> clock mark]} {
+          give_up "no launching clock in the path to $port"
+        }
+        set transition [expr {$mark eq "^" ? "rise" : "fall"}]
+        set arc [sta::time_sta_ui [expr {[$path data_arrival_time] - [[sta::find_clock $clock] time $transition]}]]
+        set key [list $port $clock $mark "clock-to-output $delay"]
+        if {![dict exists $arcs $key] || ($delay eq "max" ? $arc > [dict get $arcs $key] : $arc < [dict get $arcs $key])} {
+          dict set arcs $key $arc
+        }
       }
     }
   }
