@@ -383,10 +383,10 @@ Known limitations
 
 - A lost middle fragment cannot be seen in XGEM. Its frame is delivered short,
   and the downstream FCS check finds it.
-- The sketch is guaranteed 705 M updates/s for any key set, against up to 778 M
-  records/s offered on average. A key set that keeps hitting the same SRAMs can
-  lose records, which are counted in ``SK_DROPS`` and flag the epoch as
-  incomplete.
+- The sketch takes 705 M updates/s for identical keys and 604 M/s for the
+  colliding key set of ``doc/interface.rst``, against up to 778 M records/s
+  offered on average. A key set that keeps hitting the same SRAMs can lose
+  records, which are counted in ``SK_DROPS`` and flag the epoch as incomplete.
 - An ``fs_ready`` stall longer than about 1.3 us at full line rate, or one that
   fills a port's queue of 64 frames, makes that port drop arriving frames. The
   block never holds the PHY.
