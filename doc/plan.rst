@@ -352,7 +352,9 @@ Top units
 The top's units add to about 26,000 synthesized cells. The spine adds repeaters
 and the top's clock tree carries delay to match the partitions' latency. The
 layouts of ``32312e5`` have 34,825 synthesized and 59,895 placed cells of the
-top's own, and the planned figure is corrected to about 59,900 placed.
+top's own, and the planned figure is corrected to about 59,900 placed. Most of
+the growth is repair on the long wires of the spine and of the sketch's SRAM
+row (``runs/cell_accounting.rst``).
 
 **Sketch.** Each row's 2,048 counters lie in two 256x128 SRAMs. Index bit 10
 selects the SRAM, bits 9:2 the address and bits 1:0 the lane. An update reads

@@ -164,6 +164,40 @@ adjusted capacity (all with free tracks left).
      - 0
      - 811.94 x 369.09
      - 67.1%
+   * - `cell accounting <cell_accounting.rst>`_, layouts of ``32312e5``
+     - ``urt_port``
+     - final, cells counted (62,433 placed)
+     - 53,217
+     - +12.2 (``core_clk``, flow report)
+     - 0
+     - +6.1
+     - not recorded
+     - not run
+     - 194.40 x 213.84
+     - 63% (flow report)
+   * - `cell accounting <cell_accounting.rst>`_, layouts of ``32312e5``
+     - ``urt_quad``
+     - final, cells counted (59,895 placed)
+     - 34,825
+     - +6.7 (``core_clk``, flow report)
+     - 0
+     - +6.0
+     - not recorded
+     - not run
+     - 811.94 x 369.09
+     - 67% (flow report)
+   * - `cell accounting <cell_accounting.rst>`_, trial without the
+       placement's buffers
+     - ``urt_quad``
+     - final (59,303 placed), not signed off
+     - 34,825
+     - +9.0 (``core_clk``, flow report)
+     - 0
+     - +6.1
+     - not recorded
+     - not run
+     - 811.94 x 369.09
+     - 67% (flow report)
 
 Runs that read the routed layouts without a stage of the flow have records of
 their own: `hand-off views and reports <views.rst>`_ (layouts of ``32312e5``).

@@ -207,7 +207,7 @@ def list_table(rows, header):
     lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
         lines.append(f"   * - {row[0]}")
-        lines.extend(f"     - {cell}" for cell in row[1:])
+        lines.extend(f"     - {cell}".rstrip() for cell in row[1:])
     return "\n".join(lines)
 
 
@@ -223,7 +223,7 @@ def report(level_dir, level, rst):
         counts = table[key]
         class_rows.append([title] + [number(counts[stage]) for stage in used] + [f"{sum(counts.values()):,}"])
     class_rows.append(["Total"] + [f"{sum(table[key][stage] for key, _ in CLASSES):,}" for stage in used] + [f"{total:,}"])
-    class_header = ["Class"] + [STAGE_NAMES[stage] for stage in used] + ["Final"]
+    class_header = ["Class"] + [STAGE_NAMES[stage][0].upper() + STAGE_NAMES[stage][1:] for stage in used] + ["Final"]
 
     step_rows = []
     for stage, cells, added, removed, resized, scan, gates, fillers in steps:
@@ -232,7 +232,7 @@ def report(level_dir, level, rst):
             notes.append(f"{scan:,} flops to scan flops")
         if gates:
             notes.append(f"{gates:,} clock gates")
-        step_rows.append([STAGE_NAMES[stage], f"{cells:,}", number(added), number(removed), number(resized),
+        step_rows.append([STAGE_NAMES[stage][0].upper() + STAGE_NAMES[stage][1:], f"{cells:,}", number(added), number(removed), number(resized),
                           ", ".join(notes), number(fillers)])
     step_header = ["Stage", "Cells after", "Added", "Removed", "Resized", "Swapped or sized", "Fillers"]
 
