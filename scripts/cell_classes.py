@@ -41,7 +41,7 @@ CLASSES = (
 )
 RULES = (
     ("taps", lambda name, master: name.startswith(("TAP_", "PHY_EDGE_ROW")) or master.startswith("TAPCELL")),
-    ("port", lambda name, master: re.fullmatch(r"(input|output)\d+", name)),
+    ("port", lambda name, master: re.fullmatch(r"(input|output)\d+|lane_buf_rx_\w+", name)),
     ("tie", lambda name, master: master.startswith(("TIEHI", "TIELO"))),
     ("scan_gate", lambda name, master: name.startswith("scan_out_gate_")),
     ("clock", lambda name, master: re.match(r"(clkbuf_|clkload\d|rx_capture_buf_)|\w+_clk_delay\d*$", name)),

@@ -48,6 +48,10 @@ step port.signoff signoff_level urt_port
 step quad.signoff signoff_level urt_quad
 
 # The project's own checks and their bad inputs
+step floorplan make check
+step floorplan.case make check-cases
+step cells make cell-classes
+step cells.case make cell-classes-cases
 step scan make scan-shift
 step equivalence make equiv equiv-case
 step timing make check-timing
