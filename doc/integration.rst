@@ -246,6 +246,15 @@ routed layout.
   under its footprint (three straps 5.4 um apart, two at the west edge), each
   at three points 6 um apart along the strap.
 
+This pattern is a requirement on the chip: its bump map must give each rail
+at least this density over the block's outline. The pitch is twelve times the
+5.4 um pitch of one rail's M9 straps, so every bump lands centred on a strap
+of its own rail, and a 16 um pad spans three of them (1.2 um straps at 5.4 um).
+Over the outline, notch excluded, that is about 66 VDD bumps (594 feed points)
+and 53 VSS bumps (480), so each VDD bump carries about 4.2 mA at the block's
+193 mW. A sparser map, or pads that reach only one strap, raises the drop
+above the figures below.
+
 The static IR drop from the top's M9 to any cell must stay within 3% of the
 supply on each rail. A cell in a partition sees the top's drop to the
 partition's pins plus the partition's own drop, so the limit is shared out as

@@ -198,6 +198,50 @@ adjusted capacity (all with free tracks left).
      - not run
      - 811.94 x 369.09
      - 67% (flow report)
+   * - `fourth pass <fourth_pass.rst>`_, partition pins per mesh cell (``--only ir``)
+     - ``urt_quad``
+     - final, IR drop only
+     - 34,825
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - not run
+     - 811.94 x 369.09
+     - 67.1%
+   * - `fourth pass <fourth_pass.rst>`_, lane buffers (``--only timing,ir,levels,grid``)
+     - ``urt_quad``
+     - GDS, partial sign-off
+     - 34,825
+     - +12.2 (``core_clk``, sign-off)
+     - 0
+     - +4.1 (FF, sign-off)
+     - not recorded
+     - not run
+     - 811.94 x 369.09
+     - 67.0%
+   * - `fourth pass <fourth_pass.rst>`_, ``make signoff`` at ``a5c756d``
+     - ``urt_port``
+     - GDS, full sign-off (PASS)
+     - 53,217
+     - +18.6 (``core_clk``, sign-off)
+     - 0
+     - +4.8 (FF, sign-off)
+     - not recorded
+     - 0
+     - 194.40 x 213.84
+     - 62.9%
+   * - `fourth pass <fourth_pass.rst>`_, ``make signoff`` at ``a5c756d``
+     - ``urt_quad``
+     - GDS, full sign-off (PASS)
+     - 34,825
+     - +12.2 (``core_clk``, sign-off)
+     - 0
+     - +4.1 (FF, sign-off)
+     - not recorded
+     - 0
+     - 811.94 x 369.09
+     - 67.0%
 
 Runs that read the routed layouts without a stage of the flow have records of
 their own: `hand-off views and reports <views.rst>`_ (layouts of ``32312e5``).
