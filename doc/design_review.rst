@@ -72,7 +72,8 @@ case.
        ps cannot be built within 650 ps.
      - high
      - 350 ps in the top and 280 ps inside, with SLVT clock buffers on wide M5
-       and M6 and the clock gates sized to the 3x SLVT cell.
+       and M6 and the clock gates sized to the 3x SLVT cell. The 20 ps left
+       to the 650 ps bound are a reserve.
      - flat timing script, insertion per sink at SS
    * - R7
      - Of the 39,711 three-bit error patterns, 18,900 decode as a wrong two-bit
