@@ -244,4 +244,5 @@ adjusted capacity (all with free tracks left).
      - 67.0%
 
 Runs that read the routed layouts without a stage of the flow have records of
-their own: `hand-off views and reports <views.rst>`_ (layouts of ``32312e5``).
+their own: `hand-off views and reports <views.rst>`_ (layouts of ``32312e5``), `cell accounting <cell_accounting.rst>`_ and
+`release 1.0 <release_1.0.rst>`_ (the release bars on the layouts of ``a5c756d``).
