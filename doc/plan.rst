@@ -144,9 +144,9 @@ At 24.88 Gb/s per port the lanes deliver 24.88 Gb/s / 64 bits = 388.8 M
 words/s, one word per ``rx_clk`` cycle. At 1.41 GHz that is one word every
 1,410 / 388.8 = 3.63 core cycles. The core pipeline of a partition takes one
 word per 3 core cycles (a word slot), which is 470 M slots/s or 21% above the
-line rate. About 17% of slots therefore carry no word, and context aging uses
-them. All paths are single-cycle at 0.709 ns. The word slot is a schedule, not
-a multicycle constraint.
+line rate. About 17% of slots therefore carry no word. All paths are
+single-cycle at 0.709 ns. The word slot is a schedule, not a multicycle
+constraint.
 
 The lane FIFO is written once per 2.572 ns and read once per slot of 2.13 ns,
 and it drains faster than it fills. A word waits at most for the write
@@ -224,7 +224,7 @@ Partition units
      - ``core_clk``
      - ``CONTEXTS`` open frames, match and read of the hit in two cycles,
        update in the third, page allocation, sketch hash accumulation, age-out
-     - 20,000 at 48
+     - 23,600 at 56
    * - ``frag_buffer``
      - ``core_clk``
      - 4 x 256x128 SRAM as 256 pages of 64 bytes, free-page FIFO, page links,
@@ -250,17 +250,21 @@ Partition units
      - registers, counters and memory windows on ``rb_*``
      - 4,000
 
-The units add to about 54,400 synthesized cells at 48 contexts. Keeping all
-registers through synthesis, so that the netlist can be checked against the
+The units add to about 58,000 synthesized cells at ``CONTEXTS`` = 56. Keeping
+all registers through synthesis, so that the netlist can be checked against the
 RTL, adds about 5%, and repair and the clock tree add about 25%, which gives
-about 71,400 placed cells. At about 400 cells a context, moving ``CONTEXTS``
-across its range moves the total by about 3,000 either way. If the first
-synthesis is far from this estimate, the planned size is corrected and the
-design is not padded.
+58,000 x 1.05 x 1.25 = 76,100 placed cells. Each context holds 243 flops
+(valid bit, Port-ID, first-fragment time, head and tail page, byte count,
+partial row and hash) and costs about 450 cells with its match and read logic,
+which is the difference between 49,654 synthesized cells at 48 contexts and
+53,265 at 56 (commit ``01e145d``). Because 56 is the top of the accepted range,
+the parameter can only take the size down, by about 450 cells a context. If
+the first synthesis is far from this estimate, the planned size is corrected
+and the design is not padded.
 
 The first synthesis at ``CONTEXTS`` = 56 (commit ``01e145d``,
 ``runs/contexts_and_sketch.rst``) gave 53,265 synthesized and 63,519 placed
-cells, well short of the 72,000 first planned, and the layouts of ``32312e5``
+cells, well short of that estimate, and the layouts of ``32312e5``
 have 53,217 and 62,433. The planned partition is therefore corrected to about
 62,400 placed cells (53,200 synthesized) at ``CONTEXTS`` = 56, which stays at
 the top of its range, and the quad to about 310,000 placed cells. The locked
@@ -280,18 +284,32 @@ fragment count, first-fragment time, age and the partial sketch hash. A 256-bit
 discard map marks a GEM index whose frame was dropped. The fragment buffer
 holds 4 x 256 x 128 bits = 16 KB as 256 pages of 64 bytes, one 16-byte row in
 each bank, and a page walk reads the four banks in turn. Open frames may hold
-at most 192 pages, so 64 pages (4 KB) always remain for whole frames and for
-frames waiting to leave. The cap supports 48 open contexts of 256 bytes (4
-pages) each, or 12,288 open bytes in fewer contexts. The reserve covers a stall
-of ``fs_ready`` of 4,096 x 8 / 24.88 Gb/s = 1.3 us at line rate for frames of
-64 bytes or more. Minimum frames of 2 words fill the queue of 64 first, after
-64 x 2 x 2.572 ns = 0.33 us.
+at most 192 pages (``OPEN_PAGE_CAP``), so 64 pages (4 KB) always remain for
+whole frames and for frames waiting to leave. The cap is 192 x 64 = 12,288 open
+bytes, or 3.4 pages for each of the 56 contexts. Every context can therefore
+hold an open frame of 3 pages (192 bytes) with no drop, which takes 168 pages,
+and the other 24 pages under the cap let some of them grow further. Fewer open
+frames can hold more, up to the 12,288 bytes in all.
 
-Age-out runs as an operation in an empty word slot through the same match, read
-and update pipeline, one context per slot. A fragment of that context already
-in flight cancels it, and a context is never freed while an update to it is
-pending. At full line rate about 81 M empty slots arrive per second, and the 48
-contexts are all checked within about 0.6 us.
+The reserve covers a stall of ``fs_ready`` of 4,096 x 8 / 24.88 Gb/s = 1.3 us
+at line rate when frames fill their pages. The shortest stall that it covers
+for frames of 64 bytes or more comes with frames of 65 bytes, which take two
+pages each for 80 bytes on the line, so 32 of them fill the reserve in 32 x 80
+x 8 / 24.88 Gb/s = 0.82 us. Minimum frames of 2 words fill the queue of 64
+first, after 64 x 2 x 2.572 ns = 0.33 us.
+
+Age-out runs through the same match, read and update pipeline, one context per
+word slot in turn. The check reads its entry in a cycle of the slot that
+carries no event and no header read, so it runs in every slot, whether or not
+the slot carries a word. A fragment of that context already in flight cancels
+it, and a context is never freed while an update to it is pending. The 56
+contexts are therefore all checked in 56 slots, which is 168 core cycles or
+0.12 us at 1.41 GHz. A header that ends a fragment takes the place of a check
+that would commit in its cycle, which delays that check by one slot.
+``AGE_LIMIT`` resets to 0x0020_0000, which is 2,097,152 cycles or 1.49 ms at
+1.41 GHz, so the scan adds under 0.01% to the time for which a context whose
+last fragment was lost holds its pages.
+
 
 **Telemetry.** The histogram row of a frame is its GEM index, and its bin
 selects the bank (bin[3:2]) and the 32-bit lane (bin[1:0]). Because the SRAMs
