@@ -303,9 +303,21 @@ CELL_BUILD ?= $(BUILD)
 cell-classes:
 	@python3 scripts/cell_classes.py $(foreach level,$(LEVELS),$(CELL_BUILD)/$(level))
 
-# Show that the count refuses a cell that no class takes
+# Show that the count refuses a cell that no class takes and a top over its limit
+# The crowded top is written by its case script, because 45,000 cells in
+# every stage's layout are too large to keep in the repository.
+CELL_CASES ?= $(BUILD)/cell_cases
+
 cell-classes-cases:
 	@echo "cell classes of tests/cases/cell_classes_stray, which must fail ..."
 	@if python3 scripts/cell_classes.py tests/cases/cell_classes_stray; then \
 	  echo "the count passed a layout with a stray cell"; false; \
 	else echo "refused as expected"; fi
+	@python3 tests/cases/cell_classes_crowded.py $(CELL_CASES)
+	@echo "cell classes of the crowded top, which must fail ..."
+	@log=$(CELL_CASES)/crowded.log; \
+	if python3 scripts/cell_classes.py $(CELL_CASES)/urt_quad > $$log; then \
+	  tail -3 $$log; echo "the count passed a top over its limit"; false; \
+	elif grep "without taps and end caps, limit .*: FAIL" $$log; then \
+	  echo "refused as expected"; \
+	else tail -3 $$log; echo "the count failed, but not on the limit"; false; fi

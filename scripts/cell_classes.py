@@ -51,6 +51,9 @@ RULES = (
     ("rebuilt", lambda name, master: re.fullmatch(r"remap\d+", name)),
 )
 
+# Placed cells without taps and end caps, limit and release 1.0 figure
+PLACED_LIMITS = {"urt_quad": (45_000, 57_611)}
+
 STANDARD_CELL = re.compile(r".+_ASAP7_75t_(R|L|SL)$")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
 INSTANCE = re.compile(r"^\s+([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($")
@@ -118,8 +121,8 @@ def number_of(name):
     return int(match.group(1)) if match else None
 
 
-def classify(level_dir):
-    """Sort every cell of the final layout into one class and one stage."""
+def read_level(level_dir):
+    """Return the netlist and every stage layout of a level, with their fillers."""
     synth_path = os.path.join(level_dir, "synth.v")
     print(f"reading {synth_path} ...", flush=True)
     layouts = {"synth": read_netlist(synth_path)}
@@ -134,6 +137,11 @@ def classify(level_dir):
         path = os.path.join(level_dir, f"{stage}.def")
         print(f"reading {path} ...", flush=True)
         layouts[stage], fillers[stage] = read_def(path)
+    return layouts, fillers
+
+
+def sort_cells(layouts):
+    """Return {cell: (class, stage)} for every standard cell of the final layout."""
     order = ("synth",) + STAGES
     final = layouts["final"]
 
@@ -163,7 +171,7 @@ def classify(level_dir):
     placement_limit = min(repair_numbers) if repair_numbers else None
 
     # Sort the cells
-    table = {key: {stage: 0 for stage in order} for key, _ in CLASSES}
+    sorted_cells = {}
     unclassified = []
     for name, stage in origin.items():
         master = final[name]
@@ -176,10 +184,21 @@ def classify(level_dir):
         if key is None:
             unclassified.append(f"{name} ({master}, {STAGE_NAMES[stage]})")
             continue
-        table[key][stage] += 1
+        sorted_cells[name] = (key, stage)
     if unclassified:
         shown = ", ".join(unclassified[:10])
         raise Failure(f"{len(unclassified)} cells fall in no class: {shown}")
+    return sorted_cells
+
+
+def classify(level_dir):
+    """Sort every cell of the final layout into one class and one stage."""
+    layouts, fillers = read_level(level_dir)
+    order = ("synth",) + STAGES
+    final = layouts["final"]
+    table = {key: {stage: 0 for stage in order} for key, _ in CLASSES}
+    for key, stage in sort_cells(layouts).values():
+        table[key][stage] += 1
 
     # Compare each stage with the one before
     steps = []
@@ -258,6 +277,17 @@ def report(level_dir, level, rst):
     print()
     print(f"{level}: {total:,} cells in {len(CLASSES)} classes, {placed:,} without taps and end caps, "
           f"from {synthesized:,} synthesized (macros, partitions and fillers left out)")
+    return placed
+
+
+def within_limit(level, placed):
+    """Print the level's placed count against its limit, and tell whether it holds."""
+    if level not in PLACED_LIMITS:
+        return True
+    limit, release = PLACED_LIMITS[level]
+    verdict = "pass" if placed <= limit else "FAIL"
+    print(f"{level}: {placed:,} cells without taps and end caps, limit {limit:,} (release 1.0: {release:,}): {verdict}")
+    return placed <= limit
 
 
 def main():
@@ -265,14 +295,21 @@ def main():
     parser.add_argument("level_dirs", nargs="+", help="build folder of a level, with synth.v and the stage DEFs")
     parser.add_argument("--rst", action="store_true", help="print the tables as reStructuredText")
     arguments = parser.parse_args()
+    missed = []
     try:
         for level_dir in arguments.level_dirs:
-            report(level_dir, os.path.basename(os.path.normpath(level_dir)), arguments.rst)
+            level = os.path.basename(os.path.normpath(level_dir))
+            placed = report(level_dir, level, arguments.rst)
+            if not within_limit(level, placed):
+                missed.append(level)
     except Failure as failure:
         print(f"cell classes: FAIL ({failure})")
         return 1
     except (OSError, ValueError) as error:
         print(f"cell classes: FAIL (could not run: {error})")
+        return 1
+    if missed:
+        print(f"cell classes: FAIL (placed cells over the limit in {', '.join(missed)})")
         return 1
     return 0
 
