@@ -474,41 +474,50 @@ Partition
 ~~~~~~~~~
 
 The outline comes from 63% utilization, counted as cells, taps and macros over
-the core, on the placed design with scan flops, repair and the clock tree.
+the core, on the placed design with scan flops, repair and the clock tree. The
+table gives the routed partition of ``a5c756d`` at ``CONTEXTS`` = 56.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Area (um2, est.)
-   * - 17,500 flops at 0.29 um2 (``DFFHQNx1``)
-     - 5,075
-   * - 54,500 other cells at about 0.056 um2
-     - 3,050
-   * - Scan swap, 0.07 um2 per flop (``SDFHx1`` is 0.36 um2) x 17,500
-     - 1,225
+     - Area (um2)
+   * - 24,771 flops, all but the four asynchronous flops of the reset
+       synchronizers swapped to scan flops (``SDFHx1`` is 0.36 um2)
+     - 9,030
+   * - 37,662 other cells (logic, repair and clock tree) at 0.113 um2 on
+       average
+     - 4,242
+   * - 5,534 taps and end caps
+     - 161
    * - 8 x 256x128 + 256x64 + 64x64 macros
      - 12,172
    * - Total
-     - 21,522
+     - 25,605
 
-At 63% the core needs 21,522 / 0.63 = 34,160 um2. At a width-to-height ratio of
-1:1.1 that is sqrt(34,160 / 1.1) = 176 um wide and 194 um high. If you change
-``CONTEXTS``, redo this sum with about 400 cells per context. Taps and end caps
-add about 0.5% of the core. An outline drawn from the area before the scan swap
-(20,297 um2) would be 32,220 um2 and reach 66.8% once the scan flops are in,
-which is why the outline is sized on the placed design. It is redrawn from the
-first placement, and the measured utilization is recorded in runs/.
+The flops take most of the cell area, and 13,608 of them (243 in each of the
+56 contexts) hold the open frames. The floorplan script sizes the core before
+placement from the synthesized cells. It adds 0.07 um2 for each flop to be
+swapped, 5.4% for placement, 2% for the clock tree and 1.4% for taps, which
+gave 13,450 um2 for the cells of ``a5c756d`` with their 24,767 flops to swap.
+With the macros, the core needs (13,450 + 12,172) / 0.63 = 40,670 um2. At a
+width-to-height ratio of 1:1.1, snapped to 20 sites and an even number of rows,
+that is a core of 192.24 x 211.68 um and, with margins of 1.08 um, an outline of
+194.40 x 213.84 um (41,570 um2). The routed layout fills 25,605 / 40,693 =
+62.92% of that core. An outline drawn from the synthesized area (22,457 um2
+with the macros) would have a core of 35,650 um2 and reach 72% once the scan
+flops, taps, repair and clock tree are in, which is why the outline is sized
+for the placed design. If you change ``CONTEXTS``, the script redraws the
+outline, at about 180 um2 of core for each context.
 
-The outline goal of the partition is at most 41,600 um2, which is 194.40 x
-213.84 um at 63% on the placed design at ``CONTEXTS`` = 56. The layout of
-``32312e5`` has 41,570 um2.
+The outline goal of the partition is at most 41,600 um2, and the layouts of
+``32312e5`` and ``a5c756d`` have 41,570 um2.
 
 All macro pins face the middle of the partition.
 
 - The fragment buffer is two columns of two 256x128 SRAMs at the west edge,
   mirrored (MY) so that the pins face east, with a 12 um pin channel between
-  the columns. Each column is 2 x 84 = 168 um of the 194 um height.
+  the columns. Each column is 2 x 84 = 168 um of the 211.68 um core height.
 - The histogram banks are two columns of two at the east edge in R0 (pins
   facing west). The 64x64 T-CONT file is placed west of them in R0, and the
   256x64 GEM table east of the fragment buffer in MY, its pins facing the
@@ -538,36 +547,38 @@ All macro pins face the middle of the partition.
      - none
      - 0
 
-North and south pins are on M5. The 318 north pins take 0.55 um each of the 176
-um edge.
+North and south pins are on M5. The 318 north pins take 0.61 um each of the
+194.40 um edge.
 
 Top
 ~~~
 
-The top is an L shape in a 2.2:1 bounding box, about 760 x 345 um. The notch in
-the northeast corner, 40% of the width by 35% of the height (304 x 121 um),
-belongs to the downstream framer and holds nothing of the block. The outline
-follows from the partition row. Four partitions and three channels of at most
-12 um need 4 x 176 + 3 x 12 = 740 um, and the box leaves 10 um at either end.
-Under the notch the height is 65% of the box. That must hold a partition (194
-um) and the spine (about 30 um), which makes the height (194 + 30) / 0.65 = 345
-um and the width 2.2 x 345 = 760 um.
+The top is an L shape in a 2.2:1 bounding box of 811.94 x 369.09 um. The notch
+in the northeast corner, 40% of the width by 35% of the height (324.76 x 129.06
+um), belongs to the downstream framer and holds nothing of the block. The
+outline follows from the partition row. Four partitions and three channels of
+10 um need 4 x 194.40 + 3 x 10 = 807.60 um, and margins of 2.16 um at either
+end make the box 811.94 um wide once it is snapped to the sites. Its height is
+811.94 / 2.2 = 369.09 um, snapped to the rows. Under the notch the height is
+65% of the box, 240.03 um. The partitions stand 4.59 um above the south edge
+and reach 218.43 um, which leaves 21.6 um for the spine.
 
-With the redrawn partition the outline goal of the top is at most 304,400 um2,
-the 2.2:1 bounding box over four partitions in a row with channels of at most
-12 um. The layout of ``32312e5`` has 299,680 um2 (811.94 x 369.09 um).
+The outline goal of the top is at most 304,400 um2, the 2.2:1 bounding box over
+four partitions in a row with channels of 12 um. The box of ``32312e5`` and
+``a5c756d`` has 299,680 um2.
 
 - The partitions sit in a row on the south edge, all R0, ``u_port0`` at the
   west. Each top rx pin lies directly below the matching partition pin, and the
   top adds a short and equal wire to each lane.
-- The spine is the channel of about 30 um above the partition row and under the
+- The spine is the channel of 21.6 um above the partition row and under the
   notch. Its east-west wires use the horizontal layers M4 and M6, with M2 for
-  short hops. That gives 30 / 0.048 + 30 / 0.064 = 1,090 tracks, about 1,000
-  after the power straps. At the notch's west corner it carries the buses of
-  ``u_port3`` and most of those of ``u_port2``, at most 2 x 304 = 608 signals.
+  short hops. That gives 21.6 / 0.048 + 21.6 / 0.064 = 787 tracks before the
+  power straps take their share. At the notch's west corner it carries the
+  buses of ``u_port3`` and most of those of ``u_port2``, at most 2 x 304 = 608
+  signals.
   M7 is vertical in ASAP7 and carries only north-south wires over the
   partitions. A register stage is added where the wire exceeds about 300 um.
-- The west leg, 456 um wide and the full height, holds the 16 sketch SRAMs as
+- The west leg, 487 um wide and the full height, holds the 16 sketch SRAMs as
   one row along its north edge. They form 8 pairs of MY and R0 macros whose
   pins face each other across a shared 12 um channel, copy A and copy B of one
   row half in each pair, about 8 x 45.4 = 363 um of row. ``flow_sketch``,
@@ -604,11 +615,13 @@ north edge. The farthest sinks are at the end of a trunk of about 200 um (about
 100 ps), an ICG costs 35 to 50 ps, and three fan-out levels about 75 ps. That
 is 210 to 225 ps, and the rest of the 280 ps covers the SRAM clock pins and the
 spread between corners. At the top the trunk from the west ``core_clk`` pin to
-the pin of ``u_port3`` is about 680 um, which takes 320 to 360 ps with RVT
-clock cells. Clock buffers are therefore SLVT on M5 and M6 with double width
-and spacing, which keeps the trunk within 350 ps. The RTL instantiates the
-kit's smallest RVT clock gate, which spends about 40 ps driving its branch, so
-the flow sizes every gate to the 3x SLVT cell before the tree is built. The
+the pin of ``u_port3`` is about 750 um (713 um east and 40 um south), which
+would take 350 to 400 ps with RVT clock cells. Clock buffers are therefore
+SLVT on M5 and M6 with double width and spacing, which keeps the trunk within
+350 ps (249.8 to 268.6 ps to the four pins at ``a5c756d``). The RTL
+instantiates the kit's smallest RVT clock gate, which spends about 40 ps
+driving its branch, so the flow sizes every gate to the 3x SLVT cell before
+the tree is built. The
 tree pads every free branch to the gated ones, so the gate's delay sets the
 partition's insertion. The two shares add to 630 ps. The 20 ps left up to
 650 ps is a reserve for the partition's tree, which moves with each netlist,
@@ -680,7 +693,8 @@ The static IR-drop limit is 3% of the supply on each rail, from the top's M9 to
 any cell. A cell in a partition sees the top's drop to the partition pin plus
 the partition's own drop, so the budget is split as 1.0% inside a partition and
 2.0% in the top, 1.0 + 2.0 = 3.0%. The top takes the larger share because it
-carries the current of the whole quad over up to 760 um, while each partition's
+carries the current of the whole quad over up to 812 um, while each partition's
+
 grid carries one quarter of it over straps a few um apart. The SRAMs alone draw
 8 x 1.8 + 1.1 + 0.7 = 16.2 mW in each partition and 16 x 1.8 = 28.8 mW in the
 top, 4 x 16.2 + 28.8 = 93.6 mW in the quad (est.). The analysis counts each
