@@ -296,8 +296,9 @@ every 64 bytes, when the first byte of the page arrives. A frame is open from
 its first fragment with LF=0 until its LF=1 fragment ends. Open frames may hold
 at most 192 pages, so that 64 pages (4 KB) always remain for whole frames and
 for frames waiting to leave. A whole frame may take any free page. With the
-cap, 48 open frames can each hold up to 256 bytes (4 pages) with no drop, or
-fewer frames hold more, up to 12,288 bytes in all.
+cap, all 56 contexts can each hold an open frame of up to 192 bytes (3 pages)
+with no drop, which leaves 24 pages under the cap for some of them to grow, and
+fewer frames can hold more, up to 12,288 bytes in all.
 
 Complete frames wait in a queue of 64 and leave in the order in which their
 last fragment arrived. Their pages return to the pool as they leave. A dropped
@@ -317,13 +318,15 @@ Aging
 
 When ``AGE_LIMIT`` is not zero, a context older than ``AGE_LIMIT`` cycles,
 counted from its first fragment's header, is released and its frame dropped.
-Aging is checked in word slots that carry no word, one context per slot in
-turn, so each context is checked once in every ``CONTEXTS`` (56) empty slots. A context is
-released at the first check after it passes the limit at which no fragment of
-it is in progress, and never before it passes the limit. A fragment that
-arrives for the context first keeps it open until that fragment ends; if the
-release comes first, the fragment is dropped through the discard map. Either
-way no page is lost and no frame is delivered with a gap.
+Aging is checked in every word slot, whether or not it carries a word, one
+context per slot in turn. Each context is therefore checked once in every
+``CONTEXTS`` (56) slots, 168 cycles, and a header that ends a fragment can
+delay a check by one slot. A context is released at the first check after it
+passes the limit at which no fragment of it is in progress, and never before
+it passes the limit. A fragment that arrives for the context first keeps it
+open until that fragment ends; if the release comes first, the fragment is
+dropped through the discard map. Either way no page is lost and no frame is
+delivered with a gap.
 
 ``AGE_LIMIT`` resets to 0x0020_0000 (about 1.5 ms). With aging turned off, a
 frame whose last fragment never comes holds its context and pages until a core
