@@ -321,3 +321,21 @@ cell-classes-cases:
 	elif grep "without taps and end caps, limit .*: FAIL" $$log; then \
 	  echo "refused as expected"; \
 	else tail -3 $$log; echo "the count failed, but not on the limit"; false; fi
+
+# Power of the top by the classes of its cells, from the sign-off's power table
+.PHONY: power-classes power-classes-cases
+
+power-classes:
+	@python3 scripts/power_classes.py $(CELL_BUILD)/urt_quad $(CELL_BUILD)/signoff/urt_quad/power/instances.tsv \
+	  --estimates signoff/urt_quad.toml --partition-report $(CELL_BUILD)/signoff/urt_port/report.json
+
+# Show that the sum refuses an instance that the layout does not hold
+power-classes-cases:
+	@mkdir -p $(CELL_CASES)
+	@echo "power classes of tests/cases/power_classes_stray, which must fail ..."
+	@log=$(CELL_CASES)/power_stray.log; \
+	if python3 scripts/power_classes.py tests/cases/power_classes_stray tests/cases/power_classes_stray/instances.tsv > $$log; then \
+	  tail -3 $$log; echo "the sum passed a table with a stray instance"; false; \
+	elif grep "fall in no class: spare_buffer2" $$log; then \
+	  echo "refused as expected"; \
+	else tail -3 $$log; echo "the sum failed, but not on the stray instance"; false; fi
