@@ -278,11 +278,12 @@ table and its counters are in the interface specification. A rejected header
 loses delineation until the next start of allocation. Payload is padded to a
 multiple of 8 bytes, and a fragment that is not idle takes at least 2 words.
 
-**Reassembly and pages.** A context holds the Port-ID, T-CONT, head and tail
-page, byte count, the partly filled 128-bit row (the SRAMs have no write mask),
-fragment count, first-fragment time, age and the partial sketch hash. A 256-bit
-discard map marks a GEM index whose frame was dropped. The fragment buffer
-holds 4 x 256 x 128 bits = 16 KB as 256 pages of 64 bytes, one 16-byte row in
+**Reassembly and pages.** A context holds a valid bit, the Port-ID, the
+first-fragment time from which its age is counted, head and tail page, byte
+count, the partly filled 128-bit row (the SRAMs have no write mask) and the
+partial sketch hash. Each fragment takes its T-CONT from its own GEM table
+lookup, so the context does not keep it. A 256-bit discard map marks a GEM
+index whose frame was dropped. The fragment buffer holds 4 x 256 x 128 bits = 16 KB as 256 pages of 64 bytes, one 16-byte row in
 each bank, and a page walk reads the four banks in turn. Open frames may hold
 at most 192 pages (``OPEN_PAGE_CAP``), so 64 pages (4 KB) always remain for
 whole frames and for frames waiting to leave. The cap is 192 x 64 = 12,288 open
