@@ -284,13 +284,14 @@ count, the partly filled 128-bit row (the SRAMs have no write mask) and the
 partial sketch hash. Each fragment takes its T-CONT from its own GEM table
 lookup, so the context does not keep it. A 256-bit discard map marks a GEM
 index whose frame was dropped. The fragment buffer holds 4 x 256 x 128 bits =
-16 KB as 256 pages of 64 bytes, one 16-byte row in each bank, and a page walk reads the four banks in turn. Open frames may hold
-at most 192 pages (``OPEN_PAGE_CAP``), so 64 pages (4 KB) always remain for
-whole frames and for frames waiting to leave. The cap is 192 x 64 = 12,288 open
-bytes, or 3.4 pages for each of the 56 contexts. Every context can therefore
-hold an open frame of 3 pages (192 bytes) with no drop, which takes 168 pages,
-and the other 24 pages under the cap let some of them grow further. Fewer open
-frames can hold more, up to the 12,288 bytes in all.
+16 KB as 256 pages of 64 bytes, one 16-byte row in each bank, and a page walk
+reads the four banks in turn. Open frames may hold at most 192 pages
+(``OPEN_PAGE_CAP``), so 64 pages (4 KB) always remain for whole frames and for
+frames waiting to leave. The cap is 192 x 64 = 12,288 open bytes, or 3.4 pages
+for each of the 56 contexts. Every context can therefore hold an open frame of
+3 pages (192 bytes) with no drop, which takes 168 pages, and the other 24 pages
+under the cap let some of them grow further. Fewer open frames can hold more,
+up to the 12,288 bytes in all.
 
 The reserve covers a stall of ``fs_ready`` of 4,096 x 8 / 24.88 Gb/s = 1.3 us
 at line rate when frames fill their pages. The shortest stall that it covers
