@@ -740,3 +740,237 @@ The partition's 2,921 hold buffers were not traced, and its placement stage
 was not replayed, so its split between placement and setup buffers rests on
 the numbering alone. A repair cell on paths of several groups counts once,
 under its worst path. Sign-off was not run on these layouts for this record.
+
+Limit of the top
+----------------
+
+Release 1.1 holds the top to 45,000 cells without taps and end caps. The
+layouts of ``a5c756d``, from which release 1.0 was signed off, hold 57,611.
+``make cell-classes`` prints the top's count beside the limit and the 1.0
+figure and fails above the limit, so it fails on those layouts::
+
+  urt_quad: 57,611 cells without taps and end caps, limit 45,000 (release 1.0: 57,611): FAIL
+
+The top's final cells by class in the two builds, from ``make cell-classes``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``32312e5``
+     - ``a5c756d``
+   * - Synthesized logic
+     - 34,212
+     - 34,231
+   * - Taps and end caps
+     - 14,206
+     - 14,126
+   * - Port buffers
+     - 321
+     - 461
+   * - Tie cells and gated scan outputs
+     - 12
+     - 12
+   * - Placement buffers
+     - 13,079
+     - 12,642
+   * - Slew, load and wire repair
+     - 6,859
+     - 5,462
+   * - Setup repair buffers
+     - 3,517
+     - 2,866
+   * - Setup repair, rebuilt logic
+     - 720
+     - 663
+   * - Clock tree cells
+     - 623
+     - 424
+   * - Hold buffers
+     - 552
+     - 850
+   * - Without taps and end caps
+     - 59,895
+     - 57,611
+
+``make cell-classes-cases`` also refuses a crowded top of 45,003 cells. Its
+layouts are written by ``tests/cases/cell_classes_crowded.py`` into
+``CELL_CASES`` (``build/cell_cases`` unless you set it), because 45,000 cells
+in every stage's layout are too large to keep in the repository.
+
+Power by class
+--------------
+
+The top's power is split by the same classes. ``scripts/power_classes.py``
+reads the per-instance power table of the sign-off's power check
+(``signoff/urt_quad/power/instances.tsv`` in the build folder, at TT on the
+workload run in the func mode) and the level's layouts, and gives each
+instance the class that the cell accounting gives it. Synthesized cells are
+split by their cell name into flops and clock gates and the remaining logic.
+The partitions appear in the table without power, so each one is counted with
+the ``power_mw`` of the partition's own sign-off run. Each SRAM is counted with
+the estimate ``power.macro_mw`` of ``signoff/urt_quad.toml`` on top of its
+Liberty power, as the sign-off counts it, and the sum then equals the top's
+``power_mw``. ``make power-classes`` runs the script on ``CELL_BUILD``. For
+the tables below, run it directly with ``--rst``. A missing file, an unparsed
+line, an instance that no class takes and a table whose cells differ from the
+final layout stop the script with a failure. ``make power-classes-cases``
+shows a stray instance refused (``tests/cases/power_classes_stray``).
+
+The tables are the output of ``scripts/power_classes.py --rst`` on the clean
+build of ``a5c756d`` behind release 1.0: its layouts, the power table of its
+sign-off run and the partition's 33.902 mW from the same run. The sign-off
+reported 193.5 mW for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Instances
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - Clock tree cells
+     - 424
+     - 2.056
+     - 4.533
+     - 0.015
+     - 6.604
+   * - Synthesized flops and clock gates
+     - 10,789
+     - 14.458
+     - 0.065
+     - 0.006
+     - 14.530
+   * - Synthesized logic
+     - 23,442
+     - 0.136
+     - 0.155
+     - 0.016
+     - 0.307
+   * - Port buffers
+     - 461
+     - 0.043
+     - 0.148
+     - 0.005
+     - 0.197
+   * - Tie cells
+     - 9
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+   * - Gated scan outputs
+     - 3
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+   * - Placement buffers
+     - 12,642
+     - 0.139
+     - 0.288
+     - 0.082
+     - 0.508
+   * - Slew, load and wire repair
+     - 5,462
+     - 0.092
+     - 0.160
+     - 0.027
+     - 0.279
+   * - Setup repair buffers
+     - 2,866
+     - 0.037
+     - 0.065
+     - 0.019
+     - 0.121
+   * - Setup repair, rebuilt logic
+     - 663
+     - 0.002
+     - 0.003
+     - 0.002
+     - 0.007
+   * - Hold buffers
+     - 850
+     - 0.013
+     - 0.003
+     - 0.000
+     - 0.017
+   * - Taps, end caps and fillers
+     - 1,502,794
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+   * - SRAM macros, Liberty
+     - 16
+     - 4.418
+     - 0.000
+     - 2.062
+     - 6.480
+   * - SRAM estimates
+     - 16
+     -
+     -
+     -
+     - 28.800
+   * - Partitions, their own runs
+     - 4
+     -
+     -
+     -
+     - 135.609
+   * - Total
+     -
+     -
+     -
+     -
+     - 193.459
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+     - Share of the top's own
+   * - Clock tree
+     - 6.604
+     - 11.4 %
+   * - Registers and logic
+     - 15.034
+     - 26.0 %
+   * - Repair cells
+     - 0.932
+     - 1.6 %
+   * - SRAMs, Liberty and estimates
+     - 35.280
+     - 61.0 %
+   * - Taps, end caps and fillers
+     - 0.000
+     - 0.0 %
+   * - Top's own
+     - 57.850
+     - 100.0 %
+   * - Partitions
+     - 135.609
+     -
+   * - Total
+     - 193.459
+     -
+
+The top's own cells and SRAMs draw 57.850 mW, 30% of the total, and the four
+partitions the other 135.609 mW. The SRAMs take 61% of the top's share, and
+28.800 mW of it is the estimate rather than the memories' views. The 10,737
+scan flops draw 14.477 mW, nearly all of it internal power at their clock
+pins, and the clock tree 6.604 mW. The 22,483 repair cells draw only
+0.932 mW, 1.6% of the top's share and 0.5% of the total. If the 12,611 cells
+that the 45,000 limit asks for come out of the repair classes, they save well
+under 1 mW. The top's power follows its flops, clock tree and SRAMs, not its
+buffers.
+
+The split was made for the layouts of ``a5c756d`` alone. The release 1.1
+layouts have not been signed off, so no figures after the change are given
+here. The activity of the sign-off's power check comes from a simulation
+without cell delays, so glitch power is missing from every class, and the
+SRAM figures are estimates.
