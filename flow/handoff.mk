@@ -7,7 +7,7 @@ VIEW_MODES := func shift
 REPORT_VIEWS := urt_port urt_quad flat
 LAYOUT_COMMIT ?= $(shell git rev-parse --short HEAD)
 
-.PHONY: views reports capture-table capture-table-case
+.PHONY: views views-case reports capture-table capture-table-case
 
 # Routed files of each level
 # They are read as files and hashed by content, never reached through the
@@ -32,6 +32,9 @@ define view_session
 	  || { tail -20 $(VIEWS)/$(1)/check/$(2).log; false; }
 endef
 
+# Settings of a session that holds level $(1) as one cell, as a chip reads it
+cell_env = VIEW_STEP=cell CORNER=SS MACROS= BLOCK_LEFS=$(VIEWS)/$(1)/$(1).lef BLOCK_LIBS=$(VIEWS)/$(1)/$(1)_CORNER.lib
+
 # Views of one level
 define level_views
 $(VIEWS)/$(1)/layout.hash: FORCE
@@ -55,7 +58,7 @@ $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).pins.txt &: $$(VIEW_SOURCES_$(1))
 	$$(call view_session,$(1),lef,VIEW_STEP=lef)
 
 $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/$(1).$(mode).sdc): $(VIEWS)/$(1)/$(1).%.sdc: $$(VIEW_SOURCES_$(1))
-	$$(call view_session,$(1),sdc_$$*,VIEW_STEP=sdc MODE=$$* CORNER=SS)
+	$$(call view_session,$(1),sdc_$$*,VIEW_STEP=sdc MODE=$$* CORNERS="$(VIEW_CORNERS)" LAYOUT_COMMIT=$(LAYOUT_COMMIT))
 
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).lib): $(VIEWS)/$(1)/$(1)_%.lib: $$(VIEW_SOURCES_$(1))
 	$$(call view_session,$(1),liberty_$$*,VIEW_STEP=liberty CORNER=$$*)
@@ -65,9 +68,16 @@ $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/check/$(1)_$(corner).arcs.txt): $
     $(VIEWS)/$(1)/$(1)_%.lib $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).v
 	$$(call view_session,$(1),model_$$*,VIEW_STEP=model CORNER=$$* BLOCK_LEFS=$(VIEWS)/$(1)/$(1).lef BLOCK_LIBS=$(VIEWS)/$(1)/$(1)_CORNER.lib)
 
+# Read each mode's constraints with the level as one cell
+$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/check/$(1).$(mode).cell.txt): $(VIEWS)/$(1)/check/$(1).%.cell.txt: \
+    $(VIEWS)/$(1)/$(1).%.sdc $(VIEWS)/$(1)/$(1)_SS.lib $(VIEWS)/$(1)/$(1).lef $(VIEWS)/$(1)/$(1).v flow/views.tcl
+	$$(call view_session,$(1),cell_$$*,$(call cell_env,$(1)) MODE=$$*)
+	@cat $$@
+
 VIEW_FILES_$(1) := $(addprefix $(VIEWS)/$(1)/$(1),.odb .gds .v .lef .pins.txt .scan_chains.txt $(foreach mode,$(VIEW_MODES),.$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).spef _$(corner).lib))
 VIEW_ARCS_$(1) := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/check/$(1)_$(corner).arcs.txt)
+VIEW_CELL_CHECKS_$(1) := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(1)/check/$(1).$(mode).cell.txt)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
@@ -77,8 +87,25 @@ $(VIEWS)/arcs.txt: $(foreach level,$(LEVELS),$(VIEW_ARCS_$(level)))
 	@cat $^ > $@
 	@cat $@
 
-views: $(foreach level,$(LEVELS),$(VIEW_FILES_$(level))) $(VIEWS)/arcs.txt
+views: $(foreach level,$(LEVELS),$(VIEW_FILES_$(level)) $(VIEW_CELL_CHECKS_$(level))) $(VIEWS)/arcs.txt
 	@echo "views in $(VIEWS)/urt_quad and $(VIEWS)/urt_port"
+
+# Show that the cell check refuses a budget against a register inside the level
+VIEWS_CASE := $(VIEWS)/urt_port/check/views_reference_pin.sdc
+
+views-case: $(VIEWS)/urt_port/urt_port.func.sdc $(VIEWS)/urt_port/urt_port_SS.lib $(VIEWS)/urt_port/urt_port.lef $(VIEWS)/urt_port/urt_port.v
+	@sed -f tests/cases/views_reference_pin.sed $< > $(VIEWS_CASE)
+	@if cmp -s $(VIEWS_CASE) $<; then echo "the case changed nothing"; false; fi
+	@echo "cell check of $(VIEWS_CASE), which must fail ..."
+	@log=$(VIEWS)/urt_port/check/views_reference_pin.log; \
+	if $(call stage_env,urt_port) VIEWS_DIR=$(VIEWS)/urt_port $(call cell_env,urt_port) MODE=func CELL_SDC=$(VIEWS_CASE) \
+	    $(ROUTER) flow/views.tcl > $$log 2>&1; then \
+	  tail -20 $$log; echo "the cell check passed a budget against an inner pin"; false; \
+	elif grep -q "not found" $$log && grep -q "naming an object inside the level: [1-9]" $$log; then \
+	  grep "not found\|inside the level\|FAIL" $$log; echo "refused as expected"; \
+	else \
+	  tail -20 $$log; echo "the cell check failed, but not on the inner pin"; false; \
+	fi
 
 # Timing reports, one session for each view, mode and corner
 # make -j3 reports runs three sessions side by side.

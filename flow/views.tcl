@@ -11,6 +11,14 @@ proc give_up {detail} {
   exit 1
 }
 
+# Read a whole file
+proc read_file {name} {
+  set file [open $name]
+  set text [read $file]
+  close $file
+  return $text
+}
+
 # Arcs compared between the layout and its timing view
 # Each input reaches its first registers and each output leaves a register.
 set arc_inputs(urt_port) {rx_ctl {rx_data[0]} rb_req po_ready}
@@ -91,6 +99,34 @@ proc load_layout {} {
   set ::clock_tree_built 1
   read_db $build/final.odb
   read_spef $build/final.spef
+}
+
+# Link a wrapper that holds the level's timing view as one cell
+# The wrapper takes the ports of the routed netlist under their own names.
+proc link_wrapper {module instance} {
+  global views checks level
+  set netlist [open $views/$level.v]
+  set header {}
+  while {[gets $netlist line] >= 0 && ![regexp {^\s*(wire|endmodule)\M} $line]} {
+    if {[string match "*);*" $header] && [string trim $line] eq ""} {
+      break
+    }
+    append header $line \n
+  }
+  close $netlist
+  if {![regexp {^module\s+\S+\s*\(([^)]*)\);(.*)$} [string trim $header] -> port_list declarations]} {
+    give_up "no module header in $views/$level.v"
+  }
+  set ports [lmap name [split $port_list ,] {string trim $name}]
+  set wrapper $checks/$module.v
+  set output [open $wrapper w]
+  puts $output "module $module ([join $ports {, }]);"
+  puts $output [string trim $declarations]
+  puts $output "$level $instance ([join [lmap name $ports {format ".%s(%s)" $name $name}] {, }]);"
+  puts $output "endmodule"
+  close $output
+  read_verilog $wrapper
+  link_design $module
 }
 
 # Write the abstract and check it against the layout
@@ -239,14 +275,301 @@ if {$step eq "lef"} {
   exit 0
 }
 
-# Write the constraints of one mode as the level is timed
+# Write the hand-off constraints of one mode
+# A chip that reads the level as a cell sees no register inside it, so the
+# budgets are read before the clocks are propagated, which makes them count
+# from the clock pins. They are read again as the level is signed off, against
+# a register at the mean clock arrival, and the two files may differ in the
+# reference pins alone.
 if {$step eq "sdc"} {
-  load_layout
   set mode $::env(MODE)
-  read_sdc constraints/$level.$mode.sdc
+  set sdc constraints/$level.$mode.sdc
+  read_db $build/final.odb
+  read_spef $build/final.spef
+
+  # Read the budgets against the clock pins
+  set ::clock_tree_built 0
+  read_sdc $sdc
   set_propagated_clock [all_clocks]
-  write_sdc $views/$level.$mode.sdc
-  puts "views: wrote $views/$level.$mode.sdc"
+  set at_pins $checks/$level.$mode.at_pins.sdc
+  write_sdc $at_pins
+
+  # Read them again as the level is signed off
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  set at_registers $checks/$level.$mode.signoff.sdc
+  write_sdc $at_registers
+
+  # Compare the two and collect the ports that counted from a register
+  set pin_lines [split [read_file $at_pins] \n]
+  set register_lines [split [read_file $at_registers] \n]
+  if {[llength $pin_lines] != [llength $register_lines]} {
+    give_up "$at_pins has [llength $pin_lines] lines and $at_registers [llength $register_lines]"
+  }
+  set reference {-reference_pin \[get_pins \{[^\}]*\}\] }
+  set referenced {}
+  set differences 0
+  foreach pin_line $pin_lines register_line $register_lines {
+    if {![regsub -- $reference $register_line {} stripped]} {
+      incr differences [expr {$pin_line ne $register_line}]
+      continue
+    }
+    if {$stripped ne $pin_line} {
+      incr differences
+      continue
+    }
+    if {![regexp {^set_(input|output)_delay \S+ -clock \[get_clocks \{([^\}]+)\}\].* \[get_ports \{([^\}]+)\}\]$} $stripped -> direction clock names]} {
+      give_up "unparsed budget in $at_registers: $register_line"
+    }
+    foreach name $names {
+      dict set referenced $clock $direction $name 1
+    }
+  }
+  if {$differences} {
+    give_up "$at_pins and $at_registers differ in $differences lines besides the reference pins"
+  }
+
+  # Measure the insertion to the port registers
+  # A register's insertion is the arrival of its active clock edge, midway
+  # between early and late, less the time of that edge. SRAMs and partitions
+  # are no sinks of the tree, so they are counted apart.
+  set insertion {}
+  set report [open $checks/$level.$mode.insertion.txt w]
+  puts $report [format "%-9s %6s %9s %6s %6s %s" clock ports registers macros corner "mean, min, max ps"]
+  dict for {clock directions} $referenced {
+    set clock_object [get_clocks $clock]
+    lassign [$clock_object waveform] rise_time fall_time
+    set edge_times [list ^ [sta::time_sta_ui $rise_time] v [sta::time_sta_ui $fall_time]]
+    set active {}
+    foreach mark {^ v} option {-rise_clock -fall_clock} {
+      foreach pin [all_registers $option $clock_object -edge_triggered -clock_pins] {
+        dict set active [get_full_name $pin] $mark
+      }
+    }
+
+    # Find the registers behind the ports
+    set registers {}
+    set macros {}
+    set ports {}
+    if {[dict exists $directions input]} {
+      set ports [dict keys [dict get $directions input]]
+      foreach data [get_fanout -flat -from [get_ports $ports] -endpoints_only] {
+        if {[string match "*_p_Port" $data]} {
+          continue
+        }
+        set cell [get_property $data instance]
+        if {[get_property $cell is_macro]} {
+          dict set macros [get_full_name $cell] 1
+          continue
+        }
+        foreach pin [get_pins -of_objects $cell -filter "is_register_clock"] {
+          dict set registers [get_full_name $pin] 1
+        }
+      }
+    }
+    if {[dict exists $directions output]} {
+      set outputs [dict keys [dict get $directions output]]
+      lappend ports {*}$outputs
+      foreach start [get_fanin -flat -to [get_ports $outputs] -startpoints_only] {
+        if {[string match "*_p_Port" $start]} {
+          continue
+        }
+        set cell [get_property $start instance]
+        if {[get_property $cell is_macro]} {
+          dict set macros [get_full_name $cell] 1
+          continue
+        }
+        dict set registers [get_full_name $start] 1
+      }
+    }
+
+    # Read each register's arrival at every corner
+    set times {}
+    foreach name [dict keys $registers] {
+      if {![dict exists $active $name]} {
+        continue
+      }
+      set mark [dict get $active $name]
+      foreach each $corners {
+        with_output_to_variable text {report_arrival -scene $each -digits 3 [get_pins $name]}
+        set found 0
+        foreach line [split $text \n] {
+          if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> line_clock edge rise_early rise_late fall_early fall_late]} {
+            continue
+          }
+          if {$line_clock ne $clock || $edge ne $mark} {
+            continue
+          }
+          foreach early [list $rise_early $fall_early] late [list $rise_late $fall_late] {
+            if {$early ne "---" && $late ne "---"} {
+              dict lappend times $each [expr {($early + $late) / 2 - [dict get $edge_times $mark]}]
+              set found 1
+            }
+          }
+        }
+        if {!$found} {
+          give_up "no arrival of $clock $mark at $name at $each"
+        }
+      }
+    }
+    set counted [expr {[dict size $times] ? [llength [dict get $times [lindex $corners 0]]] : 0}]
+    foreach each $corners {
+      if {$counted} {
+        set values [dict get $times $each]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        dict set insertion $clock $each $mean
+        set detail [format "%.1f, %.1f, %.1f" $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+      } else {
+        set detail "no register at this level"
+      }
+      puts $report [format "%-9s %6d %9d %6d %6s %s" $clock [llength $ports] $counted [dict size $macros] $each $detail]
+    }
+    dict set port_names $clock [lsort -dictionary -unique [lmap name $ports {regsub -all {\[[0-9]+\]} $name {[*]}}]]
+  }
+  close $report
+  puts [read_file $checks/$level.$mode.insertion.txt]
+
+  # Write the file with the insertion above the constraints
+  # The current design, the derates of library cells inside the level and the
+  # library of each corner's port driver would name nothing where the level is
+  # one cell at one corner. The inner cells' derates are in the timing view's
+  # checks already.
+  set handoff $views/$level.$mode.sdc
+  set output [open $handoff.new w]
+  set commit [expr {[info exists ::env(LAYOUT_COMMIT)] ? $::env(LAYOUT_COMMIT) : "unknown"}]
+  puts $output "# $level, $mode mode, for the level read as a cell"
+  puts $output "# Written by flow/views.tcl from the routed layout of $commit."
+  puts $output "#"
+  puts $output "# Every budget counts from the clock pin that its -clock names. The"
+  puts $output "# level was signed off with the budgets of the ports below counted from the"
+  puts $output "# mean clock arrival at their registers, which is the edge at the pin plus"
+  puts $output "# the insertion. To place a budget as it was signed off, add the insertion"
+  puts $output "# to an input delay and subtract it from an output delay. Every other"
+  puts $output "# budget, the lane windows among them, was signed off against the pin."
+  puts $output "#"
+  puts $output [format "# %-9s[string repeat { %9s} [llength $corners]]" clock {*}[lmap each $corners {format %s_ps $each}]]
+  dict for {clock names} $port_names {
+    set row [format "# %-9s" $clock]
+    foreach each $corners {
+      if {[dict exists $insertion $clock $each]} {
+        append row [format " %9.1f" [dict get $insertion $clock $each]]
+      } else {
+        append row [format " %9s" -]
+      }
+    }
+    puts $output $row
+  }
+  dict for {clock names} $port_names {
+    puts $output "#"
+    set line "# $clock:"
+    foreach name $names {
+      if {[string length "$line $name"] > 78} {
+        puts $output $line
+        set line "#  "
+      }
+      append line " " $name
+    }
+    puts $output $line
+  }
+  puts $output "#"
+  set dropped 0
+  foreach line $pin_lines {
+    if {[regexp {^current_design } $line] || [regexp {^set_timing_derate .*get_lib_cells} $line]} {
+      incr dropped
+      continue
+    }
+    regsub {^(set_driving_cell) -library \S+} $line {\1} line
+    puts $output $line
+  }
+  close $output
+  file rename -force $handoff.new $handoff
+  puts "views: wrote $handoff, $dropped lines left out"
+  exit 0
+}
+
+# Read the hand-off constraints with the level as one cell
+# The session holds the standard cells, the level's LEF and timing view and a
+# wrapper, as a chip would, so a name inside the level matches nothing. Every
+# warning of the reading fails, and so does every gap that check_setup finds.
+if {$step eq "cell"} {
+  set mode $::env(MODE)
+  set sdc [expr {[info exists ::env(CELL_SDC)] ? $::env(CELL_SDC) : "$views/$level.$mode.sdc"}]
+  set report_name $checks/[file rootname [file tail $sdc]].cell.txt
+  file delete $report_name
+  if {![file readable $sdc]} {
+    give_up "no file $sdc"
+  }
+  link_wrapper ${level}_cell u_$level
+  set report [open $report_name.new w]
+  puts $report "$sdc read with $level as one cell at $corner"
+  set failures 0
+
+  # Look for objects inside the level
+  set inner 0
+  foreach line [split [read_file $sdc] \n] {
+    if {![string match "#*" $line] && [regexp {get_pins|get_cells|get_nets|get_lib_cells|-reference_pin} $line]} {
+      incr inner
+    }
+  }
+  puts $report "lines naming an object inside the level: $inner"
+  incr failures [expr {$inner > 0}]
+
+  # Read the file and keep its messages
+  set sdc_log ""
+  set read_failed [catch {with_output_to_variable sdc_log {read_sdc $sdc}} message]
+  set warnings [regexp -all -inline -line {^\[(?:WARNING|ERROR).*$} $sdc_log]
+  if {$read_failed} {
+    lappend warnings $message
+  }
+  puts $report "warnings while reading: [llength $warnings]"
+  foreach warning $warnings {
+    puts $report "  $warning"
+  }
+  incr failures [expr {[llength $warnings] > 0}]
+
+  # Time once before the check
+  # The first timing notes the case values on pins that the view leaves free
+  # (scan_mode, and the lanes in shift). That is known of the view, so these
+  # messages are listed apart.
+  set gaps ""
+  if {!$read_failed} {
+    with_output_to_variable first_timing {report_wns}
+    foreach line [regexp -all -inline -line {^\[WARNING.*$} $first_timing] {
+      puts $report "note of the first timing: $line"
+    }
+
+    # Check the constraints for gaps
+    with_output_to_variable gaps {check_setup -verbose}
+  }
+  set gap_lines [lsearch -all -inline -not [split [string trim $gaps] \n] {}]
+  if {$read_failed} {
+    puts $report "check_setup: not run"
+  } else {
+    puts $report "check_setup: [expr {[llength $gap_lines] ? "[llength $gap_lines] lines" : "clean"}]"
+  }
+  foreach line $gap_lines {
+    puts $report "  $line"
+  }
+  incr failures [expr {$read_failed || [llength $gap_lines] > 0}]
+
+  # Count what the constraints time through the cell
+  if {!$read_failed} {
+    set clocks [lmap clock [all_clocks] {get_name $clock}]
+    puts $report "clocks: [join $clocks {, }]"
+    foreach direction {input output} {
+      set ports [get_ports -filter "direction == $direction"]
+      puts $report "${direction}s: [llength $ports]"
+    }
+  }
+  close $report
+  puts [read_file $report_name.new]
+  if {$failures} {
+    file rename -force $report_name.new $report_name.failed
+    give_up "$sdc does not read cleanly with $level as a cell"
+  }
+  file rename -force $report_name.new $report_name
+  puts "views: $sdc reads cleanly with $level as a cell"
   exit 0
 }
 
@@ -277,28 +600,7 @@ if {$step eq "liberty"} {
 # A wrapper with the level's own ports holds one instance of the model, so
 # that the level's constraints apply unchanged.
 if {$step eq "model"} {
-  set netlist [open $views/$level.v]
-  set header {}
-  while {[gets $netlist line] >= 0 && ![regexp {^\s*(wire|endmodule)\M} $line]} {
-    if {[string match "*);*" $header] && [string trim $line] eq ""} {
-      break
-    }
-    append header $line \n
-  }
-  close $netlist
-  if {![regexp {^module\s+\S+\s*\(([^)]*)\);(.*)$} [string trim $header] -> port_list declarations]} {
-    give_up "no module header in $views/$level.v"
-  }
-  set ports [lmap name [split $port_list ,] {string trim $name}]
-  set wrapper $checks/${level}_model.v
-  set output [open $wrapper w]
-  puts $output "module ${level}_model ([join $ports {, }]);"
-  puts $output [string trim $declarations]
-  puts $output "$level u_model ([join [lmap name $ports {format ".%s(%s)" $name $name}] {, }]);"
-  puts $output "endmodule"
-  close $output
-  read_verilog $wrapper
-  link_design ${level}_model
+  link_wrapper ${level}_model u_model
   read_view_constraints constraints/$level.func.sdc
   set arcs [measure_arcs $arc_inputs($level) $arc_outputs($level)]
 
