@@ -101,6 +101,28 @@ proc load_layout {} {
   read_spef $build/final.spef
 }
 
+# Read the early and late insertion of a clock edge at a register clock pin
+# The insertion counts from the edge at the clock pin, in ps.
+proc edge_arrival {name clock mark corner} {
+  set clock_object [get_clocks $clock]
+  set edge_time [sta::time_sta_ui [lindex [$clock_object waveform] [expr {$mark eq "^" ? 0 : 1}]]]
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $name]}
+  foreach line [split $text \n] {
+    if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> line_clock edge rise_early rise_late fall_early fall_late]} {
+      continue
+    }
+    if {$line_clock ne $clock || $edge ne $mark} {
+      continue
+    }
+    foreach early [list $rise_early $fall_early] late [list $rise_late $fall_late] {
+      if {$early ne "---" && $late ne "---"} {
+        return [list [expr {$early - $edge_time}] [expr {$late - $edge_time}]]
+      }
+    }
+  }
+  give_up "no arrival of $clock $mark at $name at $corner"
+}
+
 # Link a wrapper that holds the level's timing view as one cell
 # The wrapper takes the ports of the routed netlist under their own names.
 proc link_wrapper {module instance} {
@@ -307,6 +329,7 @@ if {$step eq "sdc"} {
   if {[llength $pin_lines] != [llength $register_lines]} {
     give_up "$at_pins has [llength $pin_lines] lines and $at_registers [llength $register_lines]"
   }
+  set reference_pins {}
   set reference {-reference_pin \[get_pins \{[^\}]*\}\] }
   set referenced {}
   set differences 0
@@ -319,9 +342,11 @@ if {$step eq "sdc"} {
       incr differences
       continue
     }
-    if {![regexp {^set_(input|output)_delay \S+ -clock \[get_clocks \{([^\}]+)\}\].* \[get_ports \{([^\}]+)\}\]$} $stripped -> direction clock names]} {
+    if {![regexp {^set_(input|output)_delay \S+ -clock \[get_clocks \{([^\}]+)\}\].* \[get_ports \{([^\}]+)\}\]$} $stripped -> direction clock names]
+        || ![regexp {\[get_pins \{([^\}]+)\}\]} $register_line -> reference_pin]} {
       give_up "unparsed budget in $at_registers: $register_line"
     }
+    dict set reference_pins $clock $reference_pin
     foreach name $names {
       dict set referenced $clock $direction $name 1
     }
@@ -336,11 +361,9 @@ if {$step eq "sdc"} {
   # are no sinks of the tree, so they are counted apart.
   set insertion {}
   set report [open $checks/$level.$mode.insertion.txt w]
-  puts $report [format "%-9s %6s %9s %6s %6s %s" clock ports registers macros corner "mean, min, max ps"]
+  puts $report [format "%-9s %6s %9s %6s %6s %s" clock ports registers macros corner "mean, min, max ps; sign-off reference early, late ps"]
   dict for {clock directions} $referenced {
     set clock_object [get_clocks $clock]
-    lassign [$clock_object waveform] rise_time fall_time
-    set edge_times [list ^ [sta::time_sta_ui $rise_time] v [sta::time_sta_ui $fall_time]]
     set active {}
     foreach mark {^ v} option {-rise_clock -fall_clock} {
       foreach pin [all_registers $option $clock_object -edge_triggered -clock_pins] {
@@ -390,27 +413,9 @@ if {$step eq "sdc"} {
       if {![dict exists $active $name]} {
         continue
       }
-      set mark [dict get $active $name]
       foreach each $corners {
-        with_output_to_variable text {report_arrival -scene $each -digits 3 [get_pins $name]}
-        set found 0
-        foreach line [split $text \n] {
-          if {![regexp {^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$} [string trim $line] -> line_clock edge rise_early rise_late fall_early fall_late]} {
-            continue
-          }
-          if {$line_clock ne $clock || $edge ne $mark} {
-            continue
-          }
-          foreach early [list $rise_early $fall_early] late [list $rise_late $fall_late] {
-            if {$early ne "---" && $late ne "---"} {
-              dict lappend times $each [expr {($early + $late) / 2 - [dict get $edge_times $mark]}]
-              set found 1
-            }
-          }
-        }
-        if {!$found} {
-          give_up "no arrival of $clock $mark at $name at $each"
-        }
+        lassign [edge_arrival $name $clock [dict get $active $name] $each] early late
+        dict lappend times $each [expr {($early + $late) / 2}]
       }
     }
     set counted [expr {[dict size $times] ? [llength [dict get $times [lindex $corners 0]]] : 0}]
@@ -423,6 +428,8 @@ if {$step eq "sdc"} {
       } else {
         set detail "no register at this level"
       }
+      lassign [edge_arrival [dict get $reference_pins $clock] $clock ^ $each] early late
+      append detail [format "; sign-off reference %.1f, %.1f" $early $late]
       puts $report [format "%-9s %6d %9d %6d %6s %s" $clock [llength $ports] $counted [dict size $macros] $each $detail]
     }
     dict set port_names $clock [lsort -dictionary -unique [lmap name $ports {regsub -all {\[[0-9]+\]} $name {[*]}}]]
