@@ -206,6 +206,54 @@ outside must be balanced to that arrival.
      - hold only, with no budget outside (setup is timed in ``shift``)
      - 1.0 ns in and out; ``scan_in_rx`` against the falling edge
 
+The hand-off SDC gives every budget against the clock pin that it names,
+because a chip that reads the block as a cell has no register inside it to
+count from. The block was signed off with these budgets counted from the mean
+clock arrival at its port registers, which comes later than the edge at the pin
+by the insertion below. To place a budget as it was signed off, add the
+insertion of its clock and corner to an input delay and subtract it from an
+output delay. The 250 ps output budget of ``fs_valid`` at SS, for example, is
+250 - 460.6 = -210.6 ps against the ``core_clk`` pin. Every other budget,
+those of the lanes and of the resets in ``func`` among them, was signed off
+against the pin as written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Ports counted from the registers
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - ``fs_*``, ``scan_in_core``, ``scan_out_core``
+     - 460.6
+     - 364.6
+     - 314.9
+   * - ``axi_clk``
+     - ``s_axi_*``, ``scan_in_axi``, ``scan_out_axi``
+     - 451.4
+     - 332.3
+     - 262.6
+   * - ``rx_clkP``
+     - none, because the top has no ``rx_clkP`` register of its own
+     -
+     -
+     -
+
+Each figure is the mean, over the registers that the ports reach at the top,
+of the clock's arrival midway between early and late, measured on the routed
+layout of ``a5c756d`` by ``make views``. At each corner those registers lie
+within 6 ps of each other. The same table heads each SDC file, with the ports
+of each clock. The scan ports of the partitions are reached through the
+partitions and are not counted.
+
+The block's sign-off derated the arrival that it counted from, like any clock
+path (``core_clk`` at SS: 424.0 ps early, 490.3 ps late), so a budget moved by
+the mean insertion is up to 37 ps looser than the sign-off at SS. Time your
+side of each interface with your own derates on the outside clock, not with the
+moved budget alone.
+
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` in the constraints, every
 output loads 4 fF and the ``s_axi_*`` outputs 8 fF. In ``shift`` every clock
 runs at 250 MHz (4.0 ns), and 1.0 ns is a quarter of that period.
@@ -338,8 +386,10 @@ for the partition, named after its level.
        (``read_spef -path``).
    * - SDC
      - ``urt_quad.func.sdc``, ``urt_quad.shift.sdc``
-     - the constraints of each mode as the level is timed, written out with
-       the clock trees propagated. Times are in ps.
+     - the constraints of each mode for the block read as a cell, with the
+       clock trees propagated and every budget against the block's own clock
+       pins. The header gives the insertion of each clock at each corner and
+       the ports that it applies to. Times are in ps.
    * - Liberty
      - ``urt_quad_SS.lib``, ``_TT``, ``_FF``
      - a timing view of the ``func`` mode at SS (0.63 V, 100 C), TT (0.70 V,
@@ -351,18 +401,56 @@ for the partition, named after its level.
 The Liberty views are written one corner to a session, from the level's
 functional constraints without port drivers, so that their arcs start at the
 pins. The arcs count from the block's clock pins and include its clock
-insertion. Their delays are stored without the derate, so time them with the
-same 5% derate as the block. ``scan_mode`` is left free in them, so the scan
+insertion. Time them with the derates given below. ``scan_mode`` is left free in them, so the scan
 outputs keep their arcs, with an arc from ``scan_mode`` to each. The
 constraints cut the setup checks to the scan outputs, which the views do not
 carry, so those arcs are timed there. Only the ``func`` mode has a view.
 ``make views`` times a few arcs of each view beside the layout at its corner
 (``$(BUILD)/views/arcs.txt``), and ``runs/views.rst`` records the comparison.
 
-The SDC files are meant for the block's own netlist and SPEF. Their port
-budgets refer to a register clock pin inside the block, which stands for the
-mean clock arrival, and they do not apply to the Liberty view as written. Time
-the Liberty view with the chip's constraints.
+The SDC files name no pin, cell or net inside the block, so you can read them
+with the Liberty view in place of the block's netlist. ``make views`` reads
+each one in a session that holds only the standard cells, the block's LEF and
+Liberty view at SS and a wrapper with the block as its one instance, and fails
+on any warning while reading, on any object inside the block that a line names
+and on any gap that ``check_setup`` finds
+(``views/urt_quad/check/urt_quad.MODE.cell.txt``). The files leave out the
+current design and the 10% derates of the SRAM cells, which would name nothing
+there. Their effect is already in the view's setup and hold arcs. The shift
+SDC is checked against the ``func`` view, which proves its names and its
+coverage but not shift timing. The constraints as the block was signed off,
+with the budgets counted from a register clock pin inside it, are kept for the
+block's own netlist and SPEF in ``views/urt_quad/check/urt_quad.MODE.signoff.sdc``.
+
+Derates
+-------
+
+The block was signed off with a derate of 0.95 early and 1.05 late on every
+cell and net delay, and 0.90 and 1.10 on the SRAM cells, which have a typical
+view only. When you read the block as a cell, give its instance the 5% derate
+on cell delays (``u_quad`` stands for your instance)::
+
+   set_timing_derate -cell_delay -early 0.95 [get_cells u_quad]
+   set_timing_derate -cell_delay -late 1.05 [get_cells u_quad]
+
+To cover every quad at once, set the same derates on the library cell
+(``get_lib_cells urt_quad_SS/urt_quad``, and the TT and FF libraries alike). An
+instance or library cell derate takes precedence over a global one, so the
+block keeps its 5% where your own cells take less.
+
+The derate is needed because the views store their delay arcs, from a clock
+pin to an output, without it. A view written with the block's derates has the
+same delay arcs as one written without them (``core_clk`` to ``po_valid`` in the
+partition's SS view starts at 310.3 ps in both), so the 5% on the layout's
+clock-to-output times is there only when you set it. Do not derate the checks of the
+instance (``-cell_check``). The setup and hold arcs of the views were made
+with the block's derates in place, the SRAMs' 10% included, so a second derate
+would count them twice. At SS the setup arc from ``rb_req`` is 28.9 ps in the
+partition's view and would be 10.2 ps without the block's derates. The 10% rule
+applies to no instance of the block as a whole, because every view has SS, TT
+and FF corners and no port of either level reaches an SRAM without a register
+between them. The nets between your cells and the block's pins are yours and
+take your own net derate.
 
 ``make reports`` writes the block's timing in ``$(BUILD)/reports``, for each
 level alone and flat across the levels, in each mode at SS, TT and FF: the
