@@ -211,3 +211,170 @@ Not checked
 The Liberty views were compared at zero input slew and at the constraints'
 output load only. The GDS and database copies were not checked again, and no
 chip-level tool has read the LEF.
+
+Hand-off constraints for the block as a cell
+--------------------------------------------
+
+``make views`` with the scripts of ``569e419`` on the routed layouts of
+``a5c756d`` (the release build, linked into a build folder of its own; no
+stage of the flow ran).
+
+Until then the SDC of each mode gave every synchronous port budget against a
+register clock pin inside the level (``-reference_pin``, from the sign-off's
+mean arrival helper). Read with the level's Liberty view as one cell, the
+partition's ``func`` file stopped at its first budget:
+
+::
+
+   [WARNING STA-0347] current_design stays the top module.
+   [WARNING STA-0363] pin 'u_context_file.g_entry[41].u_entry.row[92]$_DFF_P_/CLK' not found.
+   [ERROR STA-0130] set_input_delay: -reference_pin names nothing.
+
+The views script now reads each mode's constraints twice. The first reading
+comes before the clock trees are propagated, so the helper returns the clock
+alone and every budget counts from the clock pin. The second is the sign-off
+reading, and the two written files must differ in the reference pins and in
+nothing else. The first becomes the hand-off SDC, without the current design
+and the SRAM library cell derates. Its header gives each clock's mean insertion
+to the registers that its budgeted ports reach. A new session of ``make views``
+reads every hand-off SDC with the level's LEF and SS view as the one instance
+of a wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Reference pins before
+     - After
+     - Cell check
+   * - ``urt_port.func.sdc``
+     - 628
+     - 0
+     - clean
+   * - ``urt_port.shift.sdc``
+     - 632
+     - 0
+     - clean
+   * - ``urt_quad.func.sdc``
+     - 602
+     - 0
+     - clean
+   * - ``urt_quad.shift.sdc``
+     - 644
+     - 0
+     - clean
+
+The cell check of the top's ``func`` file:
+
+::
+
+   lines naming an object inside the level: 0
+   warnings while reading: 0
+   note of the first timing: [WARNING STA-3793] tied pins may make gates within a model switch as one, unseen here: u_urt_quad/scan_mode.
+   check_setup: clean
+   clocks: core_clk, axi_clk, rx_clk0, rx_clk1, rx_clk2, rx_clk3
+
+The note comes from ``scan_mode``, which the views leave free and the ``func``
+constraints hold at 0 (in ``shift``, from the lanes held at 0). ``make
+views-case`` puts the old reference pin back on the two budgets of ``rb_req``
+(``tests/cases/views_reference_pin.sed``), and the check fails with two inner
+names, the STA-0363 warning and the STA-0130 error.
+
+Mean insertion to the port registers, in ps (the registers' spread in
+parentheses), and the early and late arrival of the register that the sign-off
+counted from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, clock
+     - SS
+     - TT
+     - FF
+     - Sign-off reference at SS
+   * - ``urt_quad``, ``core_clk`` (166 registers)
+     - 460.6 (457.5 to 462.8)
+     - 364.6
+     - 314.9
+     - 424.0, 490.3
+   * - ``urt_quad``, ``axi_clk`` (116)
+     - 451.4 (447.7 to 452.1)
+     - 332.3
+     - 262.6
+     - 423.9, 478.5
+   * - ``urt_port``, ``core_clk`` (316)
+     - 225.1 (214.7 to 237.2)
+     - 175.0
+     - 148.7
+     - 203.3, 243.5
+   * - ``urt_port``, ``rx_clk``, ``func`` (1)
+     - 63.2
+     - 45.6
+     - 35.8
+     - 109.6, 134.7
+   * - ``urt_port``, ``rx_clk``, ``shift`` (2)
+     - 93.2 (63.2 to 123.2)
+     - 68.2
+     - 54.6
+     - 109.6, 134.7
+
+The top has no ``rx_clkP`` register, so its ``rx_clkP`` budgets counted from
+the pin in the sign-off as well. The ``rx_clk`` registers of the partition's
+scan ports are the lane chain's first flop, on the capture branch, and its last
+flop, so their mean says little. Those budgets are 1.0 ns at 250 MHz.
+
+To see how a moved budget compares with the sign-off, the partition's view was
+timed in a separate session at SS with the hand-off SDC as written and with the
+budgets of four ports moved by 225.1 ps, beside the layout with the sign-off
+constraints. Slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, check
+     - As written
+     - Moved
+     - Layout, sign-off
+   * - ``rb_req`` setup, hold
+     - +311.4, -132.0
+     - +86.3, +93.1
+     - +67.9, +71.3
+   * - ``rb_addr[3]`` setup, hold
+     - +313.9, -80.2
+     - +88.8, +144.9
+     - +84.4, +107.9
+   * - ``po_valid`` setup, hold
+     - -43.3, +306.0
+     - +181.8, +80.9
+     - +171.1, +73.2
+   * - ``rb_rdata[5]`` setup, hold
+     - -131.4, +379.8
+     - +93.7, +154.7
+     - +82.7, +147.1
+
+Moved budgets are 4 to 37 ps looser than the sign-off. Most of it is the
+sign-off's derate on the reference arrival (hold launched at 203.3 ps and setup
+at 243.5 ps, against the mean of 225.1 ps). The rest of the 37 ps on
+``rb_addr[3]`` is its input driver, 33.0 ps on the layout's port wire. The
+integration notes say that the outside clock must carry its own derates.
+
+Derates of the Liberty views
+----------------------------
+
+The partition's SS view was written again with every derate removed and
+compared with the view of ``make views``. The delay arcs are the same (the
+first entry of ``core_clk`` to ``po_valid`` is 310.3 ps in both), while the
+setup and hold arcs move (``rb_req`` setup 28.9 ps against 10.2, hold 108.5
+against 91.5). The views thus store delays without derate and checks with the
+block's derates in them, the SRAMs' 10% included. No port of either level
+reaches an SRAM without a register between them. The port paths of the top
+reach only the partitions (164 input and 8 output paths), which have views at
+every corner. The integration notes give the 5% cell delay derate on the
+block's instance and no derate on its checks.
+
+Left unchecked in this run
+--------------------------
+
+The cell check reads the SS view only. Its timing of the ``shift`` files runs
+through ``func`` arcs. The moved budgets were compared on four ports of the
+partition at SS, and not on the top.
