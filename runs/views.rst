@@ -221,7 +221,7 @@ stage of the flow ran).
 
 Until then the SDC of each mode gave every synchronous port budget against a
 register clock pin inside the level (``-reference_pin``, from the sign-off's
-mean arrival helper). Read with the level's Liberty view as one cell, the
+``at_mean_arrival`` procedure). Read with the level's Liberty view as one cell, the
 partition's ``func`` file stopped at its first budget:
 
 ::
@@ -231,7 +231,7 @@ partition's ``func`` file stopped at its first budget:
    [ERROR STA-0130] set_input_delay: -reference_pin names nothing.
 
 The views script now reads each mode's constraints twice. The first reading
-comes before the clock trees are propagated, so the helper returns the clock
+comes before the clock trees are propagated, so ``at_mean_arrival`` returns the clock
 alone and every budget counts from the clock pin. The second is the sign-off
 reading, and the two written files must differ in the reference pins and in
 nothing else. The first becomes the hand-off SDC, without the current design
