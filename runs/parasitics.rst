@@ -382,7 +382,7 @@ What was run and what was not
 
 Run: eleven router sessions on the release build of ``a5c756d`` (load, extract
 or estimate, time ``core_clk`` at SS), and ``scripts/compare_parasitics.py``
-on each SPEF written against ``SS.spef``. You can repeat the comparison with::
+(as of commit ``65688be``) on each SPEF written against ``SS.spef``. You can repeat the comparison with::
 
    python3 scripts/compare_parasitics.py build/urt_quad/final.def \
      build/urt_quad/final.spef build/signoff/urt_quad/parasitics/SS.spef \

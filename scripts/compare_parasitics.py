@@ -8,7 +8,6 @@ from collections import defaultdict
 
 import numpy
 
-CLASSES = ("clock", "spine", "sketch", "other")
 CUT_OF_VIA = re.compile(r"^VIA(\d)(\d)")
 POINT = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
 
