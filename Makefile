@@ -36,7 +36,7 @@ PLACE_DENSITY_urt_quad := 0.60
 # Environment of one stage of level $(1)
 # A block's timing view is named with CORNER, which each session replaces by
 # the corner that it reads.
-stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC=constraints/$(1).func.sdc \
+stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) ROUTER_SETTINGS=$(ROUTER_SETTINGS_$(1)) SDC=constraints/$(1).func.sdc \
   MACROS="$(MACROS_$(1))" BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" \
   TOP_LAYER=$(TOP_LAYER_$(1)) PLACE_DENSITY=$(PLACE_DENSITY_$(1))
 
@@ -103,7 +103,7 @@ $(BUILD)/%/1_floorplan.def: $(BUILD)/%/1_floorplan.hash
 $(BUILD)/%/2_grid.hash: $(BUILD)/%/1_floorplan.def flow/open.tcl flow/%.grid.tcl FORCE
 	$(call stamp,)
 
-$(BUILD)/urt_quad/2_grid.hash: $(BUILD)/urt_port/urt_port.lef
+$(BUILD)/urt_quad/2_grid.hash: $(BUILD)/urt_port/urt_port.lef $(ROUTER_SETTINGS_urt_quad)
 
 $(BUILD)/%/2_grid.def: $(BUILD)/%/2_grid.hash
 	$(call run,$*,2_grid,$(ROUTER) flow/$*.grid.tcl)
@@ -112,6 +112,8 @@ $(BUILD)/%/2_grid.def: $(BUILD)/%/2_grid.hash
 $(BUILD)/%/3_scan.hash: $(BUILD)/%/2_grid.def flow/open.tcl flow/scan_swap.tcl FORCE
 	$(call stamp,)
 
+$(BUILD)/urt_quad/3_scan.hash: $(ROUTER_SETTINGS_urt_quad)
+
 $(BUILD)/%/3_scan.def: $(BUILD)/%/3_scan.hash
 	$(call run,$*,3_scan,$(ROUTER) flow/scan_swap.tcl)
 
@@ -119,7 +121,7 @@ $(BUILD)/%/3_scan.def: $(BUILD)/%/3_scan.hash
 $(BUILD)/%/4_place.hash: $(BUILD)/%/3_scan.def flow/open.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
 	$(call stamp,$(TOP_LAYER_$*) $(PLACE_DENSITY_$*))
 
-$(BUILD)/urt_quad/4_place.hash: $(BUILD)/urt_port/urt_port_SS.lib flow/lane_buffers.tcl
+$(BUILD)/urt_quad/4_place.hash: $(BUILD)/urt_port/urt_port_SS.lib flow/lane_buffers.tcl $(ROUTER_SETTINGS_urt_quad)
 
 $(BUILD)/%/4_place.def: $(BUILD)/%/4_place.hash
 	$(call run,$*,4_place,$(ROUTER) flow/place.tcl)
@@ -129,7 +131,7 @@ $(BUILD)/%/4_place.def: $(BUILD)/%/4_place.hash
 $(BUILD)/%/5_cts.hash: $(BUILD)/%/4_place.def flow/open.tcl flow/cts.tcl flow/rx_branch.tcl flow/clock_balance.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
 	$(call stamp,$(TOP_LAYER_$*))
 
-$(BUILD)/urt_quad/5_cts.hash: $(BUILD)/urt_port/urt_port_FF.lib
+$(BUILD)/urt_quad/5_cts.hash: $(BUILD)/urt_port/urt_port_FF.lib $(ROUTER_SETTINGS_urt_quad)
 
 $(BUILD)/%/5_cts.def: $(BUILD)/%/5_cts.hash
 	$(call run,$*,5_cts,CORNERS="SS FF" $(ROUTER) flow/cts.tcl)
@@ -139,7 +141,7 @@ $(BUILD)/%/5_cts.def: $(BUILD)/%/5_cts.hash
 $(BUILD)/%/6_route.hash: $(BUILD)/%/5_cts.def flow/open.tcl flow/route.tcl constraints/%.func.sdc $(RX_LANES) FORCE
 	$(call stamp,$(TOP_LAYER_$*))
 
-$(BUILD)/urt_quad/6_route.hash: $(BUILD)/urt_port/urt_port_SS.lib $(BUILD)/urt_port/urt_port_FF.lib
+$(BUILD)/urt_quad/6_route.hash: $(BUILD)/urt_port/urt_port_SS.lib $(BUILD)/urt_port/urt_port_FF.lib $(ROUTER_SETTINGS_urt_quad)
 
 $(BUILD)/%/6_route.def: $(BUILD)/%/6_route.hash
 	$(call run,$*,6_route,CORNERS="SS FF" $(ROUTER) flow/route.tcl)
@@ -149,7 +151,7 @@ $(BUILD)/%/6_route.def: $(BUILD)/%/6_route.hash
 $(BUILD)/%/7_eco.hash: $(BUILD)/%/6_route.def flow/open.tcl flow/eco.tcl flow/clock_balance.tcl constraints/%.func.sdc $(RX_LANES) FORCE
 	$(call stamp,$(TOP_LAYER_$*))
 
-$(BUILD)/urt_quad/7_eco.hash: $(BUILD)/urt_port/urt_port_SS.lib $(BUILD)/urt_port/urt_port_FF.lib
+$(BUILD)/urt_quad/7_eco.hash: $(BUILD)/urt_port/urt_port_SS.lib $(BUILD)/urt_port/urt_port_FF.lib $(ROUTER_SETTINGS_urt_quad)
 
 $(BUILD)/%/7_eco.def: $(BUILD)/%/7_eco.hash
 	$(call run,$*,7_eco,CORNERS="SS FF" $(ROUTER) flow/eco.tcl)
@@ -158,7 +160,7 @@ $(BUILD)/%/7_eco.def: $(BUILD)/%/7_eco.hash
 $(BUILD)/%/final.hash: $(BUILD)/%/7_eco.def flow/open.tcl flow/final.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
 	$(call stamp,)
 
-$(BUILD)/urt_quad/final.hash: $(BUILD)/urt_port/urt_port_SS.lib $(BUILD)/urt_port/urt_port_FF.lib
+$(BUILD)/urt_quad/final.hash: $(BUILD)/urt_port/urt_port_SS.lib $(BUILD)/urt_port/urt_port_FF.lib $(ROUTER_SETTINGS_urt_quad)
 
 $(BUILD)/%/final.def: $(BUILD)/%/final.hash
 	$(call run,$*,final,CORNERS="SS FF" $(ROUTER) flow/final.tcl)

@@ -9,6 +9,12 @@ load_stage 4_place
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M5-M6
 set_wire_rc -clock -layer M5
 
+# Apply the router's own settings again
+# Setting the clock's wire values ends any other estimate model that they chose.
+if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
+  source $::env(ROUTER_SETTINGS)
+}
+
 # Size the clock gates for the tree
 # The design instantiates the kit's smallest regular-threshold gate, which
 # spends about 40 ps driving its branch. A three-times super-low-threshold

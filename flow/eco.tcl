@@ -41,8 +41,9 @@ if {[llength [get_ports -quiet axi_clk]]} {
 # Repair on extracted wires, routing each round's changes
 # Hold keeps 6 ps in hand for the partitions, whose hold reads a few ps worse
 # in flat timing than alone. The top keeps 12 ps of setup in hand, because the
-# sign-off's extraction reads 10 to 13% more capacitance on its clock and
-# spine nets than this one, which costs its worst paths about 6.5 ps.
+# sign-off's extraction reads 8 to 14% more capacitance on the top's clock
+# trunks than this one (and less on most other nets), which costs its worst
+# paths about 6.5 ps.
 set setup_margin [expr {$level eq "urt_quad" ? 12 : 5}]
 repair_routed_timing \
   -setup_margin $setup_margin \

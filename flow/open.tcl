@@ -68,6 +68,11 @@ proc load_stage {name} {
   read_sdc $::env(SDC)
   source $platform/setRC.tcl
 
+  # Apply the router's own settings of this level
+  if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
+    source $::env(ROUTER_SETTINGS)
+  }
+
   # Leave the scan enable free
   # The functional constraints hold scan_en low, which would hide the shift
   # paths from hold repair and keep the enable's fanout from being buffered.

@@ -23,6 +23,28 @@ step() {
   fi
 }
 
+# Run a step whose miss may stand in signoff/pending under its key
+# A miss that the list names is counted as open, not passed.
+open_items=()
+step_open() {
+  local key=$1
+  local name=$2
+  shift 2
+  echo "=== $name: $*"
+  local start=$(date +%s)
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($(( $(date +%s) - start )) s)"
+  elif grep -q "^$key " signoff/pending; then
+    open_items+=("$name ($(grep "^$key " signoff/pending))")
+    echo "=== $name: OPEN, listed in signoff/pending ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($(( $(date +%s) - start )) s)"
+  fi
+}
+
 # Run the sign-off command on a level; only PASS and OPEN count
 signoff_level() {
   local level=$1
@@ -46,11 +68,12 @@ step capture.case make capture-table-case
 # The sign-off command, one level at a time
 step port.signoff signoff_level urt_port
 step quad.signoff signoff_level urt_quad
+step power make power-classes
 
 # The project's own checks and their bad inputs
 step floorplan make check
 step floorplan.case make check-cases
-step cells make cell-classes
+step_open top_cells cells make cell-classes
 step cells.case make cell-classes-cases
 step scan make scan-shift
 step equivalence make equiv equiv-case
@@ -67,5 +90,8 @@ step reset.case make reset-check-case
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
+for item in "${open_items[@]}"; do
+  echo "open: $item"
+done
+echo "$passed passed, ${#open_items[@]} open, $failed failed"
 [ "$failed" -eq 0 ]

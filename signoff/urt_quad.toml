@@ -83,3 +83,13 @@ gds = "build/urt_quad/final.gds"
 # only 256x128 SRAMs; the partitions' own count with their runs' power.
 [power]
 macro_mw.fakeram_256x128 = 1.8
+
+# Release 1.1 at the top: cell area 10% under release 1.0's 8,279.06 um2,
+# and the workload's power no higher than release 1.0's 193.5 mW
+[[goal]]
+figure = "cell_area_um2"
+max = 7450
+
+[[goal]]
+figure = "power_mw"
+max = 193.5
