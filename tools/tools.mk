@@ -9,3 +9,7 @@ ROUTER = laypnr -exit
 
 # Versions, for the run records
 TOOL_VERSIONS = gatesyn --version; laypnr -version
+
+# Router settings of each level, sourced after the constraints of every stage
+ROUTER_SETTINGS_urt_port =
+ROUTER_SETTINGS_urt_quad = tools/router_settings.tcl
