@@ -121,7 +121,7 @@ $(BUILD)/%/3_scan.def: $(BUILD)/%/3_scan.hash
 $(BUILD)/%/4_place.hash: $(BUILD)/%/3_scan.def flow/open.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
 	$(call stamp,$(TOP_LAYER_$*) $(PLACE_DENSITY_$*))
 
-$(BUILD)/urt_quad/4_place.hash: $(BUILD)/urt_port/urt_port_SS.lib flow/lane_buffers.tcl $(ROUTER_SETTINGS_urt_quad)
+$(BUILD)/urt_quad/4_place.hash: $(BUILD)/urt_port/urt_port_SS.lib flow/lane_buffers.tcl flow/urt_quad.regions.tcl $(ROUTER_SETTINGS_urt_quad)
 
 $(BUILD)/%/4_place.def: $(BUILD)/%/4_place.hash
 	$(call run,$*,4_place,$(ROUTER) flow/place.tcl)

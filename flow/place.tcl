@@ -14,6 +14,11 @@ if {$level eq "urt_quad"} {
   set_dont_touch [get_nets $lane_nets]
 }
 
+# Place the spine stages by region
+if {$level eq "urt_quad"} {
+  source flow/urt_quad.regions.tcl
+}
+
 # Buffer the ports
 # Every port that switches gets its own buffer. Clock inputs and the test
 # inputs under case analysis are left to the clock tree and to repair.
