@@ -7,10 +7,10 @@
 # that the routed layout does not have.
 set_extraction_rules_file $::platform/rcx_patterns.rules
 
-# Aim at a sign-off by Liberty tables
-# The sign-off times the layout in OpenSTA with the tables, 5% derates and
-# extracted wires, and has no crosstalk analysis. Without this aim laypnr
-# reads nets as a crosstalk-aware sign-off would and buffers long nets for
-# edges that switching neighbours might throw. Slew, load and fanout limits
-# still hold.
-set_signoff_aim -placed
+# Leave out the router's noise cures
+# By default laypnr buffers every net into or over a hardened block (the
+# partitions and the sketch SRAMs) until its edges are sharper than about
+# 71 ps, against crosstalk that the sign-off does not analyse (RSZ-9972).
+# At the top that is a buffer every 30 to 40 um on the spine and at every
+# SRAM data pin. Liberty's slew, load and fanout limits still hold.
+set_signoff_parts -noise_cures 0
