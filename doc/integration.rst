@@ -484,6 +484,14 @@ Known limitations
   colliding key set of ``doc/interface.rst``, against up to 778 M records/s
   offered on average. A key set that keeps hitting the same SRAMs can lose
   records, which are counted in ``SK_DROPS`` and flag the epoch as incomplete.
-- An ``fs_ready`` stall longer than about 1.3 us at full line rate, or one that
-  fills a port's queue of 64 frames, makes that port drop arriving frames. The
+- An ``fs_ready`` stall longer than the reserve of 64 pages covers at full
+  line rate (0.8 us for the worst frame length, 1.3 us for frames that fill
+  their pages, ``doc/interface.rst``), or one that fills a port's queue of 64
+  frames, makes that port drop arriving frames. The
   block never holds the PHY.
+- The block's repair keeps Liberty's slew, load and fanout limits but adds no
+  buffers against crosstalk. The top's nets into and over the partitions and
+  the sketch SRAMs (the spine, and the SRAMs' data and address pins) have
+  edges of up to the libraries' limits, not the 71 ps or so that a
+  crosstalk-aware repair would ask for. The sign-off has no crosstalk
+  analysis, so if your chip's sign-off has one, run it over these nets.

@@ -6,7 +6,7 @@ reassembles fragmented frames and keeps per-GEM and per-flow telemetry. It is
 built in ASAP7 for a 1.41 GHz core clock as two levels. The port partition
 ``urt_port`` is hardened once and placed four times, and the quad top
 ``urt_quad`` holds the merge, the count-min sketch and the register port.
-Together they hold about 310,000 placed cells and 56 SRAMs. What is seen at the
+Together they hold about 292,000 placed cells and 56 SRAMs. What is seen at the
 ports and registers is given in the interface specification, and this plan
 describes how the block is built to meet it.
 
@@ -29,7 +29,7 @@ Levels and names
    * - Top
      - ``urt_quad``
      - one
-     - 59,900 of its own
+     - 42,000 of its own
      - 16 x 256x128
 
 Each level has its own design file and sign-off configuration, named after its
@@ -267,7 +267,8 @@ The first synthesis at ``CONTEXTS`` = 56 (commit ``01e145d``,
 cells, well short of that estimate, and the layouts of ``32312e5``
 have 53,217 and 62,433. The planned partition is therefore corrected to about
 62,400 placed cells (53,200 synthesized) at ``CONTEXTS`` = 56, which stays at
-the top of its range, and the quad to about 310,000 placed cells. The locked
+the top of its range. With the top at about 42,000 placed cells (see the
+top's units below) the quad holds about 292,000. The locked
 ``cells`` limits of the sign-off configurations (144,000 for ``urt_port`` and
 60,000 for ``urt_quad``) are a ceiling that the synthesized count is held to,
 not a size to aim at.
@@ -371,10 +372,12 @@ Top units
 
 The top's units add to about 26,000 synthesized cells. The spine adds repeaters
 and the top's clock tree carries delay to match the partitions' latency. The
-layouts of ``32312e5`` have 34,825 synthesized and 59,895 placed cells of the
-top's own, and the planned figure is corrected to about 59,900 placed. Most of
-the growth is repair on the long wires of the spine and of the sketch's SRAM
-row (``runs/cell_accounting.rst``).
+layouts of ``32312e5`` had 34,825 synthesized and 59,895 placed cells of the
+top's own, most of the growth being repair that the router's noise cures put
+on every net into or over a partition or an SRAM (``runs/cell_accounting.rst``,
+``runs/top_area_trials.rst``). With the cures off and the spine stages placed
+by region, the top places to about 42,000 cells, and the planned figure is
+corrected to that (quad about 292,000).
 
 **Sketch.** Each row's 2,048 counters lie in two 256x128 SRAMs. Index bit 10
 selects the SRAM, bits 9:2 the address and bits 1:0 the lane. An update reads
@@ -580,6 +583,13 @@ four partitions in a row with channels of 12 um. The box of ``32312e5`` and
   signals.
   M7 is vertical in ASAP7 and carries only north-south wires over the
   partitions. A register stage is added where the wire exceeds about 300 um.
+- Each spine stage is placed in a region of its own at the foot of the
+  channel (``flow/urt_quad.regions.tcl``). A port's spine runs from the middle
+  of its north pins to the merge at x = 200 um, and its S stages split it in
+  S + 1 equal hops: 124 um for ``u_port3``, 97 um for ``u_port2``, 43 um for
+  ``u_port1`` and 59 um for ``u_port0``. Without the regions the placer drew
+  the three stages of ``u_port3`` to the west leg, 270 to 400 um from their
+  pins (``runs/top_area_trials.rst``).
 - The west leg, 487 um wide and the full height, holds the 16 sketch SRAMs as
   one row along its north edge. They form 8 pairs of MY and R0 macros whose
   pins face each other across a shared 12 um channel, copy A and copy B of one
