@@ -40,14 +40,16 @@ if {[llength [get_ports -quiet axi_clk]]} {
 
 # Repair on extracted wires, routing each round's changes
 # Hold keeps 6 ps in hand for the partitions, whose hold reads a few ps worse
-# in flat timing than alone. The top keeps 12 ps of setup in hand, because the
+# in flat timing than alone, and 16 ps at the top, where the sign-off read the
+# axi_clk to core_clk paths into the bridge 10 ps worse at FF than this
+# extraction. The top keeps 12 ps of setup in hand for the same reason: the
 # sign-off's extraction reads 8 to 14% more capacitance on the top's clock
 # trunks than this one (and less on most other nets), which costs its worst
 # paths about 6.5 ps.
 set setup_margin [expr {$level eq "urt_quad" ? 12 : 5}]
 repair_routed_timing \
   -setup_margin $setup_margin \
-  -hold_margin 6 \
+  -hold_margin [expr {$level eq "urt_quad" ? 16 : 6}] \
   -hold_args {-hold_missed_only} \
   -extract_args $extract_args \
   -route_args [concat -output_drc $reports/route_drc.rpt $route_args]
