@@ -242,6 +242,61 @@ adjusted capacity (all with free tracks left).
      - 0
      - 811.94 x 369.09
      - 67.0%
+   * - `area trials <top_area_trials.rst>`_, spine and sketch regions
+     - ``urt_quad``
+     - routing, flow timing
+     - 34,825
+     - +13.9 (``core_clk``, flow)
+     - 0
+     - +6.1 (flow)
+     - 1,498
+     - not recorded
+     - 811.94 x 369.09
+     - not recorded
+   * - `area trials <top_area_trials.rst>`_, estimates from the rules
+     - ``urt_quad``
+     - routing, flow timing
+     - 34,825
+     - +12.6 (``core_clk``, flow)
+     - 0
+     - +6.0 (flow)
+     - 98
+     - not recorded
+     - 811.94 x 369.09
+     - not recorded
+   * - `area trials <top_area_trials.rst>`_, table aim
+     - ``urt_quad``
+     - routing, flow timing
+     - 34,825
+     - +28.4 (``core_clk``, flow)
+     - 0
+     - +6.1 (flow)
+     - 47
+     - not recorded
+     - 811.94 x 369.09
+     - not recorded
+   * - `area trials <top_area_trials.rst>`_, noise cures off
+     - ``urt_quad``
+     - routing, flow timing
+     - 34,825
+     - +32.6 (``core_clk``, flow)
+     - 0
+     - +6.1 (flow)
+     - 1,156
+     - not recorded
+     - 811.94 x 369.09
+     - not recorded
+   * - `area trials <top_area_trials.rst>`_, noise cures off, spine regions
+     - ``urt_quad``
+     - routing, flow timing
+     - 34,825
+     - +41.5 (``core_clk``, flow)
+     - 0
+     - +6.1 (flow)
+     - 229
+     - not recorded
+     - 811.94 x 369.09
+     - not recorded
 
 Runs that read the routed layouts without a stage of the flow have records of
 their own: `hand-off views and reports <views.rst>`_ (layouts of ``32312e5``), `cell accounting <cell_accounting.rst>`_ and

@@ -14,16 +14,16 @@ urt_port,synth_cells,53217
 urt_port,timed_endpoints,102929
 urt_port,wire_length_um,562378
 urt_quad,bench_port_gbps,24.883
-urt_quad,cell_area_um2,8279.06
+urt_quad,cell_area_um2,6833.25
 urt_quad,core_area_um2,294597
 urt_quad,die_area_um2,299680
 urt_quad,excepted_endpoints,59
 urt_quad,exceptions,9
-urt_quad,hold_slack_ns,0.004086
+urt_quad,hold_slack_ns,0.003765
 urt_quad,max_delays_ns,0.709
 urt_quad,period_ns,0.709
-urt_quad,power_mw,193.459
-urt_quad,setup_slack_ns,0.012247
+urt_quad,power_mw,192.776
+urt_quad,setup_slack_ns,0.043413
 urt_quad,synth_cells,34825
 urt_quad,timed_endpoints,48440
-urt_quad,wire_length_um,773573
+urt_quad,wire_length_um,825649
