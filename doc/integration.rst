@@ -213,7 +213,7 @@ clock arrival at its port registers, which comes later than the edge at the pin
 by the insertion below. To place a budget as it was signed off, add the
 insertion of its clock and corner to an input delay and subtract it from an
 output delay. The 250 ps output budget of ``fs_valid`` at SS, for example, is
-250 - 460.6 = -210.6 ps against the ``core_clk`` pin. Every other budget,
+250 - 530.9 = -280.9 ps against the ``core_clk`` pin. Every other budget,
 those of the lanes and of the resets in ``func`` among them, was signed off
 against the pin as written.
 
@@ -227,14 +227,14 @@ against the pin as written.
      - FF (ps)
    * - ``core_clk``
      - ``fs_*``, ``scan_in_core``, ``scan_out_core``
-     - 460.6
-     - 364.6
-     - 314.9
+     - 530.9
+     - 417.5
+     - 357.6
    * - ``axi_clk``
      - ``s_axi_*``, ``scan_in_axi``, ``scan_out_axi``
-     - 451.4
-     - 332.3
-     - 262.6
+     - 531.4
+     - 391.6
+     - 309.5
    * - ``rx_clkP``
      - none, because the top has no ``rx_clkP`` register of its own
      -
@@ -243,14 +243,15 @@ against the pin as written.
 
 Each figure is the mean, over the registers that the ports reach at the top,
 of the clock's arrival midway between early and late, measured on the routed
-layout of ``a5c756d`` by ``make views``. At each corner those registers lie
-within 6 ps of each other. The same table heads each SDC file, with the ports
+layout of ``887ea57`` by ``make views``. On the layouts of ``a5c756d`` those
+registers lay within 6 ps of each other. The same table heads each SDC file, with the ports
 of each clock. The scan ports of the partitions are reached through the
 partitions and are not counted.
 
 The block's sign-off derated the arrival that it counted from, like any clock
-path (``core_clk`` at SS: 424.0 ps early, 490.3 ps late), so a budget moved by
-the mean insertion is up to 37 ps looser than the sign-off at SS. Time your
+path (on the layouts of ``a5c756d``, ``core_clk`` at SS arrived at 424.0 ps
+early and 490.3 ps late), so a budget moved by the mean insertion was up to
+37 ps looser than the sign-off at SS there. Time your
 side of each interface with your own derates on the outside clock, not with the
 moved budget alone.
 
