@@ -5,7 +5,8 @@ Release 1.1 recovers area and power at the quad top ``urt_quad`` with the
 function and the partition ``urt_port`` unchanged. Its layouts are those of
 ``887ea57``, built by ``make signoff`` from a clean clone of that commit that
 sits beside the specification's locked limits, so that each sign-off run
-compared the lock. Later commits change documents only.
+compared the lock. The release commit is ``29a21ee``, and the commits between
+``887ea57`` and it change documents and records only.
 
 What changed
 ------------
