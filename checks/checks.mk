@@ -102,3 +102,71 @@ check-clocks-case:
 	fi
 	@ln -sf $(abspath $(CHECK_PORT_DIR)/$(subst CORNER,SS,$(CHECK_SPEF))) $(CUT_TREE)/
 	$(call check_case,tests/cases/clocks_cut_tree.sed,$(check_env) PORT_DIR=$(CUT_TREE) VIEW=partition CORNER=SS,checks/clock_tree.tcl,^check clocked registers: FAIL)
+
+# Crosstalk bound of each view and mode
+# Setup is timed at SS with every coupling capacitance doubled, and hold at FF
+# with none. Negative slack under the bound is listed, not judged, because the
+# bound is an estimate; only a session that cannot run fails.
+CROSSTALK_VIEWS := urt_port urt_quad flat
+CROSSTALK_MODES := func shift
+CROSSTALK_CORNERS := SS FF
+CROSSTALK_FACTOR_SS := 2.0
+CROSSTALK_FACTOR_FF := 0.0
+CROSSTALK_CHECK_SS := setup
+CROSSTALK_CHECK_FF := hold
+CROSSTALK_SESSIONS := $(foreach view,$(CROSSTALK_VIEWS),$(foreach mode,$(CROSSTALK_MODES),$(foreach corner,$(CROSSTALK_CORNERS),crosstalk.$(view).$(mode).$(corner))))
+CROSSTALK_THREADS ?= $(THREADS)
+
+# Memory that one session may take, in GB
+# A flat session peaks near 3 GB.
+CROSSTALK_MEMORY := 4
+
+crosstalk_env_urt_quad = BLOCK_LEFS=$(CHECK_PORT_DIR)/urt_port.lef BLOCK_LIBS=$(CHECK_PORT_DIR)/urt_port_CORNER.lib
+
+.PHONY: crosstalk crosstalk-case $(CROSSTALK_SESSIONS)
+
+# Run one session of view $(1) in mode $(2) at corner $(3)
+define crosstalk_session
+	@echo "crosstalk bound of $(1) in $(2) mode at $(3) ..."
+	@tag=crosstalk_$(1)_$(2)_$(3); log=$(CHECK_REPORTS)/$$tag.log; start=$$(date +%s); \
+	rm -f $(CHECK_REPORTS)/$${tag}_summary.txt; \
+	if env $(check_env) THREADS=$(CROSSTALK_THREADS) $(crosstalk_env_$(1)) VIEW=$(1) MODE=$(2) CORNER=$(3) \
+	    COUPLING=$(CROSSTALK_FACTOR_$(3)) CHECK_KIND=$(CROSSTALK_CHECK_$(3)) \
+	    timeout $(CHECK_TIMEOUT) $(ROUTER) checks/crosstalk.tcl > $$log 2>&1; then \
+	  grep "^group \|^all " $(CHECK_REPORTS)/$${tag}_summary.txt; \
+	  echo "crosstalk bound of $(1) in $(2) mode at $(3): done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -20 $$log; echo "crosstalk bound of $(1) in $(2) mode at $(3): could not run ($$(( $$(date +%s) - start )) s)"; false; \
+	fi
+endef
+
+$(CROSSTALK_SESSIONS): crosstalk.%:
+	$(call crosstalk_session,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$(word 3,$(subst ., ,$*)))
+
+# Run every session, then the table of all
+# The sessions share the threads, at most four side by side and as many as
+# the free memory holds.
+crosstalk:
+	@mkdir -p $(CHECK_REPORTS)
+	@free=$$(awk '/^MemAvailable/ { print int($$2 / 1048576) }' /proc/meminfo); \
+	jobs=$$(( free / $(CROSSTALK_MEMORY) )); [ $$jobs -le 4 ] || jobs=4; [ $$jobs -ge 1 ] || jobs=1; \
+	threads=$$(( $(THREADS) / jobs )); [ $$threads -ge 1 ] || threads=1; \
+	echo "crosstalk bound: $(words $(CROSSTALK_SESSIONS)) sessions, $$jobs side by side at $$threads threads, $$free GB free"; \
+	$(MAKE) --no-print-directory -k -j$$jobs --output-sync=target CROSSTALK_THREADS=$$threads $(CROSSTALK_SESSIONS); \
+	status=$$?; \
+	python3 scripts/coupling_classes.py table --reports $(CHECK_REPORTS) --views "$(CROSSTALK_VIEWS)" \
+	  --modes "$(CROSSTALK_MODES)" --corners "$(foreach corner,$(CROSSTALK_CORNERS),$(corner):$(CROSSTALK_FACTOR_$(corner)))" \
+	  --label "$(CHECK_QUAD_DIR) and $(CHECK_PORT_DIR)" --out $(CHECK_REPORTS)/crosstalk_summary.txt || status=1; \
+	[ $$status -eq 0 ]
+
+# Show that the bound refuses a SPEF without couplings
+# The case is written from the routed partition's SPEF into the case reports,
+# because no SPEF is kept in the repository.
+CROSSTALK_CASE = $(CASE_REPORTS)/crosstalk_no_couplings
+CROSSTALK_CASE_SPEF = $(subst CORNER,SS,$(CHECK_SPEF))
+
+crosstalk-case:
+	@mkdir -p $(CROSSTALK_CASE)
+	@python3 tests/cases/crosstalk_no_couplings.py $(CHECK_PORT_DIR)/$(CROSSTALK_CASE_SPEF) $(CROSSTALK_CASE)/$(CROSSTALK_CASE_SPEF)
+	@ln -sf $(abspath $(CHECK_PORT_DIR)/final.v) $(CROSSTALK_CASE)/final.v
+	$(call check_case,tests/cases/crosstalk_no_couplings.py,$(check_env) PORT_DIR=$(CROSSTALK_CASE) VIEW=urt_port MODE=func CORNER=SS COUPLING=2.0 CHECK_KIND=setup,checks/crosstalk.tcl,^check couplings: FAIL .* has no coupling capacitance)
