@@ -79,6 +79,7 @@ step scan make scan-shift
 step equivalence make equiv equiv-case
 step timing make check-timing
 step timing.cases make check-timing-cases
+step "crosstalk bound" make crosstalk crosstalk-case
 step targets make targets
 step targets.cases make targets-cases
 step ir make ir-sum
