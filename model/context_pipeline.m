@@ -11,6 +11,9 @@ const
   -- A word position that no delivered frame reaches (pages hold one word)
   LONG_FRAME: 2;
 
+  -- Slots from the limit to the check of a context
+  AGE_BOUND: CONTEXTS + 2;
+
 type
   PortId: scalarset(PORT_IDS);
   -- The age scan visits contexts in order, so they are not a scalarset
@@ -20,7 +23,7 @@ type
   Position: 0..LONG_FRAME;
   QueueIndex: 0..OUT_QUEUE_DEPTH-1;
   QueueCount: 0..OUT_QUEUE_DEPTH;
-  Overdue: 0..CONTEXTS+1;
+  Overdue: 0..AGE_BOUND+1;
 
   Phase: enum { MATCH, READ, UPDATE };
 
@@ -42,7 +45,7 @@ type
     frame: Frame;
   end;
 
-  OpKind: enum { HEADER, DATA, TRUNC, AGE_OUT };
+  OpKind: enum { HEADER, DATA, TRUNC, EMPTY };
   Refusal: enum { ACCEPT, QUEUE_FULL, CAP_FULL, NO_PAGE };
 
   -- One word slot in flight: the stage registers between match, read and update
@@ -58,14 +61,28 @@ type
     free_context: boolean;
     entry: ContextEntry;
     refusal: Refusal;
+    aged_before: 0..2;
+  end;
+
+  -- One age check in flight, beside the word slots
+  AgeStage: enum { AGE_IDLE, AGE_MATCH, AGE_READ, AGE_UPDATE };
+
+  AgeCheck: record
+    stage: AgeStage;
+    context: Context;
+    touched: boolean;
+    expired: boolean;
+    frame: Frame;
   end;
 
   FragmentState: enum { IDLE, APPEND, WHOLE, DISCARD };
 
+  -- selected says that the register points at an entry (context)
   Fragment: record
     state: FragmentState;
     port_id: PortId;
     last_fragment: boolean;
+    selected: boolean;
     context: Context;
   end;
 
@@ -99,14 +116,19 @@ var
   phase: Phase;
   op: Op;
   context: array[Context] of ContextEntry;
-  scan: Context;
   fragment: Fragment;
   whole: Frame;
   discard: array[PortId] of boolean;
   open_pages: 0..OPEN_PAGE_CAP;
   frames_held: QueueCount;
+
+  -- age scan
+  aging: boolean;
+  age_wait: 0..2;
+  age_select: Context;
+  age: AgeCheck;
   overdue: array[Context] of Overdue;
-  aged_slot: boolean;
+  aged_cycles: 0..2;
   aged_port_id: PortId;
 
   -- fragment buffer
@@ -186,12 +208,23 @@ begin
   enqueue(e);
 end;
 
+-- Mark an entry written while an age check of it is between issue and commit
+procedure touch(c: Context);
+begin
+  if age.stage = AGE_MATCH | age.stage = AGE_READ then
+    if age.context = c then
+      age.touched := true;
+    endif;
+  endif;
+end;
+
 procedure close_context(c: Context; pages: PageCount);
 begin
   open_pages := open_pages - pages;
   undefine context[c];
   context[c].open := false;
   overdue[c] := 0;
+  touch(c);
 end;
 
 procedure end_fragment();
@@ -217,25 +250,66 @@ begin
   endif;
 end;
 
+-- The fragment register keeps the entry that it selects after a drop
+procedure drop_current();
+begin
+  if fragment.state = APPEND then
+    drop_frame(op.entry.frame);
+    close_context(op.context, op.entry.frame.pages);
+    if !fragment.last_fragment then
+      discard[fragment.port_id] := true;
+    endif;
+  elsif fragment.state = WHOLE then
+    drop_frame(whole);
+    undefine whole;
+  endif;
+  fragment.state := DISCARD;
+end;
+
+-- End the fragment in progress at a truncation or a header
+procedure cut_fragment();
+begin
+  if fragment.state = APPEND then
+    op.entry := context[fragment.context];
+    op.context := fragment.context;
+  endif;
+  if fragment.state = APPEND | fragment.state = WHOLE then
+    cover "DROP_TRUNC" true;
+    drop_current();
+  endif;
+  end_fragment();
+end;
+
 -- Match stage
 
 procedure match_stage();
 begin
   switch op.kind
   case HEADER:
+    -- a header inside a fragment ends it in its match cycle
+    if fragment.state != IDLE then
+      cover "header cuts a fragment" true;
+      cut_fragment();
+      undefine op.entry;
+      undefine op.context;
+    endif;
+
     op.hit := exists c: Context do
       context[c].open & context[c].frame.port_id = op.port_id
     endexists;
     if op.hit then
       op.context := hit_context(op.port_id);
     endif;
+    if aged_cycles > 0 & aged_port_id = op.port_id then
+      op.aged_before := aged_cycles;
+    else
+      op.aged_before := 0;
+    endif;
   case DATA, TRUNC:
     if fragment.state = APPEND then
       op.context := fragment.context;
     endif;
-  case AGE_OUT:
-    op.context := scan;
-    scan := (scan + 1) % CONTEXTS;
+  case EMPTY:
   endswitch;
 end;
 
@@ -280,32 +354,11 @@ begin
         op.refusal := ACCEPT;
       endif;
     endif;
-  case TRUNC:
-    if fragment.state = APPEND then
-      op.entry := context[op.context];
-    endif;
-  case AGE_OUT:
-    op.entry := context[op.context];
+  case TRUNC, EMPTY:
   endswitch;
 end;
 
 -- Update stage
-
-procedure drop_current();
-begin
-  if fragment.state = APPEND then
-    drop_frame(op.entry.frame);
-    close_context(op.context, op.entry.frame.pages);
-    if !fragment.last_fragment then
-      discard[fragment.port_id] := true;
-    endif;
-  elsif fragment.state = WHOLE then
-    drop_frame(whole);
-    undefine whole;
-  endif;
-  fragment.state := DISCARD;
-  undefine fragment.context;
-end;
 
 procedure update_header();
 var
@@ -320,8 +373,15 @@ begin
   undefine fragment;
   fragment.port_id := id;
   fragment.last_fragment := lf;
+  fragment.selected := op.hit | op.free_context;
+  if fragment.selected then
+    fragment.context := op.context;
+  endif;
 
   if op.discard then
+    cover "header that hit an aged-out entry is discarded" op.hit;
+    cover "header discarded one cycle after its age-out" op.aged_before = 1;
+    cover "header discarded two cycles after its age-out" op.aged_before = 2;
     fragment.state := DISCARD;
     if lf then
       discard[id] := false;
@@ -329,7 +389,6 @@ begin
   elsif op.hit then
     cover "continuation of an expired context" op.entry.expired;
     fragment.state := APPEND;
-    fragment.context := op.context;
   elsif lf then
     fragment.state := WHOLE;
     undefine whole;
@@ -337,13 +396,13 @@ begin
     whole.pages := 0;
   elsif op.free_context then
     fragment.state := APPEND;
-    fragment.context := op.context;
     undefine context[op.context];
     context[op.context].open := true;
     context[op.context].expired := false;
     context[op.context].frame.port_id := id;
     context[op.context].frame.pages := 0;
     overdue[op.context] := 0;
+    touch(op.context);
   else
     cover "DROP_CONTEXT" true;
     fragment.state := DISCARD;
@@ -372,6 +431,11 @@ begin
       store[p] := op.word;
       context[op.context] := op.entry;
       context[op.context].open := true;
+
+      -- the entry takes its progress at the end of the fragment only
+      if op.last_word & !fragment.last_fragment then
+        touch(op.context);
+      endif;
     else
       add_page(whole, p, false);
       store[p] := op.word;
@@ -395,58 +459,11 @@ begin
   if fragment.state = IDLE then
     error "truncation outside a fragment";
   endif;
-  if fragment.state = APPEND | fragment.state = WHOLE then
-    cover "DROP_TRUNC" true;
-    drop_current();
-  endif;
-  end_fragment();
-end;
-
-procedure update_age_out();
-var
-  c: Context;
-  cancel: boolean;
-begin
-  c := op.context;
-  cancel := false;
-  if op.entry.open & op.entry.expired then
-    if fragment.state = APPEND then
-      cancel := fragment.context = c;
-    endif;
-
-    -- drop the frame unless a fragment of it is in flight
-    cover "age-out cancelled" cancel;
-    cover "DROP_AGED" !cancel;
-    if !cancel then
-      drop_frame(op.entry.frame);
-      close_context(c, op.entry.frame.pages);
-      discard[op.entry.frame.port_id] := true;
-      aged_slot := true;
-      aged_port_id := op.entry.frame.port_id;
-    endif;
-  endif;
-
-  -- count the empty slots that pass an expired context by
-  for d: Context do
-    if context[d].open & context[d].expired then
-      if d = c then
-        overdue[d] := 0;
-      elsif overdue[d] < CONTEXTS + 1 then
-        overdue[d] := overdue[d] + 1;
-      endif;
-    endif;
-  endfor;
+  cut_fragment();
 end;
 
 procedure update_stage(p: Page);
 begin
-  if op.kind = HEADER then
-    cover "continuation discarded in the slot after its age-out"
-      op.discard & aged_slot & aged_port_id = op.port_id;
-  endif;
-  aged_slot := false;
-  undefine aged_port_id;
-
   switch op.kind
   case HEADER:
     update_header();
@@ -454,10 +471,24 @@ begin
     update_data(p);
   case TRUNC:
     update_trunc();
-  case AGE_OUT:
-    update_age_out();
+  case EMPTY:
   endswitch;
   undefine op;
+end;
+
+-- Age check
+
+procedure age_out(c: Context);
+var
+  f: Frame;
+begin
+  f := age.frame;
+  assert context[c].frame.pages = f.pages "aged entry changed after its read";
+  drop_frame(f);
+  close_context(c, f.pages);
+  discard[f.port_id] := true;
+  aged_cycles := 1;
+  aged_port_id := f.port_id;
 end;
 
 -- Frame output, one page per cycle
@@ -510,10 +541,62 @@ var
   released: boolean;
   done: boolean;
   page: Page;
+  slot_start: boolean;
+  issue: boolean;
+  commit: boolean;
+  cancel: boolean;
+  release: boolean;
+  c: Context;
 begin
   -- walk the output with the state of the last cycle
   undefine page;
   walk_step(ready, released, done, page);
+
+  -- issue a check in a cycle with no event and no header read
+  slot_start := phase = MATCH;
+  issue := aging & age_wait = 0
+         & !(phase = MATCH & op.kind != EMPTY)
+         & !(phase = READ & op.kind = HEADER);
+
+  -- read and decide the check with the state of the last cycle
+  commit := false;
+  release := false;
+  undefine c;
+  switch age.stage
+  case AGE_READ:
+    c := age.context;
+    age.expired := aging & context[c].open & context[c].expired;
+    if age.expired then
+      age.frame := context[c].frame;
+    endif;
+  case AGE_UPDATE:
+    c := age.context;
+    commit := !(phase = MATCH & op.kind = HEADER & fragment.state != IDLE);
+    cover "age check held back by a cutting header" !commit;
+    cancel := age.touched
+            | (fragment.state != IDLE & fragment.selected
+               & fragment.context = c)
+            | (phase = READ & op.kind = HEADER & op.hit & op.context = c)
+            | !context[c].open;
+    release := commit & age.expired & !cancel;
+    if commit & age.expired then
+      cover "age check cancelled by a write since its read" age.touched;
+      cover "age check cancelled by the fragment in flight"
+        fragment.state = APPEND & fragment.context = c;
+      cover "age check cancelled by a header read of its entry"
+        phase = READ & op.kind = HEADER & op.hit & op.context = c;
+    endif;
+  case AGE_IDLE, AGE_MATCH:
+  endswitch;
+  if issue then
+    assert age.stage = AGE_IDLE "age check issued over another";
+    cover "age check issued in a match cycle" phase = MATCH;
+    cover "age check issued in a read cycle" phase = READ;
+    cover "age check issued in an update cycle" phase = UPDATE;
+    age.stage := AGE_MATCH;
+    age.context := age_select;
+    age.touched := false;
+  endif;
 
   -- advance the slot
   switch phase
@@ -527,6 +610,41 @@ begin
     update_stage(p);
     phase := MATCH;
   endswitch;
+
+  -- commit the check after the slot's own writes
+  if aged_cycles = 1 then
+    aged_cycles := 2;
+  else
+    aged_cycles := 0;
+    undefine aged_port_id;
+  endif;
+  if release then
+    cover "DROP_AGED" true;
+    cover "age-out of the entry that a header hits in the same cycle"
+      phase = READ & op.kind = HEADER & op.hit & op.context = c;
+    age_out(c);
+  endif;
+  if commit then
+    overdue[c] := 0;
+    age_select := (age_select + 1) % CONTEXTS;
+  endif;
+
+  -- step the age pipeline
+  switch age.stage
+  case AGE_MATCH:
+    age.stage := AGE_READ;
+  case AGE_READ:
+    age.stage := AGE_UPDATE;
+  case AGE_UPDATE:
+    undefine age;
+    age.stage := AGE_IDLE;
+  case AGE_IDLE:
+  endswitch;
+  if issue then
+    age_wait := 2;
+  elsif age_wait > 0 then
+    age_wait := age_wait - 1;
+  endif;
 
   -- return the walked page, seen by the pipeline from the next cycle
   if released then
@@ -548,6 +666,17 @@ begin
     endif;
     undefine walk;
     walk.active := false;
+  endif;
+
+  -- count the slots that an expired context waits for its check
+  if slot_start & aging then
+    for d: Context do
+      if context[d].open & context[d].expired & overdue[d] <= AGE_BOUND then
+        if !(commit & d = c) then
+          overdue[d] := overdue[d] + 1;
+        endif;
+      endif;
+    endfor;
   endif;
 
   -- pass the age limit
@@ -574,16 +703,32 @@ begin
        & op.refusal = ACCEPT;
 end;
 
+-- Mark the rest of the source's frame when its fragment is cut
+procedure end_source_fragment();
+begin
+  if source.last_fragment then
+    position[source.port_id] := 0;
+  else
+    position[source.port_id] := LONG_FRAME;
+  endif;
+  undefine source;
+  source.in_fragment := false;
+end;
+
 -- Slots
 
 ruleset id: PortId; lf: boolean; words: 1..FRAGMENT_WORDS;
         ready: boolean; expire: 0..CONTEXTS do
   rule "header slot"
-    phase = MATCH & !closed & !source.in_fragment & can_expire(expire)
+    phase = MATCH & !closed & can_expire(expire)
   ==>
   var
     p: Page;
   begin
+    -- a header inside a fragment cuts it
+    if source.in_fragment then
+      end_source_fragment();
+    endif;
     source.in_fragment := true;
     source.port_id := id;
     source.last_fragment := lf;
@@ -636,15 +781,7 @@ ruleset ready: boolean; expire: 0..CONTEXTS do
   var
     p: Page;
   begin
-    -- mark the rest of the frame as damaged
-    if source.last_fragment then
-      position[source.port_id] := 0;
-    else
-      position[source.port_id] := LONG_FRAME;
-    endif;
-    undefine source;
-    source.in_fragment := false;
-
+    end_source_fragment();
     undefine op;
     op.kind := TRUNC;
     undefine p;
@@ -658,7 +795,7 @@ ruleset ready: boolean; expire: 0..CONTEXTS do
     p: Page;
   begin
     undefine op;
-    op.kind := AGE_OUT;
+    op.kind := EMPTY;
     undefine p;
     clock(ready, expire, p);
   end;
@@ -681,6 +818,19 @@ ruleset p: Page; ready: boolean; expire: 0..CONTEXTS do
   begin
     clock(ready, expire, p);
   end;
+end;
+
+-- Writing AGE_LIMIT to 0 and back restarts the scan in any cycle of a slot.
+rule "write the age limit"
+  true
+==>
+begin
+  aging := !aging;
+  if !aging then
+    for c: Context do
+      overdue[c] := 0;
+    endfor;
+  endif;
 end;
 
 -- Stopping traffic lets the liveness property ask for a drain without new
@@ -709,14 +859,19 @@ begin
     context[c].open := false;
     overdue[c] := 0;
   endfor;
-  scan := 0;
-  aged_slot := false;
-  undefine aged_port_id;
   undefine fragment;
   fragment.state := IDLE;
   undefine whole;
   open_pages := 0;
   frames_held := 0;
+
+  aging := true;
+  age_wait := 0;
+  age_select := 0;
+  undefine age;
+  age.stage := AGE_IDLE;
+  aged_cycles := 0;
+  undefine aged_port_id;
 
   for p: Page do
     free[p] := true;
@@ -850,9 +1005,9 @@ invariant "open page count matches open frames"
 invariant "held frame count matches frames with pages"
   frames_held = frames_with_pages();
 
-invariant "expired context is checked within one scan"
+invariant "expired context is checked within the age bound"
   forall c: Context do
-    overdue[c] < CONTEXTS
+    overdue[c] <= AGE_BOUND
   endforall;
 
 -- Deadlock
