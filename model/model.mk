@@ -14,7 +14,7 @@ $(MODEL_BUILD)/context_pipeline.c: MODEL_DEADLOCK := stuck
 # Keep the including Makefile's default goal
 MODEL_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: model model-rumur $(MODEL_NAMES:%=model-%)
+.PHONY: model model-rumur model-cases $(MODEL_NAMES:%=model-%)
 
 model: $(MODEL_NAMES:%=model-%)
 	@echo "model: all models pass"
@@ -45,5 +45,31 @@ $(MODEL_NAMES:%=model-%): model-%: $(MODEL_BUILD)/%
 	elif [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
 	  echo "model: $* failed"; exit 1; \
 	fi
+
+# Cases that the pipeline model must refuse
+# The case runs on one thread, so that the first failure found is always the
+# same one.
+MODEL_CASE := $(MODEL_BUILD)/cases/model_no_age_cancel
+MODEL_CASE_FAILURE := invariant "fragment in flight holds its context" failed
+
+model-cases: | model-rumur
+	@mkdir -p $(MODEL_BUILD)/cases
+	@echo "model: checking the pipeline model with tests/cases/model_no_age_cancel.sed, which must fail ..."
+	@sed -f tests/cases/model_no_age_cancel.sed model/context_pipeline.m > $(MODEL_CASE).m
+	@if cmp -s model/context_pipeline.m $(MODEL_CASE).m; then \
+	  echo "model: the case changed nothing in the model"; exit 1; fi
+	rumur --quiet --threads 1 --deadlock-detection stuck --output $(MODEL_CASE).c $(MODEL_CASE).m
+	cc -O2 -mcx16 -o $(MODEL_CASE) $(MODEL_CASE).c -lpthread
+	@timeout $(MODEL_SECONDS) $(MODEL_CASE) > $(MODEL_CASE).log 2>&1; \
+	status=$$?; \
+	sed -n -e '/error trace for the error/{n;n;p;}' -e '/states, .* rules fired/p' $(MODEL_CASE).log | sed 's/^[[:space:]]*/model: /'; \
+	if [ $$status -eq 0 ]; then \
+	  echo "model: the model passed without the age cancel"; exit 1; \
+	elif [ $$status -eq 124 ]; then \
+	  echo "model: the case ran past $(MODEL_SECONDS) s"; exit 1; \
+	elif ! grep -qF '$(MODEL_CASE_FAILURE)' $(MODEL_CASE).log; then \
+	  echo "model: the case failed on another property"; exit 1; \
+	fi; \
+	echo "model: refused as expected"
 
 .DEFAULT_GOAL := $(MODEL_DEFAULT_GOAL)
