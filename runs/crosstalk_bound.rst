@@ -1,0 +1,377 @@
+Crosstalk bound
+===============
+
+Neither the flow nor the sign-off analyses crosstalk. Since release 1.1 the
+top's router settings leave out the noise cures, so the top's nets into and
+over the partitions and the sketch SRAMs carry edges up to the libraries'
+limits (``doc/integration.rst``). ``make crosstalk`` bounds the effect on the
+routed layouts instead. It is an estimate, not a sign-off check: it takes every
+neighbour of every net as switching at the worst moment.
+
+Method
+------
+
+Each session times one view in one mode, with the parasitics of the flow's
+``final.spef``, which keeps couplings as couplings. Setup is timed at SS with
+every coupling capacitance doubled, and hold at FF with every coupling
+capacitance removed. The factor goes to the timer's SPEF reader
+(``-coupling_reduction_factor``), so it applies to every net, the clock trees
+included, with the clocks propagated. The same session then reads the files
+again at factor 1 and times them once more, so that the difference between
+the two readings is the cost of the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Netlists and parasitics
+     - Constraints
+   * - ``urt_port``
+     - the partition's ``final.v`` and ``final.spef``
+     - ``constraints/urt_port.MODE.sdc``
+   * - ``urt_quad``
+     - the top's ``final.v`` and ``final.spef``, the partition as its timing
+       view ``urt_port_CORNER.lib``
+     - ``constraints/urt_quad.MODE.sdc``
+   * - ``flat``
+     - both netlists, the partition's SPEF read into each of ``u_port0`` to
+       ``u_port3``, as ``checks/flat_timing.tcl`` does
+     - ``constraints/urt_quad_flat.MODE.sdc``
+
+The three views, two modes (func and shift) and two checks give 12 sessions.
+You run them with::
+
+   make crosstalk crosstalk-case
+
+The sessions share ``THREADS``, at most four side by side and one for every
+4 GB of free memory. Each writes
+``$(CHECK_REPORTS)/crosstalk_VIEW_MODE_CORNER_summary.txt`` with the worst
+slack, total negative slack and failing endpoints of each path group at both
+factors, the 20 worst endpoints under the bound and a table of net classes.
+``crosstalk_summary.txt`` holds one line a session. Negative slack under the
+bound is listed, not judged. The target fails only when a session cannot run:
+a missing file, a SPEF without coupling capacitance, warnings while reading a
+SPEF, a loaded net without parasitics, a factor that moves the slack of none
+of the 20 worst endpoints, an unparsed line, a crash, or a session over
+1800 s. ``make crosstalk-case`` writes the routed partition's SPEF without its
+couplings (``tests/cases/crosstalk_no_couplings.py``) into the case reports,
+and the session must stop on::
+
+   check couplings: FAIL (coupling_classes: .../crosstalk_no_couplings/final.spef has no coupling capacitance (63701 nets, 0 coupling entries))
+
+Net classes
+-----------
+
+``scripts/coupling_classes.py`` reads each SPEF and gives every net a class by
+the pins that it touches. The rules are tried in the order of the table, so a
+net between a partition's ``rb_rdata`` pin and a spine stage is read data. A
+net that touches only buffers and inverters takes the class of the nets
+beyond them, so a repeated spine wire stays spine and a clock tree stays
+clock. The coupling ratio of a net is Cc/(Cg+Cc) from its SPEF entries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Nets that touch
+   * - ``clock``
+     - a clock pin (``CLK``, ``clk``, the levels' clock ports), or named
+       ``clknet_*``
+   * - ``frag_write``
+     - ``wd_in`` of a partition's ``u_frag_buffer`` SRAM
+   * - ``rb_rdata``
+     - a partition's ``rb_rdata`` pin (at the top) or port (in the partition)
+   * - ``sketch_read``
+     - ``rd_out`` of a sketch SRAM
+   * - ``sketch_write``
+     - ``wd_in``, ``addr_in``, ``we_in`` or ``ce_in`` of a sketch SRAM
+   * - ``spine``
+     - a ``g_spine*`` cell, or a partition pin or port ``po_*``, ``sk_*`` or
+       ``rb_*``
+   * - ``sram``
+     - any other SRAM or register file pin
+   * - ``other``
+     - none of these
+
+For each of the 20 worst endpoints the session times the same pins again at
+factor 1 and splits the change in slack by stages. Each stage's change in
+delay goes to the class of the net at its end, so a cell's delay goes to the
+net that it drives. Launch clock and data count against the slack and the
+capture clock for it (the other way round for hold), so the clock nets that
+both share cancel. Changes in setup or hold time, in the reconvergence credit
+and at the reference pin of a port budget are left as the rest. The summary
+also lists the three nets of each path with the most coupling capacitance,
+the shared clock nets left out.
+
+Before: the layouts of release 1.1
+----------------------------------
+
+The 12 sessions ran on the layouts of ``887ea57`` (the release 1.1 build,
+read-only) from a clean clone of ``78f5324``, with ``THREADS=4``: four
+sessions side by side at one thread each. The figures at factor 1 are those
+of the flat timing check and the reports of that build (setup +12.2 ps and
+hold +6.1 ps flat, +41.5 ps setup on the top alone).
+
+.. list-table:: Worst slack, total negative slack and failing endpoints (ps)
+   :header-rows: 1
+
+   * - View
+     - Mode
+     - Check, corner, factor
+     - WNS
+     - TNS
+     - Failing
+     - WNS at 1
+     - Session (s)
+   * - ``urt_port``
+     - func
+     - setup, SS, 2
+     - +4.7
+     - 0
+     - 0
+     - +12.2
+     - 11
+   * - ``urt_port``
+     - func
+     - hold, FF, 0
+     - +2.4
+     - 0
+     - 0
+     - +6.1
+     - 11
+   * - ``urt_port``
+     - shift
+     - setup, SS, 2
+     - +414.5
+     - 0
+     - 0
+     - +427.2
+     - 10
+   * - ``urt_port``
+     - shift
+     - hold, FF, 0
+     - +2.4
+     - 0
+     - 0
+     - +6.1
+     - 10
+   * - ``urt_quad``
+     - func
+     - setup, SS, 2
+     - -84.1
+     - -2,851.7
+     - 130
+     - +41.5
+     - 11
+   * - ``urt_quad``
+     - func
+     - hold, FF, 0
+     - +8.3
+     - 0
+     - 0
+     - +16.0
+     - 11
+   * - ``urt_quad``
+     - shift
+     - setup, SS, 2
+     - +1,296.4
+     - 0
+     - 0
+     - +1,733.2
+     - 8
+   * - ``urt_quad``
+     - shift
+     - hold, FF, 0
+     - +8.3
+     - 0
+     - 0
+     - +16.0
+     - 9
+   * - flat
+     - func
+     - setup, SS, 2
+     - -109.2
+     - -5,095.5
+     - 207
+     - +12.2
+     - 70
+   * - flat
+     - func
+     - hold, FF, 0
+     - +2.4
+     - 0
+     - 0
+     - +6.1
+     - 70
+   * - flat
+     - shift
+     - setup, SS, 2
+     - +414.5
+     - 0
+     - 0
+     - +427.2
+     - 69
+   * - flat
+     - shift
+     - hold, FF, 0
+     - +2.4
+     - 0
+     - 0
+     - +6.1
+     - 69
+
+Nothing fails at factor 1. The whole target took 94 s of wall time, and the
+case 3 s. Alone at four threads a flat session takes 31 s and peaks at
+3.0 GB, a level alone about 6 s and 1.3 to 1.5 GB.
+
+Only setup in func mode at the top misses under the bound. In the flat view
+206 of the 207 failing endpoints are ``core_clk`` paths and one is
+``axi_clk`` (``u_axi_slave.s_axi_rdata[1]``, -55.9 ps). Counted from the
+session's failing paths, they end at the frame stream outputs ``fs_*`` (58),
+spine stage registers (56), the partitions' register requests behind
+``rb_*`` (31), the frame merge (18), the sketch registers (14), the sketch
+SRAMs' ``addr_in`` (13) and ``wd_in`` (11) and the register bridge's result
+data (5). The partition alone keeps
++4.7 ps, and every hold check keeps its margin: +2.4 ps in the partition,
+which is also the flat view's worst, and +8.3 ps at the top alone.
+
+The top's SPEF holds 62,393 fF of coupling against 82,151 fF to ground
+(43.2 % of its wire capacitance), the partition's 24,708 fF against
+68,475 fF (26.5 %).
+The worst endpoint of the flat view reads::
+
+   -109.2      99.9    209.1  g_spine[3].u_spine.ack[47]$_DFF_P_/D
+          same pins 209.1 ps: rb_rdata 134.1, spine 62.6, clock 4.4; rest 8.0
+          worst-coupled: net2675 (spine, 10.02 fF), clknet_leaf_2_core_clk (clock, 9.05 fF), net10152 (rb_rdata, 8.65 fF)
+
+.. list-table:: Net classes under the setup bound in func mode at SS
+   :header-rows: 1
+
+   * - Class
+     - Flat: nets
+     - Mean ratio
+     - Nets on failing paths
+     - Their mean ratio
+     - Cost over the 20 worst paths (ps)
+     - Top alone: nets on failing paths
+     - Cost over its 20 worst paths (ps)
+   * - ``clock``
+     - 8,001
+     - 0.123
+     - 282
+     - 0.101
+     - 377.4
+     - 194
+     - 178.0
+   * - ``frag_write``
+     - 828
+     - 0.390
+     - 0
+     -
+     -
+     - 0
+     -
+   * - ``rb_rdata``
+     - 598
+     - 0.338
+     - 74
+     - 0.358
+     - 484.1
+     - 6
+     - 99.1
+   * - ``sketch_read``
+     - 2,048
+     - 0.426
+     - 0
+     -
+     -
+     - 0
+     -
+   * - ``sketch_write``
+     - 1,201
+     - 0.465
+     - 23
+     - 0.356
+     -
+     - 23
+     - 18.5
+   * - ``spine``
+     - 15,224
+     - 0.297
+     - 446
+     - 0.451
+     - 1,796.8
+     - 326
+     - 2,008.0
+   * - ``sram``
+     - 6,352
+     - 0.395
+     - 0
+     -
+     -
+     - 0
+     -
+   * - ``other``
+     - 267,143
+     - 0.059
+     - 458
+     - 0.316
+     - 537.6
+     - 277
+     - 706.4
+   * - rest
+     -
+     -
+     -
+     -
+     - -87.8
+     -
+     - -40.7
+
+The flat view counts each partition net four times. The spine carries most of
+the cost: 1,797 of the 3,108 ps by which the 20 worst flat paths lose, and
+2,008 of 2,969 ps at the top alone. Its nets on failing paths couple at a
+mean ratio of 0.45, against 0.30 over all spine nets. The read data behind ``rb_rdata``
+leads four of the 20 worst flat paths (the ``ack`` registers of
+``g_spine[3]``), the spine ten and ``other`` six, the frame stream outputs and
+the AXI read data among them. Clock nets couple least (0.12) and cost 377 ps
+over the 20 worst flat paths, 303 ps of it on the five frame stream outputs,
+whose budgets have no capture clock to cancel the launch clock, and on the
+AXI read data, which is launched by ``core_clk`` and captured by
+``axi_clk``. In the hold sessions the
+clock share is negative (-114.9 ps over the top's 20 worst), which the next
+section explains.
+
+What the bound leaves out
+-------------------------
+
+- The bound is pessimistic wherever neighbours switch at other times. It is
+  close to the truth where bits of one bus, launched on one edge, run side by
+  side and switch together, such as the bits of a spine beat or of an SRAM's
+  data bus. A factor of 2 also assumes aggressor edges like the
+  victim's, so a sharp aggressor beside a slow victim can do more than the
+  bound.
+- Removing every coupling for hold also speeds the capture clock, so the hold
+  bound gives back margin through the clock tree. A stricter hold bound would
+  keep the couplings of the capture clock. It was not run.
+- No noise (glitch) analysis is made, on data or on clocks.
+- Each level is extracted alone, so the couplings between the top's wires and
+  the partition's own wires under them are in neither SPEF, in the flat view
+  too.
+- The top alone times the partition through its Liberty view, which was made
+  at factor 1, so the partition's inner paths do not move there.
+- Port budgets count from a reference register's clock arrival, which moves
+  with the factor. That change is part of the rest.
+- The parasitics are the router's extraction. The sign-off's reads 7.6 %
+  less capacitance overall and more on the clock trunks
+  (``runs/parasitics.rst``). SRAM views are typical only.
+- The split times the same pins again without fixing their edges, so a stage
+  may be compared with the other edge at factor 1. Such stages show up in the
+  rest. In the func setup sessions the rest reaches 38.5 ps of a frame stream
+  output's 104.6 ps, most of it the moving reference pin of its budget, and
+  in the hold sessions 4.4 ps, where a path loses 1.7 to 17.2 ps.
+
+Release 1.2
+-----------
+
+This section is filled from the release run of release 1.2.
