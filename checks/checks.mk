@@ -128,6 +128,7 @@ crosstalk_env_urt_quad = BLOCK_LEFS=$(CHECK_PORT_DIR)/urt_port.lef BLOCK_LIBS=$(
 # Run one session of view $(1) in mode $(2) at corner $(3)
 define crosstalk_session
 	@echo "crosstalk bound of $(1) in $(2) mode at $(3) ..."
+	@mkdir -p $(CHECK_REPORTS)
 	@tag=crosstalk_$(1)_$(2)_$(3); log=$(CHECK_REPORTS)/$$tag.log; start=$$(date +%s); \
 	rm -f $(CHECK_REPORTS)/$${tag}_summary.txt; \
 	if env $(check_env) THREADS=$(CROSSTALK_THREADS) $(crosstalk_env_$(1)) VIEW=$(1) MODE=$(2) CORNER=$(3) \
