@@ -342,6 +342,54 @@ AXI read data, which is launched by ``core_clk`` and captured by
 clock share is negative (-114.9 ps over the top's 20 worst), which the next
 section explains.
 
+On the sign-off's extraction
+----------------------------
+
+The sign-off extracts the same layouts with an engine of its own, and its
+SPEFs keep couplings as couplings too. Its ``parasitics/SS.spef`` of the
+release 1.1 build holds 41,378 fF of coupling against 43,292 fF to ground in
+the partition (48.9 %) and 78,328 fF against 56,691 fF at the top (58.0 %), so
+far more of each net's capacitance is coupling than in the router's files.
+The 12 sessions were run again with the same scripts (104 s in all), with
+``CHECK_QUAD_DIR`` and ``CHECK_PORT_DIR`` set to folders that link each
+level's ``final.v`` and views beside its sign-off ``SS.spef`` as
+``final.spef`` (the sign-off's FF file is the same extraction). Hold in shift
+mode reads as in func mode within 0.1 ps, and setup in shift mode keeps more
+than 400 ps in every view.
+
+.. list-table:: Func mode on the sign-off's extraction, layouts of ``887ea57`` (ps)
+   :header-rows: 1
+
+   * - View
+     - Setup at SS, factor 2 (failing)
+     - At factor 1
+     - Hold at FF, factor 0 (failing)
+     - At factor 1
+   * - ``urt_port``
+     - -9.7 (6)
+     - +18.5
+     - +1.0
+     - +4.8
+   * - ``urt_quad``
+     - -84.8 (233)
+     - +35.7
+     - +0.6
+     - +0.7
+   * - flat
+     - -126.0 (363)
+     - +18.5
+     - -0.5 (1)
+     - +0.7
+
+On these files the partition misses setup under the bound too, on its own
+logic (``other``, 1,093 of the 1,182 ps lost over its 20 worst paths, the
+fragment buffer's row packer and the XGEM delineator first). The flat view
+misses hold by 0.5 ps at ``u_frame_merge.skid_valid``. At factor 1 this
+session reads the partition as the sign-off does (+18.5 ps setup and +4.8 ps
+hold, against +18.6 and +4.8 ps), and the top lower (+35.7 ps setup and
++0.7 ps hold, against +43.4 and +3.8 ps), so these figures show the trend of
+the extraction, not the sign-off's own margins.
+
 What the bound leaves out
 -------------------------
 
