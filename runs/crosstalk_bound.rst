@@ -231,14 +231,13 @@ session's failing paths, they end at the frame stream outputs ``fs_*`` (58),
 spine stage registers (56), the partitions' register requests behind
 ``rb_*`` (31), the frame merge (18), the sketch registers (14), the sketch
 SRAMs' ``addr_in`` (13) and ``wd_in`` (11) and the register bridge's result
-data (5). The partition alone keeps
-+4.7 ps, and every hold check keeps its margin: +2.4 ps in the partition,
-which is also the flat view's worst, and +8.3 ps at the top alone.
+data (5). The partition alone keeps +4.7 ps, and every hold check keeps its
+margin: +2.4 ps in the partition, which is also the flat view's worst, and
++8.3 ps at the top alone.
 
 The top's SPEF holds 62,393 fF of coupling against 82,151 fF to ground
 (43.2 % of its wire capacitance), the partition's 24,708 fF against
-68,475 fF (26.5 %).
-The worst endpoint of the flat view reads::
+68,475 fF (26.5 %). The worst endpoint of the flat view reads::
 
    -109.2      99.9    209.1  g_spine[3].u_spine.ack[47]$_DFF_P_/D
           same pins 209.1 ps: rb_rdata 134.1, spine 62.6, clock 4.4; rest 8.0
