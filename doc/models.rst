@@ -8,7 +8,8 @@ checks the rules of the interface specification (Reassembly, Pages and the
 output queue, Aging). The pipeline model (``model/context_pipeline.m``) runs
 the context file cycle by cycle, with the word slot of three cycles, the
 context table, the page pool, the discard map, the output queue and the page
-walk, and checks the aging race at the level of single cycles. Both models are
+walk, and checks the aging race at the level of single cycles, with the age
+checks scheduled as ``rtl/context_file.sv`` schedules them. Both models are
 checked with Rumur, a Murphi model checker that generates a C verifier.
 
 Running the models
@@ -22,9 +23,11 @@ count and time of each model, and it fails on a failed invariant or assertion,
 a violated liveness property, an unexpected message, a cover point that is
 never reached, or a run past the limit. When a check fails, the log holds the
 counterexample as a trace of rules with the state changes after each rule.
+Run ``make model-cases`` to see the pipeline model refuse a pipeline without
+the age check's cancel (see Checking that the models fail).
 
-The models were last checked with Rumur 2025.02.02 on the 15-core development
-machine:
+The models were last checked with ``make model`` at commit ``662cbe4``, with
+Rumur 2025.02.02 on the 15-core development machine:
 
 .. list-table::
    :header-rows: 1
@@ -37,13 +40,19 @@ machine:
    * - ``reassembly``
      - 2,873,724
      - 8,987,527
-     - 71 s (23 s to explore, the rest for liveness)
+     - 58 s (19 s to explore, the rest for liveness)
      - no error
    * - ``context_pipeline``
-     - 500,336
-     - 1,876,544
-     - 25 s (6 s to explore)
+     - 2,863,564
+     - 20,627,478
+     - 169 s (47 s to explore, the rest for liveness)
      - no error
+
+Before its age checks followed the RTL, the pipeline model had 500,336 states
+and took 25 s. Most of the growth comes from the writes to ``AGE_LIMIT``,
+which the model needs in order to reach the read-cycle position of the scan
+(see The pipeline model). With those writes taken out, the model has 658,126
+states.
 
 Sizes
 -----
@@ -69,7 +78,7 @@ minutes.
      - 3
      - 3
    * - Contexts (``CONTEXTS``)
-     - 48
+     - 56
      - 2
      - 2
    * - Pages (``PAGES``)
@@ -103,9 +112,11 @@ The message model
 
 The delineator sends headers (Port-ID, LF), data words and truncations into a
 one-entry channel, and it may stop sending at any point after it has finished
-the fragment in progress. The age scan may put an age-out for an expired
-context into the channel whenever it is empty, which is an empty word slot.
-The context file takes each message whole. The page walk takes a queued frame
+the fragment in progress. An age-out of an expired context may enter the
+channel whenever the channel is empty, so it can fall between any two
+messages. The RTL checks a context in every word slot, as the pipeline model
+shows cycle by cycle, and at the level of messages each of those checks lies
+between two messages. The context file takes each message whole. The page walk takes a queued frame
 and sends and releases one page per step, and it may pause at any step, which
 stands for ``fs_ready`` low. A context may pass its age limit at any step.
 
@@ -118,21 +129,107 @@ The pipeline model
 ------------------
 
 Each rule of the pipeline model is one core cycle. A word slot takes three
-cycles: match, read and update. In its match cycle a slot takes a header, a
-data word, a truncation, or nothing. A slot with nothing carries an age-out of
-the context that the scan points at, and the scan moves on by one. A header
-matches its Port-ID against every open entry. Data words and truncations use
+cycles: match, read and update. Events reach the context file only in the
+match cycle of a slot, and a slot takes a header, a data word, a truncation,
+or nothing. A header matches its Port-ID against every open entry. A header
+that arrives inside a fragment ends that fragment in its own match cycle, so
+the entry that it releases is out of the match. Data words and truncations use
 the context in the fragment register, which the header's update wrote. The
 read stage registers the entry, the limits and the discard bit, and the update
 stage writes the entry back whole from that register. The page walk runs
 beside the pipeline and releases one page per cycle after it has read the
 page's link, and the pipeline sees a released page from the next cycle on. A
-context may pass its age limit in any cycle.
+context may pass its age limit in any cycle, and ``AGE_LIMIT`` may be written
+to 0 or back to a limit between any two cycles.
+
+Age checks run beside the word slots. A check is issued in every cycle in
+which aging is on, no event arrives and no header is read (``age_issue``),
+and at the earliest three cycles after the last issue (``age_wait``). It takes the entry that the scan points at (``age_select``)
+through a match, a read and an update cycle of its own, and the scan moves on
+when the check commits. For a check issued in cycle *a*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - RTL
+     - Model
+   * - *a*
+     - The entry is put on the read port and its valid bit and first time
+       are latched. ``age_touched`` starts with the writes to the entry in
+       this cycle.
+     - The check takes ``age_select`` and watches for writes to its entry.
+   * - *a* + 1 (``read_age``)
+     - The age is compared with the limit. The Port-ID, head and byte count
+       are latched again, and the writes of this cycle are added to
+       ``age_touched``.
+     - The check registers whether the entry is open and expired, and its
+       frame.
+   * - *a* + 2 (``commit_age``)
+     - A header that cuts a fragment in this cycle holds the check back, and
+       the scan stays on the entry. Otherwise the check commits
+       (``age_commit``), the scan moves on, and an expired entry is released
+       unless ``age_cancel`` holds. The release frees the entry, marks the
+       discard map, returns the open pages and sends a dropped descriptor.
+     - The same, after the slot's own stage in that cycle.
+
+A check is cancelled (``age_cancel``) when one of these holds in its commit
+cycle:
+
+* the entry was opened, released or written back in cycle *a* or *a* + 1
+  (``age_touched``)
+* a fragment is in progress and the fragment register selects the entry
+  (``frame_active``, ``frame_entry``)
+* a header that hit the entry is being read (``read_header``,
+  ``hit_pending``)
+* the entry is free.
+
+The entry's progress fields are written only at the end of an LF=0 fragment,
+so the words inside a fragment do not touch the entry. The fragment register
+keeps the entry that it selected after a drop, until the fragment ends.
+
+Where a check meets the word slots depends on the cycle of the slot in which
+it is issued:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Issued in
+     - Commits in
+     - What the check meets there
+   * - match cycle (a slot with no event)
+     - update cycle of the same slot
+     - no commit of an event, because the slot is empty
+   * - read cycle (a slot with no header)
+     - match cycle of the next slot
+     - a header's match. A header that cuts a fragment holds the check back,
+       and the check is issued again in the update cycle. Otherwise the
+       check can release the entry that the header hits, and the discard bit
+       that the release writes makes the header's read drop the fragment
+       (``DROP_DISCARD``)
+   * - update cycle
+     - read cycle of the next slot
+     - a header's read. A header that hit the entry cancels the check
+
+A header of a context that an age-out released in the cycle before its match,
+or two cycles before, no longer finds the entry, and its read finds the
+discard bit, so the fragment is dropped. A blocked issue moves to the next
+cycle, and the issues after it keep that cycle of the slot. A header blocks
+the match and read cycles, any other event blocks the match cycle, and
+nothing blocks the update cycle. After a reset the first header therefore
+puts the scan into the update cycle, where it stays until ``AGE_LIMIT`` is
+next written to 0, and each check commits in the read cycle of the next
+slot. The
+read-cycle position, and with it the held-back check and the age-out of the
+entry that a header hits in its match cycle, is reached only when
+``AGE_LIMIT`` is written to 0 and back while words arrive. The model writes
+``AGE_LIMIT`` in any cycle to reach it, and it reaches both cases.
 
 The model has no bypass, because the plan states none for the context
 pipeline. Every read sees the state at the end of the previous cycle. The
 check shows that none is needed, because each slot's update is written before
-the next slot's match.
+the next slot's match, and an age check's commit never falls in the cycle of
+an event's commit.
 
 Properties
 ----------
@@ -172,9 +269,23 @@ Both models check these properties:
 
 The message model also checks that an open frame's chain ends at its tail page
 and that an open context holds a page between its fragments. The pipeline
-model also checks that a context past the limit is checked again within one
-round of the scan (``CONTEXTS`` empty slots), counted from the limit or from a
-check that a fragment in flight cancelled.
+model also checks that an age-out drops the frame that its check read
+(assertion "aged entry changed after its read"), and that a context past the
+limit sees a check commit within ``CONTEXTS`` + 2 slots (``AGE_BOUND``),
+counted from the limit, from its last check, or from the write that turns
+aging on. One of the two extra slots is lost when that write puts the first
+check into a read cycle, and the other when a cutting header holds that check
+back. With ``CONTEXTS`` + 1 the invariant fails after 291,860 states (one
+thread, the model of ``662cbe4``). Without writes to ``AGE_LIMIT`` the scan
+stays in the update cycle, and the bound of ``CONTEXTS`` slots holds (658,126
+states).
+
+Besides the drop causes, the pipeline model's cover points are an age check
+issued in each of the three cycles of a slot, each of the first three cancel
+conditions with an expired entry, a check held back by a cutting header, the
+age-out of the entry that a header hits in the same cycle, and headers
+dropped through the discard map one and two cycles after the age-out of
+their context. Every one of them is reached.
 
 What the models leave out
 -------------------------
@@ -183,10 +294,15 @@ What the models leave out
   write packing and the partly filled row are reduced to a word count.
 * Unknown Port-IDs and writes to the GEM table. Every Port-ID in the models is
   known, and no two share a GEM index.
-* Time. The age limit passes at a free step, not at a count of cycles.
+* Time. The age limit passes at a free step, not at a count of cycles, and
+  ``AGE_LIMIT`` is only on or off.
+* The fragment register's progress fields. The pipeline model reads and writes
+  the entry at each data word, where the RTL keeps the frame in the fragment
+  register and writes the entry back at the end of an LF=0 fragment. Only the
+  writes that the RTL makes count against an age check.
 * HEC, delineation and idle frames, which reach the context file only as
   headers, words and truncations. An rx reset is a truncation.
-* Telemetry, the sketch record, T-CONT statistics and the registers.
+* Telemetry, the sketch record, T-CONT statistics and the other registers.
 * The beats of a page. A page leaves in one step or cycle.
 
 Decisions
@@ -194,27 +310,35 @@ Decisions
 
 The models had to settle these points, which the specification should state:
 
-#. Word slots are aligned to a free-running count of three cycles. A word that
-   arrives during a slot waits for the next slot, and an age-out fills a whole
-   slot, so only one operation is ever in the pipeline. Only under this rule
-   does the cancel need no condition beyond the fragment register.
+#. Word slots are aligned to a free-running count of three cycles, and a word
+   that arrives during a slot waits for the next slot. An age check runs
+   beside the slot's event, so a header, a data word or a truncation and one
+   age check can be in the pipeline together. The check therefore needs the
+   four cancel conditions given under The pipeline model, not only the
+   fragment register. Because of the alignment, a check never commits in the
+   cycle in which an event commits, so the release can share the discard
+   index, the open-page count and the descriptor with the event's commit.
 #. A truncation takes a word slot of its own (``EV_TRUNC``), ahead of the
    header that ended the fragment, so that the header's match sees the freed
    context and the discard bit. The RTL has since dropped that slot: with it,
    allocations of two words cut in a row arrive faster than the port drains
    them, and the lane FIFO overflowed. The header that cuts a fragment now ends
    it in its own match cycle, the released context is masked out of the match,
-   and an age check due in that cycle waits for the next empty slot. The
-   context pipeline model still gives the truncation its own slot and has not
-   been run on the new rule.
+   and an age check that would commit in that cycle is held back and issued
+   again. The pipeline model takes both the truncation in its own slot (an rx
+   reset, or a start of allocation that sends no header) and the cutting
+   header.
 #. Only headers match Port-IDs. Data words and truncations address the context
    held in the fragment register from the header's update to the update of
    the fragment's last word or truncation.
-#. The age scan checks one context per empty slot in turn, open or free, and
-   moves on whether or not the check is cancelled. The limit is read in the
-   read stage. A check is cancelled when the fragment register holds its
-   context. An expired context that takes a continuation is not made younger,
-   so after an LF=0 continuation it is released at its next check.
+#. The age scan checks one context per word slot in turn, open or free, in a
+   cycle with no event and no header read, and moves on whether or not the
+   check is cancelled. It does not move on from a check that a cutting header
+   holds back. The limit is compared in the check's read cycle. An expired
+   context that takes a continuation is not made younger, so after an LF=0
+   continuation it is released at its next check. An age-out of the entry
+   that a header hits in the header's match cycle wins, and the header is
+   dropped through the discard map that the age-out marks.
 #. A dropped frame that holds pages is queued as a dropped entry, and the page
    walk releases its pages in queue order without sending beats. It counts
    against the limit of 64 frames until its last page is released, and its
@@ -235,10 +359,32 @@ The models had to settle these points, which the specification should state:
 What the models found
 ---------------------
 
-The models as committed find no error. Three faults of the specification were
-found with changed copies of the models:
+The models as committed find no error. The pipeline model on the RTL's age
+schedule (commit ``662cbe4``) finds none either, and it reaches the race that
+the schedule allows:
 
-**Aging bound.** The specification says that a context is released at the
+**Age-out in a header's match cycle.** A check issued in a read cycle commits
+in the match cycle of the next slot, where it can release the entry that a
+header hits. The header's read then finds the discard bit that the release
+wrote, so the fragment is dropped, and no property fails. The model's
+shortest path to the case, one slot to a line:
+
+#. A header of Port-ID 1 (LF=0, one data word) opens context 0. ``AGE_LIMIT``
+   is written to 0 in the slot.
+#. The data word takes a page. Context 0 passes the limit.
+#. The slot is empty. ``AGE_LIMIT`` is written back after its match cycle, so
+   a check of context 0 is issued in the read cycle and reads it expired in
+   the update cycle.
+#. A header of Port-ID 1 arrives. In its match cycle the header hits
+   context 0, and the check commits and releases context 0 (``DROP_AGED``)
+   and marks the discard bit of Port-ID 1. The header's read takes the
+   discard bit, and the fragment is dropped (``DROP_DISCARD``).
+
+Three faults of the specification were found with changed copies of the
+first pipeline model and of the message model (commit ``f7ddb13``), in which
+age-outs ran in empty slots only:
+
+**Aging bound.** The specification said that a context is released at the
 latest 48 empty slots after it passes the limit. A check that a fragment in
 flight cancels breaks this. In the pipeline model without the reset of the
 count at a cancelled check, the invariant fails after 1,032 states. Context 0
@@ -250,7 +396,16 @@ the scan next reaches it two empty slots later. At full size the release can
 come 96 empty slots after the limit, and later still if the next check is
 cancelled too. The specification should say that a context is released at the
 first check after the limit at which no fragment of it is in progress, and
-that each context is checked once in every 48 empty slots.
+that each context is checked once in every 48 empty slots. ``doc/interface.rst``
+now gives the first rule and a check in every slot, so that each of the 56
+contexts is checked once in every 56 slots.
+
+The model of ``662cbe4`` bounds the wait for a check at 56 slots only while the
+scan stays in the update cycle, which it does from the first header after a
+reset. After ``AGE_LIMIT`` is written to 0 and back, the wait counted from the
+write can reach ``CONTEXTS`` + 2 slots (see Properties), and a header that
+cuts a fragment can then hold a check back by one slot until the next header
+moves the scan into the update cycle.
 
 **Unknown Port-IDs.** A fragment dropped as ``UNKNOWN`` does not mark the
 discard map. With GEM table writes added to the message model, the data check
@@ -277,7 +432,11 @@ Checking that the models fail
 -----------------------------
 
 Each model was changed once to show that it finds a fault. The changed copies
-were made and checked in ``build/model/`` and are not kept.
+of the first five rows were made from the models of ``f7ddb13``, checked in
+``build/model/`` and not kept. The last row is kept as
+``tests/cases/model_no_age_cancel.sed``, and ``make model-cases`` applies it to
+the pipeline model, runs the checker on one thread, and passes only when the
+named property fails.
 
 .. list-table::
    :header-rows: 1
@@ -302,8 +461,17 @@ were made and checked in ``build/model/`` and are not kept.
      - "word out of place" after 747 states: the LF=1 fragment after a
        truncated first fragment with no data word is delivered as a whole
        frame
+   * - pipeline model of ``662cbe4``, the age check's release without
+       ``age_cancel`` (``make model-cases``)
+     - "fragment in flight holds its context" fails after 1,258 states: a
+       header of Port-ID 1 (LF=0) opens context 0 while ``AGE_LIMIT`` is
+       0, ``AGE_LIMIT`` is written back, and the next slot is empty. Context
+       0 passes the limit in that slot's match cycle, and the check issued
+       there frees context 0 in the update cycle, before the data word
+       arrives
 
-The page case of the pipeline model, one slot of three cycles to a line:
+The page case of the pipeline model of ``f7ddb13``, one slot of three cycles
+to a line:
 
 #. A header of Port-ID 1 (LF=0, two data words) opens context 0.
 #. The first data word takes page 0. Context 0 passes the limit in this slot.
@@ -328,13 +496,15 @@ context and 256 free pages once the port is idle.
      - Expected
    * - ``age_out_before_first_word``
      - A header of one Port-ID with LF=0, the age limit passing before its
-       first data word, and an empty slot between the header and the word
-     - The check in the empty slot is cancelled, the fragment is stored, and
+       first data word, and a check of its context committing between the
+       header and the word
+     - The check is cancelled, the fragment is stored, and
        the frame is dropped at a later check (``DROP_AGED``) with its pages
        returned
    * - ``age_out_between_words``
      - A two-word continuation of an open context, the limit passing during
-       the first word, and an empty slot between the two words
+       the first word, and a check of the context committing between the two
+       words
      - As above. No page is both free and in a frame
    * - ``age_limit_each_slot``
      - A continuation whose header arrives in each slot from three before to
@@ -349,8 +519,19 @@ context and 256 free pages once the port is idle.
    * - ``age_check_cancelled``
      - A context that passes the limit while a long fragment of it is in
        progress when the scan reaches it
-     - The cancelled check is followed by one every 48 empty slots, and the
+     - The cancelled check is followed by one every 56 slots, and the
        context is released at the first of them after the fragment ends
+   * - ``age_out_in_header_match``
+     - ``AGE_LIMIT`` written to 0 and back after a data word, so that checks
+       commit in match cycles, then the continuation of an expired context
+       whose header's match cycle is the commit of that context's check
+     - The context is released (``DROP_AGED``), the continuation is dropped
+       through the discard map (``DROP_DISCARD``), and no page is lost
+   * - ``age_check_held_by_cut``
+     - ``AGE_LIMIT`` written as above, then a header that cuts a fragment in
+       the commit cycle of a check of an expired context of another Port-ID
+     - The check is issued again in the update cycle, and the context is
+       released one slot later
    * - ``context_exhaustion_marks_discard``
      - Two open contexts, a third Port-ID with LF=0 then LF=1
      - The LF=0 fragment counts ``DROP_CONTEXT`` and the LF=1 fragment
