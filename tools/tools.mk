@@ -13,3 +13,6 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version
 # Router settings of each level, sourced after the constraints of every stage
 ROUTER_SETTINGS_urt_port =
 ROUTER_SETTINGS_urt_quad = tools/router_settings.tcl
+
+# Options of the router's own that the repair steps add, sourced with the constraints
+REPAIR_OPTIONS = tools/repair_options.tcl
