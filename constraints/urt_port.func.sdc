@@ -35,6 +35,12 @@ if {![info exists ::env(TIMING_VIEW)]} {
 }
 set_load 4 [all_outputs]
 
+# Transition limit
+# Most of the kit's cells carry no slew limit of their own, and the SRAM
+# views' default is not applied to their pins, so the design sets one for
+# every net (derived in the plan). The clock trees aim well below it.
+set_max_transition 150 [current_design]
+
 # Clock crossings
 # rx_clk is asynchronous to core_clk. The lane FIFO's Gray pointers and reset
 # handshakes cross through synchronizers, so each crossing is bounded by one

@@ -36,6 +36,12 @@ if {![info exists ::env(TIMING_VIEW)]} {
 }
 set_load 4 [all_outputs]
 
+# Transition limit
+# Most of the kit's cells carry no slew limit of their own, and the SRAM
+# views' default is not applied to their pins, so the design sets one for
+# every net (derived in the plan). The clock trees aim well below it.
+set_max_transition 150 [current_design]
+
 # Clock crossings
 # The chains never mix clocks, and the two clocks stay asynchronous on the
 # tester, so crossings keep their functional bound of one core period.

@@ -40,6 +40,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_load 8 [get_ports -filter "direction == output" s_axi_*]
 
+# Transition limit
+# Most of the kit's cells carry no slew limit of their own, and the SRAM
+# views' default is not applied to their pins, so the design sets one for
+# every net (derived in the plan). The clock trees aim well below it.
+set_max_transition 150 [current_design]
+
 # Asynchronous resets
 # Every reset is asserted asynchronously and released through a synchronizer
 # in the logic that it clears, so it is bounded like a crossing and has no

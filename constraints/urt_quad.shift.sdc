@@ -38,6 +38,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_load 8 [get_ports -filter "direction == output" s_axi_*]
 
+# Transition limit
+# Most of the kit's cells carry no slew limit of their own, and the SRAM
+# views' default is not applied to their pins, so the design sets one for
+# every net (derived in the plan). The clock trees aim well below it.
+set_max_transition 150 [current_design]
+
 # Tester timing
 # Inputs and outputs take a quarter of the shift period on each side, against
 # the clock of their chain. With scan_mode high the resets drive the registers

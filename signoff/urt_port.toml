@@ -9,6 +9,10 @@ sdc = ["constraints/urt_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/urt_port.shift.sdc"]
 
+# Transition limit of every mode's constraints, from the plan
+[timing]
+max_slew_ns = 0.150
+
 [[timing.port]]
 name = ["rx_data*", "rx_ctl"]
 modes = ["func"]

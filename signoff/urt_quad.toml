@@ -14,6 +14,10 @@ sdc = ["constraints/urt_quad.func.sdc"]
 name = "shift"
 sdc = ["constraints/urt_quad.shift.sdc"]
 
+# Transition limit of every mode's constraints, from the plan
+[timing]
+max_slew_ns = 0.150
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
