@@ -52,11 +52,17 @@ if {$level eq "urt_port"} {
 
 # Match axi_clk to core_clk at the top
 # The 2:1 paths between the two clocks are timed as synchronous, so the AXI
-# registers must see their edge when the bridge's core registers see theirs.
+# registers must see their edge when the bridge's core registers see theirs,
+# at the fast corner as at the slow one. axi_clk therefore follows the core
+# tree's trunk to the bridge, and delay buffers make up only the rest.
 if {[llength [get_ports -quiet axi_clk]]} {
   source flow/clock_balance.tcl
   estimate_parasitics -placement
+  track_clock axi_clk core_clk u_reg_bridge.*
+  detailed_placement
+  estimate_parasitics -placement
   balance_clock axi_clk core_clk u_reg_bridge.* 10.0
+  report_tracking axi_clk core_clk u_reg_bridge.*
 }
 
 # Read the constraints again behind the tree
@@ -66,12 +72,13 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 
 # Repair setup, then hold at both corners
-# Hold repair pads only the ends that miss its margin. Padding every end that
-# meets it narrowly put a buffer on most of the short scan links.
+# Hold repair pads only the ends that miss its margin (tools/repair_options.tcl).
+# Padding every end that meets it narrowly put a buffer on most of the short
+# scan links.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_timing -hold -hold_margin 5 {*}$::hold_repair_options
 detailed_placement
 check_placement
 

@@ -44,7 +44,7 @@ RULES = (
     ("port", lambda name, master: re.fullmatch(r"(input|output)\d+|lane_buf_rx_\w+", name)),
     ("tie", lambda name, master: master.startswith(("TIEHI", "TIELO"))),
     ("scan_gate", lambda name, master: name.startswith("scan_out_gate_")),
-    ("clock", lambda name, master: re.match(r"(clkbuf_|clkload\d|rx_capture_buf_)|\w+_clk_delay\d*$", name)),
+    ("clock", lambda name, master: re.match(r"(clkbuf_|clkload\d|rx_capture_buf_)|\w+_clk_(delay|track)\d*$", name)),
     ("hold", lambda name, master: re.fullmatch(r"hold\d+", name)),
     ("slew", lambda name, master: re.fullmatch(r"(load_slew|max_length|wire)\d+", name)),
     ("setup", lambda name, master: re.fullmatch(r"rebuffer\d+", name)),
