@@ -4,6 +4,7 @@ THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VIEWER := openroad -exit
+EXTRACTOR := openroad -no_init -no_splash -exit
 GDS_MERGE := klayout -zz
 BUILD := build
 LEVELS := urt_port urt_quad
@@ -12,7 +13,7 @@ STAGES := synth floorplan grid scan place cts route eco final gds
 include tools/tools.mk
 include model/model.mk
 
-export THREADS PLATFORM_DIR
+export THREADS PLATFORM_DIR REPAIR_OPTIONS EXTRACTOR
 
 # Design sources
 RTL := rtl/urt_pkg.sv $(sort $(wildcard rtl/wrap/*.sv)) $(filter-out rtl/urt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -118,7 +119,7 @@ $(BUILD)/%/3_scan.def: $(BUILD)/%/3_scan.hash
 	$(call run,$*,3_scan,$(ROUTER) flow/scan_swap.tcl)
 
 # Placement, repair and the timing report
-$(BUILD)/%/4_place.hash: $(BUILD)/%/3_scan.def flow/open.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
+$(BUILD)/%/4_place.hash: $(BUILD)/%/3_scan.def flow/open.tcl flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) $(REPAIR_OPTIONS) FORCE
 	$(call stamp,$(TOP_LAYER_$*) $(PLACE_DENSITY_$*))
 
 $(BUILD)/urt_quad/4_place.hash: $(BUILD)/urt_port/urt_port_SS.lib flow/lane_buffers.tcl flow/urt_quad.regions.tcl $(ROUTER_SETTINGS_urt_quad)
@@ -128,7 +129,7 @@ $(BUILD)/%/4_place.def: $(BUILD)/%/4_place.hash
 	@cat $(BUILD)/$*/reports/4_place/timing_summary.txt
 
 # Clock trees, with hold repaired at the slow and fast corners
-$(BUILD)/%/5_cts.hash: $(BUILD)/%/4_place.def flow/open.tcl flow/cts.tcl flow/rx_branch.tcl flow/clock_balance.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
+$(BUILD)/%/5_cts.hash: $(BUILD)/%/4_place.def flow/open.tcl flow/cts.tcl flow/rx_branch.tcl flow/clock_balance.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) $(REPAIR_OPTIONS) FORCE
 	$(call stamp,$(TOP_LAYER_$*))
 
 $(BUILD)/urt_quad/5_cts.hash: $(BUILD)/urt_port/urt_port_FF.lib $(ROUTER_SETTINGS_urt_quad)
@@ -138,7 +139,7 @@ $(BUILD)/%/5_cts.def: $(BUILD)/%/5_cts.hash
 	@cat $(BUILD)/$*/reports/5_cts/timing_summary.txt
 
 # Global route, repair on its wires, antennas, detailed route and fill
-$(BUILD)/%/6_route.hash: $(BUILD)/%/5_cts.def flow/open.tcl flow/route.tcl constraints/%.func.sdc $(RX_LANES) FORCE
+$(BUILD)/%/6_route.hash: $(BUILD)/%/5_cts.def flow/open.tcl flow/route.tcl constraints/%.func.sdc $(RX_LANES) $(REPAIR_OPTIONS) FORCE
 	$(call stamp,$(TOP_LAYER_$*))
 
 $(BUILD)/urt_quad/6_route.hash: $(BUILD)/urt_port/urt_port_SS.lib $(BUILD)/urt_port/urt_port_FF.lib $(ROUTER_SETTINGS_urt_quad)
@@ -148,7 +149,7 @@ $(BUILD)/%/6_route.def: $(BUILD)/%/6_route.hash
 	@grep -h "violations\|overflow" $(BUILD)/$*/6_route.log | tail -4
 
 # Timing repair on the routed layout, with the changed nets routed again
-$(BUILD)/%/7_eco.hash: $(BUILD)/%/6_route.def flow/open.tcl flow/eco.tcl flow/clock_balance.tcl constraints/%.func.sdc $(RX_LANES) FORCE
+$(BUILD)/%/7_eco.hash: $(BUILD)/%/6_route.def flow/open.tcl flow/eco.tcl flow/clock_balance.tcl flow/extract.tcl constraints/%.func.sdc $(RX_LANES) $(REPAIR_OPTIONS) FORCE
 	$(call stamp,$(TOP_LAYER_$*))
 
 $(BUILD)/urt_quad/7_eco.hash: $(BUILD)/urt_port/urt_port_SS.lib $(BUILD)/urt_port/urt_port_FF.lib $(ROUTER_SETTINGS_urt_quad)
@@ -157,7 +158,7 @@ $(BUILD)/%/7_eco.def: $(BUILD)/%/7_eco.hash
 	$(call run,$*,7_eco,CORNERS="SS FF" $(ROUTER) flow/eco.tcl)
 
 # Extraction, reports on the routed wires, netlist and DEF
-$(BUILD)/%/final.hash: $(BUILD)/%/7_eco.def flow/open.tcl flow/final.tcl flow/report_timing.tcl constraints/%.func.sdc $(RX_LANES) FORCE
+$(BUILD)/%/final.hash: $(BUILD)/%/7_eco.def flow/open.tcl flow/final.tcl flow/report_timing.tcl flow/extract.tcl constraints/%.func.sdc $(RX_LANES) $(REPAIR_OPTIONS) FORCE
 	$(call stamp,)
 
 $(BUILD)/urt_quad/final.hash: $(BUILD)/urt_port/urt_port_SS.lib $(BUILD)/urt_port/urt_port_FF.lib $(ROUTER_SETTINGS_urt_quad)

@@ -9,51 +9,76 @@ set reports $build/reports/7_eco
 file mkdir $reports
 set_routing_layers -signal M2-$top_layer -clock M5-M6
 set route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 0]
-define_process_corner -ext_model_index 0 X
-set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
-# Time the routed layout on extracted wires
-remove_fillers
-extract_parasitics {*}$extract_args
-write_spef $build/7_eco_routed.spef
-foreach each $corners {
-  read_spef -corner $each $build/7_eco_routed.spef
+# Give the worst setup slack at the slow corner and hold slack at the fast one
+proc worst_slacks {} {
+  list [worst_slack -max -scene SS] [worst_slack -min -scene FF]
 }
 
+# Count the pins over their slew or capacitance limit
+proc limit_violations {} {
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  regexp -all {VIOLATED} $text
+}
+
+# Route the nets that a repair changed
+proc route_changes {name} {
+  global reports route_args
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_$name.rpt
+  detailed_route -output_drc $reports/${name}_drc.rpt {*}$route_args
+}
+
+# Time the routed layout on the sign-off's extraction
+remove_fillers
+extract_layout 7_eco_routed
+
 # Trim the axi_clk delay chain to the routed core tree
-# The estimates that set the chain at the clock tree stage read the long core
-# tree later than extraction does, so the AXI registers end up late against
-# the bridge's core registers.
+# The estimates that set the chain at the clock tree stage read the core tree
+# a little differently from extraction.
 if {[llength [get_ports -quiet axi_clk]]} {
   source flow/clock_balance.tcl
+  global_route -start_incremental
   if {[trim_clock axi_clk core_clk u_reg_bridge.*] != 0} {
-    global_route -start_incremental
-    global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-    detailed_route -output_drc $reports/trim_drc.rpt {*}$route_args
-    extract_parasitics {*}$extract_args
-    write_spef $build/7_eco_routed.spef
-    foreach each $corners {
-      read_spef -corner $each $build/7_eco_routed.spef
-    }
+    route_changes trim
+    extract_layout 7_eco_routed
+  } else {
+    global_route -end_incremental
   }
+  report_tracking axi_clk core_clk u_reg_bridge.*
 }
 
 # Repair on extracted wires, routing each round's changes
-# Hold keeps 6 ps in hand for the partitions, whose hold reads a few ps worse
-# in flat timing than alone, and 16 ps at the top, where the sign-off read the
-# axi_clk to core_clk paths into the bridge 10 ps worse at FF than this
-# extraction. The top keeps 12 ps of setup in hand for the same reason: the
-# sign-off's extraction reads 8 to 14% more capacitance on the top's clock
-# trunks than this one (and less on most other nets), which costs its worst
-# paths about 6.5 ps.
-set setup_margin [expr {$level eq "urt_quad" ? 12 : 5}]
-repair_routed_timing \
-  -setup_margin $setup_margin \
-  -hold_margin [expr {$level eq "urt_quad" ? 16 : 6}] \
-  -hold_args {-hold_missed_only} \
-  -extract_args $extract_args \
-  -route_args [concat -output_drc $reports/route_drc.rpt $route_args]
-file delete $build/7_eco_routed.spef
+# The repair reads the same parasitics as the sign-off, so the top keeps only
+# a few ps in hand. Hold keeps 6 ps in the partitions, whose hold reads a few
+# ps worse in flat timing than alone.
+set setup_margin 5
+set hold_margin [expr {$level eq "urt_quad" ? 5 : 6}]
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [worst_slacks] setup hold
+  set violations [limit_violations]
+  puts [format "routed repair, round %d: setup %.1f ps at SS, hold %.1f ps at FF, %d pins over a limit" \
+    $round $setup $hold $violations]
+  if {$setup >= 0 && $hold >= $hold_margin - 1 && $violations == 0} {
+    break
+  }
+  if {$round > 1 && $setup == $last_setup && $hold == $last_hold && $violations == $last_violations} {
+    puts "routed repair: the last round changed nothing"
+    break
+  }
+  set last_setup $setup
+  set last_hold $hold
+  set last_violations $violations
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
+  route_changes round$round
+  extract_layout 7_eco_routed
+}
+lassign [worst_slacks] setup hold
+puts [format "routed repair, done: setup %.1f ps at SS, hold %.1f ps at FF" $setup $hold]
+file delete $build/7_eco_routed.spef $build/7_eco_routed.def
 
 # Fill the rows again
 filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]

@@ -5,21 +5,20 @@ set ::clock_tree_built 1
 load_stage 7_eco
 
 # Write the netlist and the layout
-# Extraction drops the router's patches, so the layout is written first.
 write_verilog $build/final.v
-write_def $build/final.def
 write_db $build/final.odb
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
+# Extract the routed wires as the sign-off does, and time every corner on them
+extract_layout final
 
-# Time every corner on the extracted wires
-foreach each $corners {
-  read_spef -corner $each $build/final.spef
-}
 set report_stage final
 source flow/report_timing.tcl
 report_clock_skew
 report_clock_min_period
+
+# Report the worst setup end at SS and hold end at FF
+foreach {delay scene side} {max SS setup min FF hold} {
+  set path [lindex [find_timing_paths -path_delay $delay -corner $scene -sort_by_slack -group_path_count 1] 0]
+  puts [format "worst %s at %s: %.2f ps at %s" $side $scene [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}

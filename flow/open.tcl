@@ -43,8 +43,16 @@ foreach each $corners {
 }
 
 # Bar cells that repair must not choose
-# Scan flops are placed only by the swap, and DFFHQx4 has no scan twin.
-set_dont_use {*DFFHQx4_* *DFFLQx4_* SDF* ICG* *xp*_ASAP7* *x1p*_ASAP7*}
+# Scan flops are placed only by the swap, and DFFHQx4 has no scan twin. At
+# the top, repair may size the rising-edge scan flops, because there many of
+# them drive a long hop of the spine or the sketch, and the swap's one-times
+# flop then needs a buffer of seven sites where a larger flop takes one more.
+# The partition keeps them as swapped, so that its 66 capture flops stay alike.
+set barred {*DFFHQx4_* *DFFLQx4_* SDFL* ICG* *xp*_ASAP7* *x1p*_ASAP7*}
+if {$level ne "urt_quad"} {
+  lappend barred SDFH*
+}
+set_dont_use $barred
 
 # Save a stage as a database and as DEF
 # Cells added since the grid was built get their supply pins joined first.
@@ -54,6 +62,27 @@ proc save_stage {name} {
   write_db $build/$name.odb
   write_def $build/$name.def
   puts "saved $build/$name.odb and .def"
+}
+
+# Extract the routed layout as the sign-off does, and time every corner on it
+# The router's own extraction reads the dense lower layers higher and the
+# wide-spaced clock trunks lower than the sign-off's, so the layout goes to
+# the sign-off's extraction engine as DEF, which is the only form that it reads.
+proc extract_layout {name} {
+  global build corners
+  write_def $build/$name.def
+  set ::env(EXTRACT_DEF) $build/$name.def
+  set ::env(EXTRACT_SPEF) $build/$name.spef
+  if {[catch {exec {*}$::env(EXTRACTOR) flow/extract.tcl > $build/$name.extract.log 2>@1} message]} {
+    error "extraction of $name failed: $message (log in $build/$name.extract.log)"
+  }
+  if {[llength $corners] > 1} {
+    foreach each $corners {
+      read_spef -corner $each $build/$name.spef
+    }
+  } else {
+    read_spef $build/$name.spef
+  }
 }
 
 # Load a saved stage with its constraints and wire values
@@ -71,6 +100,10 @@ proc load_stage {name} {
   # Apply the router's own settings of this level
   if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
     source $::env(ROUTER_SETTINGS)
+  }
+  set ::hold_repair_options {}
+  if {[info exists ::env(REPAIR_OPTIONS)] && $::env(REPAIR_OPTIONS) ne ""} {
+    source $::env(REPAIR_OPTIONS)
   }
 
   # Leave the scan enable free

@@ -20,7 +20,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5 -hold_missed_only
+repair_timing -hold -hold_margin 5 {*}$::hold_repair_options
 detailed_placement
 check_placement
 global_route -congestion_report_file $reports/congestion_repaired.rpt
