@@ -37,10 +37,39 @@ set_dont_touch [get_cells $port_buffers]
 puts "port buffers kept: [llength $port_buffers]"
 
 # Place globally, timing driven
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# The placer's own repairs run while the cells still stand far from their
+# final places, and under the transition limit they buffered every net that
+# was long at that moment. Repair waits for the legal placement instead.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $::env(PLACE_DENSITY)
 
 # Stitch the scan chains by location
 source flow/scan_stitch.tcl
+
+# Move each output port buffer to its pin
+# The placer puts a port buffer by the logic that feeds it, which left one
+# partition output 108 um inside the edge behind its three-times buffer, and
+# the top's wire beyond the pin on that same buffer. At the pin the buffer
+# drives only the wire outside, and repair buffers the way to it.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach name $port_buffers {
+  set inst [$block findInst $name]
+  set net [[$inst findITerm Y] getNet]
+  set ports [$net getBTerms]
+  if {![llength $ports]} {
+    continue
+  }
+  set pin [[lindex $ports 0] getBBox]
+  set master [$inst getMaster]
+  set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "output port buffers moved to their pins: $moved"
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
