@@ -9,12 +9,6 @@ load_stage 4_place
 set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M5-M6
 set_wire_rc -clock -layer M5
 
-# Apply the router's own settings again
-# Setting the clock's wire values ends any other estimate model that they chose.
-if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
-  source $::env(ROUTER_SETTINGS)
-}
-
 # Size the clock gates for the tree
 # The design instantiates the kit's smallest regular-threshold gate, which
 # spends about 40 ps driving its branch. A three-times super-low-threshold
@@ -44,6 +38,15 @@ clock_tree_synthesis \
   -max_skew 30 \
   -apply_ndr half \
   -max_slew 60
+
+# Apply the router's own settings again
+# Setting the clock's wire values ends any other estimate model that they
+# chose. They come back only once the tree is built: read during the build,
+# the rules' estimates made the top's trunk repeaters two sizes smaller and
+# cost it a level and 50 ps of insertion.
+if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
+  source $::env(ROUTER_SETTINGS)
+}
 
 # Hang the capture flops on a branch of their own
 if {$level eq "urt_port"} {
