@@ -342,3 +342,21 @@ power-classes-cases:
 	elif grep "fall in no class: spare_buffer2" $$log; then \
 	  echo "refused as expected"; \
 	else tail -3 $$log; echo "the sum failed, but not on the stray instance"; false; fi
+
+# The flow's final report against the sign-off's on worst setup and hold
+.PHONY: flow-gap flow-gap-case
+
+flow-gap:
+	@python3 scripts/flow_gap.py urt_port $(BUILD)/urt_port $(SIGNOFF_OUT)/urt_port
+	@python3 scripts/flow_gap.py urt_quad $(BUILD)/urt_quad $(SIGNOFF_OUT)/urt_quad --margin-limit 5
+
+# Show that the comparison refuses a top whose setup reads 3 ps apart
+flow-gap-case:
+	@mkdir -p $(CELL_CASES)
+	@echo "flow gap of tests/cases/flow_gap_wide, which must fail ..."
+	@log=$(CELL_CASES)/flow_gap_wide.log; case=tests/cases/flow_gap_wide; \
+	if python3 scripts/flow_gap.py case $$case/build $$case/signoff --margin-limit 5 > $$log; then \
+	  cat $$log; echo "the comparison passed a 3 ps gap"; false; \
+	elif grep "setup at SS .* FAIL" $$log; then \
+	  echo "refused as expected"; \
+	else cat $$log; echo "the comparison failed, but not on the gap"; false; fi

@@ -54,6 +54,7 @@ if {[llength [get_ports -quiet axi_clk]]} {
 # ps worse in flat timing than alone.
 set setup_margin 5
 set hold_margin [expr {$level eq "urt_quad" ? 5 : 6}]
+puts "routed repair margins: setup $setup_margin ps, hold $hold_margin ps"
 for {set round 1} {$round <= 3} {incr round} {
   lassign [worst_slacks] setup hold
   set violations [limit_violations]

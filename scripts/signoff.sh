@@ -80,6 +80,8 @@ step equivalence make equiv equiv-case
 step timing make check-timing
 step timing.cases make check-timing-cases
 step "crosstalk bound" make crosstalk crosstalk-case
+step_open flow_gap "flow against sign-off" make flow-gap
+step flow_gap.case make flow-gap-case
 step targets make targets
 step targets.cases make targets-cases
 step ir make ir-sum
