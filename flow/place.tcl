@@ -71,6 +71,11 @@ foreach name $port_buffers {
 }
 puts "output port buffers moved to their pins: $moved"
 
+# Buffer the fragment buffer's write data by row of banks
+if {$level eq "urt_port"} {
+  source flow/urt_port.write_data.tcl
+}
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design

@@ -46,7 +46,7 @@ RULES = (
     ("scan_gate", lambda name, master: name.startswith("scan_out_gate_")),
     ("clock", lambda name, master: re.match(r"(clkbuf_|clkload\d|rx_capture_buf_)|\w+_clk_(delay|track)\d*$", name)),
     ("hold", lambda name, master: re.fullmatch(r"hold\d+", name)),
-    ("slew", lambda name, master: re.fullmatch(r"(load_slew|max_length|wire)\d+", name)),
+    ("slew", lambda name, master: re.fullmatch(r"(load_slew|max_length|wire|frag_write_data)\d+", name)),
     ("setup", lambda name, master: re.fullmatch(r"rebuffer\d+", name)),
     ("rebuilt", lambda name, master: re.fullmatch(r"remap\d+", name)),
 )
