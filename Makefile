@@ -32,7 +32,9 @@ BLACKBOXES_urt_quad := urt_port
 BLOCK_LEFS_urt_quad := $(BUILD)/urt_port/urt_port.lef
 BLOCK_LIBS_urt_quad := $(BUILD)/urt_port/urt_port_CORNER.lib
 TOP_LAYER_urt_quad := M7
-PLACE_DENSITY_urt_quad := 0.60
+# The west leg's logic packs to 0.70. At 0.60 its nets spread further, and
+# 5,250 of them broke the transition limit at placement against 4,665.
+PLACE_DENSITY_urt_quad := 0.70
 
 # Environment of one stage of level $(1)
 # A block's timing view is named with CORNER, which each session replaces by
@@ -123,6 +125,8 @@ $(BUILD)/%/4_place.hash: $(BUILD)/%/3_scan.def flow/open.tcl flow/place.tcl flow
 	$(call stamp,$(TOP_LAYER_$*) $(PLACE_DENSITY_$*))
 
 $(BUILD)/urt_quad/4_place.hash: $(BUILD)/urt_port/urt_port_SS.lib flow/lane_buffers.tcl flow/urt_quad.regions.tcl $(ROUTER_SETTINGS_urt_quad)
+
+$(BUILD)/urt_port/4_place.hash: flow/urt_port.write_data.tcl
 
 $(BUILD)/%/4_place.def: $(BUILD)/%/4_place.hash
 	$(call run,$*,4_place,$(ROUTER) flow/place.tcl)
