@@ -154,6 +154,14 @@ proc track_clock {clock reference instances} {
     set copies [lrange $copies 1 end]
     estimate_parasitics -placement
   }
+
+  # Size the last copy as the tree's root buffer
+  # It drives the wire from the reference's trunk to the clock's own tree,
+  # which the reference does not have, and a copy of a trunk buffer left that
+  # wire's edge at 207 ps.
+  set last [$block findInst [lindex $copies 0]]
+  $last swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+  estimate_parasitics -placement
   puts [format "clock_balance: %s at %.1f ps through %d copies, %s at %.1f ps" \
     $clock [mean_latency $clock] [llength $copies] $reference $target]
   return $copies
