@@ -31,10 +31,16 @@ detailed_placement
 # SS, which is about 40 ps at TT, against the 60 ps limit there. Against the
 # libraries' own 37.5 ps aim, that takes one level and about 35 ps out of the
 # partition's tree. Super-low-threshold buffers take about 40 ps more out of
-# it than low-threshold ones, for a few thousand cells of the share.
+# it than low-threshold ones, for a few thousand cells of the share. The top
+# builds without the four-times buffer, which the builder chose for the trunk
+# to the partitions, about 110 um a stage, and which cost 55 ps there.
+set tree_buffers {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+if {$level eq "urt_port"} {
+  set tree_buffers [linsert $tree_buffers 0 BUFx4_ASAP7_75t_SL]
+}
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_SL \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -buf_list $tree_buffers \
   -max_skew 30 \
   -apply_ndr half \
   -max_slew 60
