@@ -361,6 +361,6 @@ flow-gap-case:
 	@log=$(CELL_CASES)/flow_gap_wide.log; case=tests/cases/flow_gap_wide; \
 	if python3 scripts/flow_gap.py case $$case/build $$case/signoff --margin-limit 5 > $$log; then \
 	  cat $$log; echo "the comparison passed a 3 ps gap"; false; \
-	elif grep "setup at SS .* FAIL" $$log; then \
+	elif grep "setup worst .* FAIL" $$log; then \
 	  echo "refused as expected"; \
 	else cat $$log; echo "the comparison failed, but not on the gap"; false; fi

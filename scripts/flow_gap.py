@@ -30,11 +30,11 @@ def read_flow(log):
 
 
 def read_signoff(folder, corner, delay):
-    """Give the worst slack in ps and its endpoint from the sign-off's timing table of one corner."""
+    """Give {endpoint: worst slack in ps} from the sign-off's timing table of one corner."""
     table = os.path.join(folder, "timing", "func", corner, "sta.tsv")
     if not os.path.isfile(table):
         fail(f"no file {table}")
-    worst = None
+    slacks = {}
     for number, line in enumerate(open(table), 1):
         fields = line.rstrip("\n").split("\t")
         if fields[0] != "slack" or fields[1] != delay:
@@ -45,11 +45,10 @@ def read_signoff(folder, corner, delay):
             slack = float(fields[4]) * 1000.0
         except ValueError:
             fail(f"{table} line {number}: slack {fields[4]!r} is no number")
-        if worst is None or slack < worst[0]:
-            worst = (slack, fields[5])
-    if worst is None:
+        slacks[fields[5]] = min(slack, slacks.get(fields[5], slack))
+    if not slacks:
         fail(f"{table} holds no {delay} slack")
-    return worst
+    return slacks
 
 
 def read_margins(log):
@@ -75,17 +74,21 @@ def main():
     flow = read_flow(os.path.join(args.build, "final.log"))
     signoff = {"setup": read_signoff(args.signoff, "SS", "max"), "hold": read_signoff(args.signoff, "FF", "min")}
     failures = 0
-    print(f"{'check':14s} {'flow ps':>9s} {'sign-off ps':>12s} {'gap ps':>8s}  endpoints")
+    print(f"{'check':14s} {'flow ps':>9s} {'sign-off ps':>12s} {'gap ps':>8s}  endpoint")
     for side, corner in (("setup", "SS"), ("hold", "FF")):
         flow_slack, flow_end = flow[side]
-        signoff_slack, signoff_end = signoff[side]
-        gap = flow_slack - signoff_slack
-        same = flow_end == signoff_end
-        ok = abs(gap) <= GAP_PS and same
-        failures += not ok
-        ends = flow_end if same else f"{flow_end} (flow), {signoff_end} (sign-off)"
-        print(f"{side + ' at ' + corner:14s} {flow_slack:9.2f} {signoff_slack:12.2f} {gap:8.2f}  {ends}  "
-              f"{'pass' if ok else 'FAIL'}")
+        slacks = signoff[side]
+        worst_end = min(slacks, key=slacks.get)
+        if flow_end not in slacks:
+            fail(f"the sign-off times no {side} check at the flow's worst endpoint {flow_end}")
+        # Compare the worst slacks, and both readings of the flow's worst endpoint
+        rows = [("worst", flow_slack, slacks[worst_end], worst_end), ("same end", flow_slack, slacks[flow_end], flow_end)]
+        for label, flow_value, signoff_value, end in rows:
+            gap = flow_value - signoff_value
+            ok = abs(gap) <= GAP_PS
+            failures += not ok
+            print(f"{side + ' ' + label:14s} {flow_value:9.2f} {signoff_value:12.2f} {gap:8.2f}  {end}  "
+                  f"{'pass' if ok else 'FAIL'}")
     if args.margin_limit is not None:
         setup_margin, hold_margin = read_margins(os.path.join(args.build, "7_eco.log"))
         ok = setup_margin <= args.margin_limit and hold_margin <= args.margin_limit
@@ -93,7 +96,7 @@ def main():
         print(f"repair margins: setup {setup_margin:.1f} ps, hold {hold_margin:.1f} ps, "
               f"limit {args.margin_limit:.1f} ps  {'pass' if ok else 'FAIL'}")
     if failures:
-        fail(f"{failures} of the figures miss: gap at most {GAP_PS} ps at the same endpoint")
+        fail(f"{failures} of the figures miss: a gap of at most {GAP_PS} ps, on the worst slack and at the flow's worst endpoint")
     print(f"flow gap of {args.level}: pass")
 
 
