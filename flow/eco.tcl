@@ -48,6 +48,18 @@ if {[llength [get_ports -quiet axi_clk]]} {
   report_tracking axi_clk core_clk u_reg_bridge.*
 }
 
+# Keep more hold in hand at the SRAMs' inputs
+# Timed with every coupling removed at FF, the crosstalk bound takes 8 to 25 ps
+# of hold from the SRAMs' data and address pins and little elsewhere, because
+# those buses run side by side to the pins and switch on one edge. This
+# session's repair therefore keeps 10 ps more there alone, by a larger hold
+# uncertainty at the SRAMs' clock pins. The sign-off's constraints are as
+# written.
+set sram_clocks [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"] \
+  -filter "name == clk || name == wclk || name == rclk"]
+set_clock_uncertainty -hold 18 $sram_clocks
+puts "routed repair: 10 ps more hold kept at [llength $sram_clocks] SRAM clock pins"
+
 # Repair on extracted wires, routing each round's changes
 # The repair reads the same parasitics as the sign-off, so the top keeps only
 # a few ps in hand. Hold keeps 6 ps in the partitions, whose hold reads a few
