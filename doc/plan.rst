@@ -648,10 +648,17 @@ and 60 ps between the partition pins and the top's sinks.
 **axi_clk.** The ``axi_clk`` pin sits beside ``core_clk`` on the west edge. Its
 tree is built to the same latency as the top's ``core_clk`` sinks and matched
 within 30 ps, because the 2:1 paths of ``reg_bridge`` are timed without
-exceptions and the hold uncertainty is only 8 ps. The tree builder balances
-each clock on its own, so after the tree a chain of LVT buffers is put at the
-root of ``axi_clk`` until its registers meet the mean ``core_clk`` arrival at
-the bridge's core registers (``flow/clock_balance.tcl``).
+exceptions and the hold uncertainty is only 8 ps. The top's ``core_clk``
+sinks wait for the partitions' internal latency, so the core tree reaches the
+bridge through about fifteen levels and 1 mm of trunk, and about half of its
+delay is wire. A chain of delay buffers matched to it at SS was all cell delay
+and reached the AXI registers 93 ps early at FF. The tree builder balances each
+clock on its own, so after the tree ``axi_clk`` is led through a copy of each
+trunk buffer on the core tree's path to the bridge, of the same cell and beside
+it, and its own tree takes the place of the last levels. Its delay then
+follows the core tree at every corner, and delay buffers make up only the
+rest at SS (``flow/clock_balance.tcl``). The AXI registers now see their edge
+within 20 ps of the bridge's core registers at SS and FF.
 
 **rx_clk.** ``rx_clk`` reaches its 66 capture flops through one dedicated
 buffer level, and the FIFO's write side hangs on a second branch. The capture
@@ -685,6 +692,56 @@ and the reset synchronizers' inputs) are bounded by ``set_max_delay`` of 0.709
 ns with clock latency ignored, and their hold checks are cut. The reset pins
 are bounded the same way. No path runs between two ``rx_clk`` domains, and none
 needs an exception.
+
+Transitions
+-----------
+
+Every net of both levels is held to a transition of at most 150 ps at SS in
+both modes, by ``set_max_transition`` in each mode's constraints and by the
+sign-off's ``max_slew_ns``. The kit alone sets no usable limit. Its SIMPLE
+libraries (AND, OR, NAND, NOR, XOR and their kin) carry a default of 4,000 ps
+and no limit on their pins, and the SRAM views' default of 227 ps is not
+applied to their input pins. Before the limit, edges reached 454 ps at the
+fragment buffer's write data and 304 ps on the partitions' register read data
+at the top. The limit follows from these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - What it asks
+   * - Input transitions of the cells' delay tables
+     - up to 320 ps
+     - past it every delay is extrapolated, so the limit stays under half of it
+       and leaves room for the slower edge of a coupled net
+   * - SRAM input transition of the views (typical only)
+     - 227 ps
+     - 150 ps is two thirds of it at SS
+   * - Core period
+     - 709 ps
+     - an edge of 150 ps is 21% of the cycle
+   * - Coupling ratio Cc / (Cg + Cc) at the top (mean, 90th percentile)
+     - spine 0.63, 0.73; sketch SRAM data and address 0.61, 0.70; register
+       read data 0.55, 0.71
+     - see below
+
+The coupling ratios come from the sign-off's extraction of the routed layouts
+of release 1.1 (``scripts/coupling_classes.py``). When a neighbour switches
+the other way, its coupling counts twice, so a net's wire delay and its edge
+grow by the ratio r. The wire and load delay of a driver-limited net to its
+50% point is about 0.31 of its 10 to 90% edge t, and the next cell's delay
+grows by about a third of the extra edge, so one net costs about
+(0.31 + 0.33) r t = 0.64 r t. On a spine net at r = 0.63 that is 60 ps at
+t = 150 ps and 40 ps at 100 ps, while the top's worst paths keep 35 to 45 ps
+of setup at SS. No limit that repair can hold on every net makes a bus safe
+against every neighbour at once, and most nets carry far sharper edges than
+the limit once repaired. The limit is therefore set for the tables and the
+SRAMs, at 150 ps, and the crosstalk
+bound (``make crosstalk``) times every coupled net at twice its coupling to
+find the paths where the worst alignment would cost more than their slack.
+Those are listed in the integration notes. The clock trees keep their own aim
+of 60 ps at SS, well inside the limit.
 
 Power
 -----
