@@ -462,6 +462,87 @@ reports`` runs three sessions at a time. ``make capture-table`` remakes
 (``LAYOUT_COMMIT``, by default the checked-out commit). ``make signoff`` runs
 all three after the flow.
 
+Transitions and crosstalk
+-------------------------
+
+Every net of both levels meets a transition of 150 ps at SS in both modes, set
+by ``set_max_transition`` in each mode's constraints and held by the sign-off.
+The clock trees aim at 60 ps. The derivation is in ``doc/plan.rst``. If your
+flow holds blocks to a tighter limit, time the block's views against it, since
+the views were written with 150 ps.
+
+The block has no crosstalk analysis, and the router's own crosstalk repair is
+off at the top. In its place ``make crosstalk`` times each level and the flat
+quad on the routed layouts with every coupling capacitance doubled, for setup
+at SS, and with every coupling capacitance removed, for hold at FF, clocks
+included, in both modes. This bound takes every neighbour as switching at the
+worst moment. It is an estimate, not a sign-off check, and it is pessimistic
+for most nets, but not for the bits of one bus that leave their registers on
+one edge and run side by side, which can switch together in the window of
+each other's paths. The figures below are those of the layouts of
+``23ebed5`` (``runs/crosstalk_bound.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Setup at SS, couplings doubled (ps)
+     - Failing endpoints
+     - Hold at FF, couplings removed (ps)
+   * - ``urt_port``
+     - -3.7 (+19.4 as extracted)
+     - 2
+     - +0.6 (+6.0)
+   * - ``urt_quad``
+     - -82.2 (+33.8)
+     - 136
+     - +1.4 (+4.9)
+   * - flat quad
+     - -82.2 (+19.4)
+     - 148
+     - +0.6 (+4.9)
+
+Hold holds under the bound, because the routed repair keeps 10 ps more hold at
+every SRAM input, where the bound took up to 25 ps. Setup does not, in these
+classes, each a bus whose bits switch on one edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Where
+     - Worst under the bound (ps)
+     - Cost of the bound on the path (ps)
+   * - Spine stages of ``u_port3`` (``g_spine[3]``: skid and valid bits,
+       ``ack``, ``record``)
+     - the hops along the spine channel under the notch
+     - -82.2
+     - 150 to 210
+   * - Sketch SRAM write data and address (``wd_in``, ``addr_in`` of
+       ``u_flow_sketch``, rows 0 and 3 most)
+     - the west leg, between the row's write registers and its four SRAMs
+     - -70.4
+     - 115 to 155
+   * - Sketch and bridge read data (``u_flow_sketch.reg_rdata``,
+       ``u_reg_bridge.result_data``)
+     - the west leg
+     - -58.2
+     - 130 to 145
+   * - Register requests into the partitions (``u_port2``, ``u_port3``:
+       ``u_port_regs.request_addr``, ``request_wdata``)
+     - the spine and the partition's north edge
+     - -48.5
+     - 130
+   * - Fragment buffer write data and address inside each partition
+     - the partition's west edge
+     - -3.7
+     - 105 to 130
+
+The bound's cost on these paths is 110 to 210 ps, three to six times their
+setup slack, so no repair margin covers it. Spacing or shielding these buses
+by a non-default rule is the fix that the layout would need if your analysis
+confirms them. It was not applied.
+
 Estimates
 ---------
 
@@ -490,9 +571,5 @@ Known limitations
   their pages, ``doc/interface.rst``), or one that fills a port's queue of 64
   frames, makes that port drop arriving frames. The
   block never holds the PHY.
-- The block's repair keeps Liberty's slew, load and fanout limits but adds no
-  buffers against crosstalk. The top's nets into and over the partitions and
-  the sketch SRAMs (the spine, and the SRAMs' data and address pins) have
-  edges of up to the libraries' limits, not the 71 ps or so that a
-  crosstalk-aware repair would ask for. The sign-off has no crosstalk
-  analysis, so if your chip's sign-off has one, run it over these nets.
+- No crosstalk analysis was run on the block. The bound below shows where
+  your chip's analysis must look first.

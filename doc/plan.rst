@@ -6,7 +6,7 @@ reassembles fragmented frames and keeps per-GEM and per-flow telemetry. It is
 built in ASAP7 for a 1.41 GHz core clock as two levels. The port partition
 ``urt_port`` is hardened once and placed four times, and the quad top
 ``urt_quad`` holds the merge, the count-min sketch and the register port.
-Together they hold about 292,000 placed cells and 56 SRAMs. What is seen at the
+Together they hold about 314,000 placed cells and 56 SRAMs. What is seen at the
 ports and registers is given in the interface specification, and this plan
 describes how the block is built to meet it.
 
@@ -24,12 +24,12 @@ Levels and names
    * - Partition
      - ``urt_port``
      - ``u_port0`` to ``u_port3``, all R0
-     - 62,400 each
+     - 66,000 each
      - 8 x 256x128, 1 x 256x64, 1 x 64x64 two-port
    * - Top
      - ``urt_quad``
      - one
-     - 42,000 of its own
+     - 49,700 of its own
      - 16 x 256x128
 
 Each level has its own design file and sign-off configuration, named after its
@@ -267,8 +267,11 @@ The first synthesis at ``CONTEXTS`` = 56 (commit ``01e145d``,
 cells, well short of that estimate, and the layouts of ``32312e5``
 have 53,217 and 62,433. The planned partition is therefore corrected to about
 62,400 placed cells (53,200 synthesized) at ``CONTEXTS`` = 56, which stays at
-the top of its range. With the top at about 42,000 placed cells (see the
-top's units below) the quad holds about 292,000. The locked
+the top of its range. The transition limit of release 1.2 (see Transitions
+below) adds repair, and the layouts of ``23ebed5`` have 53,778 synthesized
+and 66,049 placed cells, so the plan takes 66,000. With the top at about
+49,700 placed cells (see the top's units below) the quad holds about 314,000.
+The locked
 ``cells`` limits of the sign-off configurations (144,000 for ``urt_port`` and
 60,000 for ``urt_quad``) are a ceiling that the synthesized count is held to,
 not a size to aim at.
@@ -376,8 +379,9 @@ layouts of ``32312e5`` had 34,825 synthesized and 59,895 placed cells of the
 top's own, most of the growth being repair that the router's noise cures put
 on every net into or over a partition or an SRAM (``runs/cell_accounting.rst``,
 ``runs/top_area_trials.rst``). With the cures off and the spine stages placed
-by region, the top places to about 42,000 cells, and the planned figure is
-corrected to that (quad about 292,000).
+by region, the top placed to about 42,000 cells. Under the transition limit
+of release 1.2 it places to about 49,700 (``runs/transition_limit.rst``), and
+the planned figure is corrected to that.
 
 **Sketch.** Each row's 2,048 counters lie in two 256x128 SRAMs. Index bit 10
 selects the SRAM, bits 9:2 the address and bits 1:0 the lane. An update reads

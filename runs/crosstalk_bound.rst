@@ -421,4 +421,75 @@ What the bound leaves out
 Release 1.2
 -----------
 
-This section is filled from the release run of release 1.2.
+Release 1.2 holds every net to 150 ps, times the routed repair and the final
+reports on OpenROAD's extraction (the sign-off's engine), so ``final.spef``
+now carries that engine's couplings, and keeps 10 ps more hold at the SRAM
+inputs in the routed repair. The figures below come from ``make crosstalk``
+on the layouts of ``23ebed5``, which ``make signoff`` rebuilds unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Mode
+     - Setup at SS x2 (ps)
+     - Failing
+     - At factor 1 (ps)
+     - Hold at FF x0 (ps)
+     - At factor 1 (ps)
+   * - ``urt_port``
+     - func
+     - -3.7
+     - 2
+     - +19.4
+     - +0.6
+     - +6.0
+   * - ``urt_port``
+     - shift
+     - +418.7
+     - 0
+     - +425.7
+     - +0.6
+     - +6.0
+   * - ``urt_quad``
+     - func
+     - -82.2
+     - 136
+     - +33.8
+     - +1.4
+     - +4.9
+   * - ``urt_quad``
+     - shift
+     - +1,115.2
+     - 0
+     - +1,457.5
+     - +1.4
+     - +4.9
+   * - flat
+     - func
+     - -82.2
+     - 148
+     - +19.4
+     - +0.6
+     - +4.9
+   * - flat
+     - shift
+     - +418.7
+     - 0
+     - +425.7
+     - +0.6
+     - +4.9
+
+Against the same engine's reading of 1.1 (the sign-off's SPEF of ``887ea57``,
+above), the flat quad's setup under the bound rose from -126.0 to -82.2 ps
+and its failing endpoints fell from 363 to 148. Hold under the bound rose from
+-0.5 to +0.6 ps flat. Before the SRAM margin, a build of ``2888433`` read hold
+at -5.7 ps at the top and flat, all of it at the sketch SRAMs' ``wd_in`` and
+``addr_in`` and the histogram banks' pins.
+
+Over the 20 worst flat paths the bound costs 2,953 ps: other nets 1,525,
+spine 554, sketch SRAM write data and address 529, clock 230 and the
+partitions' register read data 115. Every failing class is a bus whose bits
+leave their registers on one edge, so their aggressors can switch inside the
+window. The classes and what they would need are listed in
+``doc/integration.rst``. No spacing rule was applied.
