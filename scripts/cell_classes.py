@@ -51,8 +51,8 @@ RULES = (
     ("rebuilt", lambda name, master: re.fullmatch(r"remap\d+", name)),
 )
 
-# Placed cells without taps and end caps, limit and release 1.0 figure
-PLACED_LIMITS = {"urt_quad": (45_000, 57_611)}
+# Placed cells without taps and end caps, limit and the figures of releases 1.0 and 1.1
+PLACED_LIMITS = {"urt_quad": (45_000, 57_611, 43_256)}
 
 STANDARD_CELL = re.compile(r".+_ASAP7_75t_(R|L|SL)$")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
@@ -284,9 +284,9 @@ def within_limit(level, placed):
     """Print the level's placed count against its limit, and tell whether it holds."""
     if level not in PLACED_LIMITS:
         return True
-    limit, release = PLACED_LIMITS[level]
+    limit, first, second = PLACED_LIMITS[level]
     verdict = "pass" if placed <= limit else "FAIL"
-    print(f"{level}: {placed:,} cells without taps and end caps, limit {limit:,} (release 1.0: {release:,}): {verdict}")
+    print(f"{level}: {placed:,} cells without taps and end caps, limit {limit:,} (release 1.0: {first:,}, release 1.1: {second:,}): {verdict}")
     return placed <= limit
 
 

@@ -9,7 +9,8 @@ sdc = ["constraints/urt_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/urt_port.shift.sdc"]
 
-# Transition limit of every mode's constraints, from the plan
+# Transition limit of every mode's constraints, from the plan (release 1.1
+# set none, and its nets reached 447 ps at the fragment buffer's write data)
 [timing]
 max_slew_ns = 0.150
 

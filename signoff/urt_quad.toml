@@ -14,7 +14,8 @@ sdc = ["constraints/urt_quad.func.sdc"]
 name = "shift"
 sdc = ["constraints/urt_quad.shift.sdc"]
 
-# Transition limit of every mode's constraints, from the plan
+# Transition limit of every mode's constraints, from the plan (release 1.1
+# set none, and its nets reached 304 ps at the partitions' register read data)
 [timing]
 max_slew_ns = 0.150
 
@@ -89,7 +90,8 @@ gds = "build/urt_quad/final.gds"
 macro_mw.fakeram_256x128 = 1.8
 
 # Release 1.1 at the top: cell area 10% under release 1.0's 8,279.06 um2,
-# and the workload's power no higher than release 1.0's 193.5 mW
+# and the workload's power no higher than release 1.0's 193.5 mW (release 1.1
+# reached 6,833.25 um2 and 192.78 mW), held in release 1.2
 [[goal]]
 figure = "cell_area_um2"
 max = 7450
