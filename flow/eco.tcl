@@ -17,7 +17,9 @@ proc worst_slacks {} {
 
 # Count the pins over their slew or capacitance limit
 proc limit_violations {} {
+  unset_case_analysis [get_ports scan_mode]
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+  set_case_analysis 0 [get_ports scan_mode]
   regexp -all {VIOLATED} $text
 }
 
@@ -83,7 +85,7 @@ for {set round 1} {$round <= 3} {incr round} {
   set last_hold $hold
   set last_violations $violations
   global_route -start_incremental
-  repair_design
+  repair_limits
   repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
   route_changes round$round

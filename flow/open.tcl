@@ -85,6 +85,17 @@ proc extract_layout {name} {
   }
 }
 
+# Repair slews, loads and fanout with the test mode input free
+# The sign-off reads the transition of nets under case analysis too, where
+# this timer leaves it at what the cells alone give, and the scan_mode tree
+# reached 160 ps there while the flow read 82 ps. The repair therefore sees
+# scan_mode switch, and the constraints' value comes back after it.
+proc repair_limits {} {
+  unset_case_analysis [get_ports scan_mode]
+  repair_design
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
 # Load a saved stage with its constraints and wire values
 # Behind the clock tree, the port budgets count from the registers' mean clock
 # arrival, which the constraints find once ::clock_tree_built is set.

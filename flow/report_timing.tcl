@@ -44,4 +44,6 @@ report_tns -digits 1
 report_wns -digits 1
 report_design_area
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout} -digits 1 > $reports/hold_paths.txt
+unset_case_analysis [get_ports scan_mode]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+set_case_analysis 0 [get_ports scan_mode]
