@@ -4,7 +4,7 @@ THREADS := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VIEWER := openroad -exit
-EXTRACTOR := openroad -no_init -no_splash -exit
+OPENROAD := openroad -no_init -no_splash -exit
 GDS_MERGE := klayout -zz
 BUILD := build
 LEVELS := urt_port urt_quad
@@ -13,7 +13,7 @@ STAGES := synth floorplan grid scan place cts route eco final gds
 include tools/tools.mk
 include model/model.mk
 
-export THREADS PLATFORM_DIR REPAIR_OPTIONS EXTRACTOR
+export THREADS PLATFORM_DIR REPAIR_OPTIONS OPENROAD
 
 # Design sources
 RTL := rtl/urt_pkg.sv $(sort $(wildcard rtl/wrap/*.sv)) $(filter-out rtl/urt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -162,7 +162,7 @@ $(BUILD)/%/7_eco.def: $(BUILD)/%/7_eco.hash
 	$(call run,$*,7_eco,CORNERS="SS FF" $(ROUTER) flow/eco.tcl)
 
 # Extraction, reports on the routed wires, netlist and DEF
-$(BUILD)/%/final.hash: $(BUILD)/%/7_eco.def flow/open.tcl flow/final.tcl flow/report_timing.tcl flow/extract.tcl constraints/%.func.sdc $(RX_LANES) $(REPAIR_OPTIONS) FORCE
+$(BUILD)/%/final.hash: $(BUILD)/%/7_eco.def flow/open.tcl flow/final.tcl flow/final_sta.tcl flow/report_timing.tcl flow/extract.tcl constraints/%.func.sdc $(RX_LANES) $(REPAIR_OPTIONS) FORCE
 	$(call stamp,)
 
 $(BUILD)/urt_quad/final.hash: $(BUILD)/urt_port/urt_port_SS.lib $(BUILD)/urt_port/urt_port_FF.lib $(ROUTER_SETTINGS_urt_quad)

@@ -62,6 +62,16 @@ set sram_clocks [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -fi
 set_clock_uncertainty -hold 18 $sram_clocks
 puts "routed repair: 10 ps more hold kept at [llength $sram_clocks] SRAM clock pins"
 
+# Keep more hold in hand at the partitions' inputs
+# Timed flat, the scan inputs that pass from the top's pins to a partition's
+# first chain flop read 5 ps less hold than the top reads against the
+# partition's view, so the top's repair keeps 6 ps more at the partition pins.
+set partition_clocks [get_pins -quiet u_port*/core_clk]
+if {[llength $partition_clocks]} {
+  set_clock_uncertainty -hold 14 $partition_clocks
+  puts "routed repair: 6 ps more hold kept at [llength $partition_clocks] partition clock pins"
+}
+
 # Repair on extracted wires, routing each round's changes
 # The repair reads the same parasitics as the sign-off, so the top keeps only
 # a few ps in hand. Hold keeps 6 ps in the partitions, whose hold reads a few

@@ -16,9 +16,23 @@ source flow/report_timing.tcl
 report_clock_skew
 report_clock_min_period
 
-# Report the worst setup end at SS and hold end at FF
+# Report the worst setup end at SS and hold end at FF, as the router reads them
 foreach {delay scene side} {max SS setup min FF hold} {
   set path [lindex [find_timing_paths -path_delay $delay -corner $scene -sort_by_slack -group_path_count 1] 0]
-  puts [format "worst %s at %s: %.2f ps at %s" $side $scene [get_property $path slack] \
+  puts [format "router: worst %s at %s: %.2f ps at %s" $side $scene [get_property $path slack] \
     [get_full_name [get_property $path endpoint]]]
+}
+
+# Report them again with the sign-off's timer
+# The router's timer reads the clock gates' enable checks about 5 ps later than
+# OpenSTA, which the sign-off runs, so the last report comes from OpenSTA on
+# the same extraction, one session a corner.
+set ::env(FINAL_DEF) $build/final.def
+set ::env(FINAL_SPEF) $build/final.spef
+foreach each {SS FF} {
+  set ::env(CORNER) $each
+  if {[catch {exec {*}$::env(OPENROAD) flow/final_sta.tcl > $build/final_sta_$each.log 2>@1} message]} {
+    error "final timing at $each failed: $message (log in $build/final_sta_$each.log)"
+  }
+  puts [exec grep "^worst" $build/final_sta_$each.log]
 }

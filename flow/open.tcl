@@ -73,7 +73,7 @@ proc extract_layout {name} {
   write_def $build/$name.def
   set ::env(EXTRACT_DEF) $build/$name.def
   set ::env(EXTRACT_SPEF) $build/$name.spef
-  if {[catch {exec {*}$::env(EXTRACTOR) flow/extract.tcl > $build/$name.extract.log 2>@1} message]} {
+  if {[catch {exec {*}$::env(OPENROAD) flow/extract.tcl > $build/$name.extract.log 2>@1} message]} {
     error "extraction of $name failed: $message (log in $build/$name.extract.log)"
   }
   if {[llength $corners] > 1} {
