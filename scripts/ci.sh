@@ -66,10 +66,11 @@ slack_step() {
 route_step() {
   local level=$1
   local log=build/$level/6_route.log
-  local drc=build/$level/reports/7_eco/route_drc.rpt
+  local drc=build/$level/reports/6_route/route_drc.rpt
   [ -f "$log" ] && [ -f "$drc" ] || { echo "no routing log or report for $level"; return 1; }
+  # Count the detailed route's report and those of each routed repair round
   local violations
-  violations=$(grep -c "^violation type" "$drc" build/$level/reports/6_route/route_drc.rpt | awk -F: '{ n += $2 } END { print n }')
+  violations=$(grep -c "^violation type" "$drc" build/$level/reports/7_eco/*_drc.rpt 2>/dev/null | awk -F: '{ n += $2 } END { print n + 0 }')
   echo "$level: $violations router violations left"
   if grep -q "GRT-0119\|GRT-0118\|unrouted" "$log"; then
     echo "$level: the router reports unrouted nets or overflow"
