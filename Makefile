@@ -359,7 +359,7 @@ flow-gap-case:
 	@mkdir -p $(CELL_CASES)
 	@echo "flow gap of tests/cases/flow_gap_wide, which must fail ..."
 	@log=$(CELL_CASES)/flow_gap_wide.log; case=tests/cases/flow_gap_wide; \
-	if python3 scripts/flow_gap.py case $$case/build $$case/signoff --margin-limit 5 > $$log; then \
+	if python3 scripts/flow_gap.py case $$case/layout $$case/signoff --margin-limit 5 > $$log; then \
 	  cat $$log; echo "the comparison passed a 3 ps gap"; false; \
 	elif grep "setup worst .* FAIL" $$log; then \
 	  echo "refused as expected"; \
