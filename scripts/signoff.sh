@@ -77,7 +77,8 @@ step_open top_cells cells make cell-classes
 step cells.case make cell-classes-cases
 step scan make scan-shift
 step equivalence make equiv equiv-case
-step timing make check-timing
+step timing make check-flat check-capture
+step_open top_insertion "clock tree" make check-clocks
 step timing.cases make check-timing-cases
 step "crosstalk bound" make crosstalk crosstalk-case
 step_open flow_gap "flow against sign-off" make flow-gap
