@@ -85,7 +85,7 @@ unset_case_analysis [get_ports scan_en]
 # Padding every end that meets it narrowly put a buffer on most of the short
 # scan links.
 estimate_parasitics -placement
-repair_limits
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 5 {*}$::hold_repair_options
 detailed_placement

@@ -88,8 +88,11 @@ proc extract_layout {name} {
 # Repair slews, loads and fanout with the test mode input free
 # The sign-off reads the transition of nets under case analysis too, where
 # this timer leaves it at what the cells alone give, and the scan_mode tree
-# reached 160 ps there while the flow read 82 ps. The repair therefore sees
-# scan_mode switch, and the constraints' value comes back after it.
+# reached 160 ps there while the flow read 82 ps. The routed repair therefore
+# sees scan_mode switch, and the constraints' value comes back after it. The
+# earlier stages keep the plain repair: run at placement too, it moved the
+# top's placement so that the clock tree reached the partition pins 90 ps
+# later.
 proc repair_limits {} {
   unset_case_analysis [get_ports scan_mode]
   repair_design

@@ -78,7 +78,7 @@ if {$level eq "urt_port"} {
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
-repair_limits
+repair_design
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_R/H
 

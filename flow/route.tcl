@@ -18,7 +18,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # Repair on the global routes
 estimate_parasitics -global_routing
-repair_limits
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 5 {*}$::hold_repair_options
 detailed_placement
