@@ -744,8 +744,12 @@ the limit once repaired. The limit is therefore set for the tables and the
 SRAMs, at 150 ps, and the crosstalk
 bound (``make crosstalk``) times every coupled net at twice its coupling to
 find the paths where the worst alignment would cost more than their slack.
-Those are listed in the integration notes. The clock trees keep their own aim
-of 60 ps at SS, well inside the limit.
+Those are listed in the integration notes. The clock trees' leaves keep their
+own aim of 60 ps at SS. The limit holds their trunks too: at the top two trunk
+hops of about 170 um on M5 and M6, from a BUFx8 to a BUFx16f, read 152 and
+159 ps at SS on the routed layout, so the routed repair sizes each clock
+driver whose loads see more than 140 ps, up to BUFx16f, and those hops read
+141 and 149 ps (``flow/eco.tcl``).
 
 Power
 -----

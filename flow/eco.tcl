@@ -35,6 +35,72 @@ proc route_changes {name} {
 remove_fillers
 extract_layout 7_eco_routed
 
+# Size the clock trunk's drivers by their routed edges
+# The tree builder sizes the trunk on its own wire estimates. On the top's
+# extracted layout two hops of about 170 um, each from a BUFx8 to a BUFx16f
+# (clkbuf_2_0_0_core_clk and its axi_clk copy), reached 152 and 159 ps at SS,
+# over the 150 ps limit that the sign-off holds every pin to. The driver of
+# each clock net whose loads see more than the aim below goes up the tree's
+# buffer sizes until they see less, or until the largest. An axi_clk copy of
+# a trunk buffer sees the same wire and is sized the same, so the two clocks
+# still track, and the trim that follows reads the sized tree.
+set clock_edge_aim 140.0
+set clock_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# Largest edge at the loads of an instance's output net
+proc load_edge {inst} {
+  set net [[$inst findITerm Y] getNet]
+  set edge 0.0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [$term getName]]
+    foreach property {slew_max_rise slew_max_fall} {
+      set edge [expr {max($edge, [get_property $pin $property])}]
+    }
+  }
+  return $edge
+}
+
+proc size_clock_drivers {aim sizes} {
+  set sized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+    set output [$inst findITerm Y]
+    if {$index < 0 || $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    set before [load_edge $inst]
+    if {$before <= $aim} {
+      continue
+    }
+    set from [[$inst getMaster] getName]
+    if {$index == [llength $sizes] - 1} {
+      puts [format "clock driver %s: %s, the largest size, loads' edge %.1f ps at SS" [$inst getName] $from $before]
+      continue
+    }
+    while {[load_edge $inst] > $aim && $index < [llength $sizes] - 1} {
+      incr index
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
+    }
+    puts [format "clock driver %s: %s to %s, loads' edge %.1f to %.1f ps at SS" \
+      [$inst getName] $from [[$inst getMaster] getName] $before [load_edge $inst]]
+    incr sized
+  }
+  return $sized
+}
+
+global_route -start_incremental
+set sized_clock_drivers [size_clock_drivers $clock_edge_aim $clock_sizes]
+puts "clock drivers sized by their routed edges: $sized_clock_drivers"
+if {$sized_clock_drivers} {
+  route_changes clock_edges
+  extract_layout 7_eco_routed
+} else {
+  global_route -end_incremental
+}
+
 # Trim the axi_clk delay chain to the routed core tree
 # The estimates that set the chain at the clock tree stage read the core tree
 # a little differently from extraction.
