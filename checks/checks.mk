@@ -171,3 +171,15 @@ crosstalk-case:
 	@python3 tests/cases/crosstalk_no_couplings.py $(CHECK_PORT_DIR)/$(CROSSTALK_CASE_SPEF) $(CROSSTALK_CASE)/$(CROSSTALK_CASE_SPEF)
 	@ln -sf $(abspath $(CHECK_PORT_DIR)/final.v) $(CROSSTALK_CASE)/final.v
 	$(call check_case,tests/cases/crosstalk_no_couplings.py,$(check_env) PORT_DIR=$(CROSSTALK_CASE) VIEW=urt_port MODE=func CORNER=SS COUPLING=2.0 CHECK_KIND=setup,checks/crosstalk.tcl,^check couplings: FAIL .* has no coupling capacitance)
+
+# Transitions of both routed levels by band, at SS (a report, not a check)
+# The top reads the partition's timing view, as the crosstalk bound's top does.
+slew_bands_env_urt_port =
+slew_bands_env_urt_quad = $(crosstalk_env_urt_quad)
+
+.PHONY: slew-bands
+slew-bands:
+	@mkdir -p $(CHECK_REPORTS); failed=0; \
+	$(foreach view,urt_port urt_quad,echo "transitions of $(view) at SS ..."; \
+	  $(call check_session,slew_bands_$(view)_SS,$(check_env) $(slew_bands_env_$(view)) VIEW=$(view) CORNER=SS,checks/slew_bands.tcl)) \
+	[ $$failed -eq 0 ]
