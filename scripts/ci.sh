@@ -23,12 +23,55 @@ step() {
   fi
 }
 
-# Judge a sign-off verdict: only PASS, OPEN and PARTIAL land
-signoff_step() {
-  local log=build/ci/$1.log
+# Run a step in the background into its own log
+# The step's verdict and time go to a status file, which collect reads.
+background() {
+  local name=$1
   shift
   mkdir -p build/ci
-  signoff run "$@" > "$log" 2>&1
+  rm -f build/ci/$name.status
+  (
+    start=$(date +%s)
+    if "$@" > build/ci/$name.out 2>&1; then
+      echo "pass $(( $(date +%s) - start ))" > build/ci/$name.status
+    else
+      echo "FAIL $(( $(date +%s) - start ))" > build/ci/$name.status
+    fi
+  ) &
+}
+
+# Wait for a background step and count it
+# A step that left no status (killed, or never started) counts as failed.
+collect() {
+  local name=$1
+  wait
+  echo "=== $name (in the background)"
+  cat build/ci/$name.out 2>/dev/null
+  local verdict seconds
+  read -r verdict seconds < build/ci/$name.status 2>/dev/null || verdict=none
+  if [ "$verdict" = pass ]; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    if [ -n "${seconds:-}" ]; then
+      echo "=== $name: FAIL ($seconds s)"
+    else
+      echo "=== $name: FAIL (no status left)"
+    fi
+  fi
+}
+
+# Judge a sign-off verdict: only PASS, OPEN and PARTIAL land
+# Each run has its own folder, since runs go side by side and a run empties
+# its folder first.
+signoff_step() {
+  local log=build/ci/$1.log
+  local out=build/ci/$1
+  shift
+  mkdir -p build/ci
+  signoff run "$@" -j 4 --out "$out" > "$log" 2>&1
   local status=$?
   grep -E "^(fail|FAIL|error)|SIGNOFF" "$log" | tail -40
   [ $status -eq 0 ] && grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" "$log"
@@ -84,8 +127,9 @@ route_step() {
 }
 
 # Function: lock, design, testbench, coverage and mutants at both levels
-step port.function signoff_step port_function signoff/urt_port.toml --only lock,design,bench,coverage,mutants
-step quad.function signoff_step quad_function signoff/urt_quad.toml --only lock,design,bench,coverage,mutants
+# These read the RTL and the benches alone, so they run beside the flow.
+background port.function signoff_step port_function signoff/urt_port.toml --only lock,design,bench,coverage,mutants
+background quad.function signoff_step quad_function signoff/urt_quad.toml --only lock,design,bench,coverage,mutants
 
 # Flow at full size through routing and GDS, both levels
 step flow make gds images
@@ -93,6 +137,10 @@ step port.route route_step urt_port
 step quad.route route_step urt_quad
 step port.slack slack_step urt_port
 step quad.slack slack_step urt_quad
+
+# Collect the function checks
+collect port.function
+collect quad.function
 
 # Scan shift through every chain, and the broken chain case
 step scan make scan-shift
