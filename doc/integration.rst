@@ -213,7 +213,7 @@ clock arrival at its port registers, which comes later than the edge at the pin
 by the insertion below. To place a budget as it was signed off, add the
 insertion of its clock and corner to an input delay and subtract it from an
 output delay. The 250 ps output budget of ``fs_valid`` at SS, for example, is
-250 - 530.9 = -280.9 ps against the ``core_clk`` pin. Every other budget,
+250 - 524.8 = -274.8 ps against the ``core_clk`` pin. Every other budget,
 those of the lanes and of the resets in ``func`` among them, was signed off
 against the pin as written.
 
@@ -227,14 +227,14 @@ against the pin as written.
      - FF (ps)
    * - ``core_clk``
      - ``fs_*``, ``scan_in_core``, ``scan_out_core``
-     - 530.9
-     - 417.5
-     - 357.6
+     - 524.8
+     - 422.2
+     - 366.5
    * - ``axi_clk``
      - ``s_axi_*``, ``scan_in_axi``, ``scan_out_axi``
-     - 531.4
-     - 391.6
-     - 309.5
+     - 534.5
+     - 442.9
+     - 393.6
    * - ``rx_clkP``
      - none, because the top has no ``rx_clkP`` register of its own
      -
@@ -243,7 +243,10 @@ against the pin as written.
 
 Each figure is the mean, over the registers that the ports reach at the top,
 of the clock's arrival midway between early and late, measured on the routed
-layout of ``887ea57`` by ``make views``. On the layouts of ``a5c756d`` those
+layout of ``06d02d7`` (release 1.2) by ``make views``. The two clocks now
+stay within 28 ps of each other at every corner (9.7, 20.7 and 27.1 ps at SS,
+TT and FF), where the layout of
+``887ea57`` had them 0.5, 25.9 and 48.1 ps apart at SS, TT and FF. On the layouts of ``a5c756d`` those
 registers lay within 6 ps of each other. The same table heads each SDC file, with the ports
 of each clock. The scan ports of the partitions are reached through the
 partitions and are not counted.
@@ -467,7 +470,9 @@ Transitions and crosstalk
 
 Every net of both levels meets a transition of 150 ps at SS in both modes, set
 by ``set_max_transition`` in each mode's constraints and held by the sign-off.
-The clock trees aim at 60 ps. The derivation is in ``doc/plan.rst``. If your
+The clock trees' leaves aim at 60 ps, and the routed repair sizes the
+trunk's drivers to keep the long trunk hops under the limit (148.7 ps at worst,
+on an ``axi_clk`` trunk net). The derivation is in ``doc/plan.rst``. If your
 flow holds blocks to a tighter limit, time the block's views against it, since
 the views were written with 150 ps.
 
@@ -480,7 +485,7 @@ worst moment. It is an estimate, not a sign-off check, and it is pessimistic
 for most nets, but not for the bits of one bus that leave their registers on
 one edge and run side by side, which can switch together in the window of
 each other's paths. The figures below are those of the layouts of
-``23ebed5`` (``runs/crosstalk_bound.rst``).
+``06d02d7`` (``runs/crosstalk_bound.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -494,17 +499,18 @@ each other's paths. The figures below are those of the layouts of
      - 2
      - +0.6 (+6.0)
    * - ``urt_quad``
-     - -82.2 (+33.8)
-     - 136
-     - +1.4 (+4.9)
+     - -90.3 (+33.8)
+     - 346
+     - -0.0 at 1 endpoint (+5.2)
    * - flat quad
-     - -82.2 (+19.4)
-     - 148
-     - +0.6 (+4.9)
+     - -127.1 (+12.3)
+     - 470
+     - -0.0 at 1 endpoint
 
-Hold holds under the bound, because the routed repair keeps 10 ps more hold at
-every SRAM input, where the bound took up to 25 ps. Setup does not, in these
-classes, each a bus whose bits switch on one edge:
+Hold holds under the bound to within 0.1 ps, because the routed repair keeps
+10 ps more hold at every SRAM input, where the bound took up to 25 ps. Setup
+does not, in these classes, each a bus whose bits leave their registers on
+one edge and run side by side:
 
 .. list-table::
    :header-rows: 1
@@ -513,34 +519,31 @@ classes, each a bus whose bits switch on one edge:
      - Where
      - Worst under the bound (ps)
      - Cost of the bound on the path (ps)
-   * - Spine stages of ``u_port3`` (``g_spine[3]``: skid and valid bits,
-       ``ack``, ``record``)
-     - the hops along the spine channel under the notch
-     - -82.2
-     - 150 to 210
-   * - Sketch SRAM write data and address (``wd_in``, ``addr_in`` of
-       ``u_flow_sketch``, rows 0 and 3 most)
-     - the west leg, between the row's write registers and its four SRAMs
-     - -70.4
-     - 115 to 155
-   * - Sketch and bridge read data (``u_flow_sketch.reg_rdata``,
-       ``u_reg_bridge.result_data``)
-     - the west leg
-     - -58.2
-     - 130 to 145
-   * - Register requests into the partitions (``u_port2``, ``u_port3``:
-       ``u_port_regs.request_addr``, ``request_wdata``)
-     - the spine and the partition's north edge
-     - -48.5
-     - 130
-   * - Fragment buffer write data and address inside each partition
-     - the partition's west edge
-     - -3.7
-     - 105 to 130
+   * - Frame stream outputs (``fs_data``, ``fs_port_id``)
+     - from the merge to the west pins, beside the core tree's trunk
+     - -127.1
+     - 98 to 139
+   * - Sketch SRAM write data (``wd_in`` of ``u_flow_sketch``)
+     - the west leg, into the SRAMs' pin channels
+     - -90.3
+     - 163 to 170
+   * - Register requests into ``u_port2`` and ``u_port3``
+       (``u_port_regs.request_wdata``, ``request_addr``, ``request_tag``)
+     - the spine hops and the partitions' north edge
+     - -85.1
+     - 156 to 181
 
-The bound's cost on these paths is 110 to 210 ps, three to six times their
-setup slack, so no repair margin covers it. Spacing or shielding these buses
-by a non-default rule is the fix that the layout would need if your analysis
+Over the 20 worst flat paths the cost falls mostly on the paths' own data
+nets: on the frame stream outputs 94 to 131 ps on data nets and about 72 ps
+on the launch clock, of which the capture clock gives about 64 ps back; on
+the write data 85 to 90 ps on logic nets and 62 to 65 ps on the write data
+nets; on the register requests 135 to 161 ps on spine nets. The nets that
+couple most to these paths are the core tree's trunk and leaves (up to
+17.4 fF on ``clknet_3_0_0_core_clk``). Whether each aggressor can switch in
+its victim's window was not traced. The cost on these paths is 1.7 to 10
+times their setup slack, so no repair margin covers it. Spacing or shielding the spine's
+request buses, the sketch's write data and the frame stream outputs by a
+non-default rule is the fix that the layout would need if your analysis
 confirms them. It was not applied.
 
 Estimates

@@ -424,8 +424,89 @@ Release 1.2
 Release 1.2 holds every net to 150 ps, times the routed repair and the final
 reports on OpenROAD's extraction (the sign-off's engine), so ``final.spef``
 now carries that engine's couplings, and keeps 10 ps more hold at the SRAM
-inputs in the routed repair. The figures below come from ``make crosstalk``
-on the layouts of ``23ebed5``, which ``make signoff`` rebuilds unchanged.
+inputs in the routed repair. The figures below come from the ``crosstalk
+bound`` step of ``make signoff`` at ``f42e608`` (layouts of ``9ac986a``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Mode
+     - Setup at SS x2 (ps)
+     - Failing
+     - At factor 1 (ps)
+     - Hold at FF x0 (ps)
+     - At factor 1 (ps)
+   * - ``urt_port``
+     - func
+     - +2.7
+     - 0
+     - +33.8
+     - +0.3
+     - +6.1
+   * - ``urt_port``
+     - shift
+     - +414.0
+     - 0
+     - +422.8
+     - +0.3
+     - +6.1
+   * - ``urt_quad``
+     - func
+     - -74.8
+     - 17
+     - +35.4
+     - +0.9
+     - +5.0
+   * - ``urt_quad``
+     - shift
+     - +1,245.1
+     - 0
+     - +1,523.5
+     - +0.9
+     - +5.0
+   * - flat
+     - func
+     - -79.9
+     - 78
+     - +33.8
+     - +0.9
+     - -3.5
+   * - flat
+     - shift
+     - +414.0
+     - 0
+     - +422.8
+     - +0.9
+     - -3.5
+
+Against the same engine's reading of 1.1 (the sign-off's SPEF of ``887ea57``,
+above), the flat quad's setup under the bound rose from -126.0 to -79.9 ps
+and its failing endpoints fell from 363 to 78. Hold under the bound rose from
+-0.5 to +0.9 ps flat. Before the SRAM margin, a build of ``2888433`` read hold
+at -5.7 ps at the top and flat under the bound, all of it at the sketch SRAMs'
+``wd_in`` and ``addr_in`` and the histogram banks' pins.
+
+The flat sessions read hold at factor 1 as -3.5 ps at one endpoint, where
+``make check-flat`` on the same layouts reads +0.3 ps. The difference between
+the two sessions was not traced; the check is the one that counts, and the
+bound's session is an estimate.
+
+Over the 20 worst flat paths the bound costs spine nets 954 ps, other nets
+1,320 ps and clock nets 1,022 ps, of which the capture clocks give 903 ps back.
+The failing paths run into ``u_port3``'s register requests and core reset
+release and out on the frame stream. Each is a bus or a release whose bits
+leave their registers on one edge, so their aggressors can switch inside the
+window. The classes and what they would need are listed in
+``doc/integration.rst``. No spacing rule was applied.
+
+
+On the release layouts
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ``crosstalk bound`` step of ``make signoff`` at ``06d02d7``, the release
+run, gave these figures. The release's placement is that of ``fd4d481``,
+whose repairs see ``scan_mode`` switch only on the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -453,43 +534,42 @@ on the layouts of ``23ebed5``, which ``make signoff`` rebuilds unchanged.
      - +6.0
    * - ``urt_quad``
      - func
-     - -82.2
-     - 136
+     - -90.3
+     - 346
      - +33.8
-     - +1.4
-     - +4.9
+     - -0.0 (1 endpoint)
+     - +5.2
    * - ``urt_quad``
      - shift
-     - +1,115.2
+     - +1,171.7
      - 0
-     - +1,457.5
-     - +1.4
-     - +4.9
+     - +1,462.6
+     - -0.0 (1 endpoint)
+     - +5.2
    * - flat
      - func
-     - -82.2
-     - 148
-     - +19.4
-     - +0.6
-     - +4.9
+     - -127.1
+     - 470
+     - +12.3
+     - -0.0 (1 endpoint)
+     - -0.5 (1 endpoint)
    * - flat
      - shift
      - +418.7
      - 0
      - +425.7
-     - +0.6
-     - +4.9
+     - -0.0 (1 endpoint)
+     - -0.5 (1 endpoint)
 
-Against the same engine's reading of 1.1 (the sign-off's SPEF of ``887ea57``,
-above), the flat quad's setup under the bound rose from -126.0 to -82.2 ps
-and its failing endpoints fell from 363 to 148. Hold under the bound rose from
--0.5 to +0.6 ps flat. Before the SRAM margin, a build of ``2888433`` read hold
-at -5.7 ps at the top and flat, all of it at the sketch SRAMs' ``wd_in`` and
-``addr_in`` and the histogram banks' pins.
-
-Over the 20 worst flat paths the bound costs 2,953 ps: other nets 1,525,
-spine 554, sketch SRAM write data and address 529, clock 230 and the
-partitions' register read data 115. Every failing class is a bus whose bits
-leave their registers on one edge, so their aggressors can switch inside the
-window. The classes and what they would need are listed in
-``doc/integration.rst``. No spacing rule was applied.
+Against the layouts of ``9ac986a`` the bound is worse: the flat quad's setup
+fell from -79.9 to -127.1 ps and its failing endpoints rose from 78 to 470,
+the top's from 17 to 346, and the partition's setup from +2.7 to -3.7 ps at 2
+endpoints. The worst flat paths are the frame stream outputs (-127.1 ps, cost
+98 to 139 ps), the sketch SRAMs' write data (-90.3 ps, cost 163 to 170 ps)
+and the register requests into ``u_port2`` and ``u_port3`` (-85.1 ps, cost
+156 to 181 ps). The sketch's write data now lie among the 20 worst, and the core reset
+release into ``u_port3``, which ``9ac986a`` had there, no longer does. Why the new placement couples these
+buses more was not traced. The flat session's own figures at factor 1 (setup
++12.3 ps, hold -0.5 ps) differ from ``make check-flat`` on the same layouts
+(+19.4 and +1.9 ps); as before, that difference was not traced, and the check
+is the one that counts. No spacing rule was applied.

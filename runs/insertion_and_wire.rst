@@ -345,3 +345,18 @@ after it reran. A second ``make`` in the clone of ``a5c756d`` began to rebuild
 the partition, because ``flow/open.tcl`` differs between the two commits, and
 was stopped. The 1.0 layout above comes from the first run, which ran no stage
 of the partition.
+
+Release 1.2
+-----------
+
+``flow/cts.tcl`` reads the router settings after the tree since ``8e1e497``.
+Under the transition limit that alone did not hold the trunk: on the layouts
+of ``1a6c848`` the builder chose BUFx4 repeaters about 110 um apart on the way
+to the partitions, and flat timing on the sign-off's extraction read 325.9 to
+351.7 ps from the top's pin to the four partition pins, over the 350 ps share
+at ``u_port3``. The top now builds its tree without BUFx4 (``2888433``). On a
+build of that commit the pins read 287.0 to 296.1 ps, the total insertion
+542.7 ps and the quad skew 54.9 ps (``make check-clocks``). Release 1.2's own
+figures are in ``runs/release_1.2.rst``. These figures come from the
+sign-off's extraction, which reads the trunks 8 to 14% higher than the
+router's extraction that gave 1.1's 311 to 318 ps.

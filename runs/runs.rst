@@ -297,7 +297,101 @@ adjusted capacity (all with free tracks left).
      - not recorded
      - 811.94 x 369.09
      - not recorded
+   * - `transition limit <transition_limit.rst>`_, trial 1, the limit alone
+     - ``urt_quad``
+     - final, flow timing
+     - 35,566
+     - +37.7 (``core_clk``, flow)
+     - 0
+     - +16.1 (flow)
+     - not recorded
+     - 0
+     - 811.94 x 369.09
+     - not recorded
+   * - `transition limit <transition_limit.rst>`_, trial 2, the placer's early
+       repairs off
+     - ``urt_quad``
+     - final, flow timing
+     - 35,566
+     - +19.1 (``core_clk``, flow)
+     - 0
+     - +16.1 (flow)
+     - not recorded
+     - 0
+     - 811.94 x 369.09
+     - not recorded
+   * - `transition limit <transition_limit.rst>`_, trial 3, output buffers at
+       their pins, the repair on the sign-off's extraction
+     - ``urt_quad``
+     - final, flow timing
+     - 35,566
+     - +35.4 (``core_clk``, flow)
+     - 0
+     - +5.3 (flow)
+     - not recorded
+     - 0
+     - 811.94 x 369.09
+     - not recorded
+   * - `transition limit <transition_limit.rst>`_, trial 4, density 0.70
+     - ``urt_quad``
+     - final, flow timing
+     - 35,566
+     - +22.4 (``core_clk``, flow)
+     - 0
+     - +5.2 (flow)
+     - not recorded
+     - 0
+     - 811.94 x 369.09
+     - not recorded
+   * - `release 1.2 <release_1.2.rst>`_, layouts of ``9ac986a``
+     - ``urt_port``
+     - GDS, SIGNOFF PASS
+     - 53,778
+     - +35.7 (``core_clk``, sign-off)
+     - 0
+     - +6.0 (FF, sign-off)
+     - not recorded
+     - 0
+     - 194.40 x 213.84
+     - 63.8%
+   * - `release 1.2 <release_1.2.rst>`_, layouts of ``9ac986a``
+     - ``urt_quad``
+     - GDS, SIGNOFF FAIL (static drop)
+     - 35,566
+     - +40.3 (``core_clk``, sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - not recorded
+     - 0
+     - 811.94 x 369.09
+     - not recorded
+   * - `release 1.2 <release_1.2.rst>`_, layouts of ``06d02d7``
+     - ``urt_port``
+     - GDS, SIGNOFF PASS
+     - 53,778
+     - +19.9 (``core_clk``, sign-off)
+     - 0
+     - +6.0 (FF, sign-off)
+     - not recorded
+     - 0
+     - 194.40 x 213.84
+     - 64.0%
+   * - `release 1.2 <release_1.2.rst>`_, layouts of ``06d02d7``
+     - ``urt_quad``
+     - GDS, SIGNOFF PASS
+     - 35,566
+     - +34.0 (``core_clk``, sign-off)
+     - 0
+     - +5.2 (FF, sign-off)
+     - not recorded
+     - 0
+     - 811.94 x 369.09
+     - 66.7%
 
 Runs that read the routed layouts without a stage of the flow have records of
-their own: `hand-off views and reports <views.rst>`_ (layouts of ``32312e5``), `cell accounting <cell_accounting.rst>`_ and
-`release 1.0 <release_1.0.rst>`_ (the release bars on the layouts of ``a5c756d``).
+their own: `hand-off views and reports <views.rst>`_ (layouts of ``32312e5``), `cell accounting <cell_accounting.rst>`_,
+`release 1.0 <release_1.0.rst>`_ (the release bars on the layouts of ``a5c756d``),
+`parasitics <parasitics.rst>`_, `release 1.1 <release_1.1.rst>`_,
+`insertion and wire <insertion_and_wire.rst>`_,
+`crosstalk bound <crosstalk_bound.rst>`_ and
+`transition limit <transition_limit.rst>`_.
