@@ -237,4 +237,5 @@ What was not run
   both), and 39.9 s in the partition's release run (CI beside it). The
   README's aim of 40 s is missed in the top's run.
 - CI at ``935b60c`` passed 14 of 14 steps in 41 minutes with the release runs
-  beside it, and was not timed alone.
+  beside it. Alone, at ``0b29eaa``, it passed in 31 minutes, a minute over
+  its 30 minute aim.
