@@ -235,7 +235,9 @@ as a header. In sync, each header gives the position of the next one. A
 rejected header loses delineation: the words that follow are discarded until
 the next start-of-allocation word, and ``LOD`` counts the loss. A
 start-of-allocation word that arrives while payload is expected ends the
-fragment in progress as truncated, and is taken as a header.
+fragment in progress as truncated, and is taken as a header. An rx reset or a
+core reset leaves the delineator out of sync until the next start-of-allocation
+word, and ``LOD`` does not count it.
 
 A header whose Port-ID is 0xFFFF is an idle frame. A header with PLI 0 carries
 nothing. Both are removed with their payload and counted in ``IDLE``.
@@ -583,9 +585,15 @@ Resets
 ------
 
 Each reset is active low, asserted asynchronously and released synchronously
-inside the design. No port accepts a transfer while the logic behind it is in
-reset: the lanes are ignored, ``fs_valid`` is low, and the AXI ready signals
-are low.
+inside the design. The logic of a clock domain enters reset at the second
+edge of its clock after the pin falls. No port accepts a transfer while the
+logic behind it is in reset: the lanes are ignored, ``fs_valid`` is low, and
+the AXI ready signals are low. The AXI ready signals are low from the second
+``axi_clk`` edge after ``axi_rst_n`` or ``core_rst_n`` falls, and ``fs_valid``
+from the third ``core_clk`` edge after ``core_rst_n`` falls. A port's lanes
+are ignored while its ``rx_rst_nP`` is asserted, even when ``rx_clkP`` does not
+run, because the read half of its lane FIFO also takes the rx reset through a
+``core_clk`` synchronizer of its own.
 
 .. list-table::
    :header-rows: 1
