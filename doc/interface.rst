@@ -351,8 +351,10 @@ Telemetry
 ---------
 
 The delay of a frame is the time from its first fragment's header to its last
-fragment's header, both taken as the header reaches the context file. A whole
-frame has delay 0. The histogram bin is 0 for a delay under 1,024 cycles, and
+fragment's header, both taken as the header reaches the context file. A header
+reaches the context file 18.3 to 21.3 ``core_clk`` cycles after the rising
+``rx_clk`` edge that carries its first half, at the 19th to 22nd ``core_clk``
+edge after it. A whole frame has delay 0. The histogram bin is 0 for a delay under 1,024 cycles, and
 min(15, floor(log2(delay)) - 9) otherwise. Each completed frame (counted in
 ``FRAMES_DONE``) adds one to its GEM index's counter for its bin and raises its
 T-CONT's maximum delay to the frame's delay if that is larger.
@@ -407,9 +409,16 @@ An epoch ends when ``SK_EPOCH_LEN`` cycles have passed since the last swap
 (when not zero), or when software writes ``SK_CONTROL.END_EPOCH``. At the end
 of an epoch the copies swap if the frozen copy has been released and cleared.
 Otherwise the swap waits until it has, and ``SK_STATUS.OVERRUN`` is set.
-Updates in flight finish in the copy that they read. Software reads the frozen
-copy, then writes ``SK_CONTROL.RELEASE``; the hardware then clears that copy
-in 256 cycles and marks it ready. After a core reset, register accesses to the
+Updates in flight finish in the copy that they read. A frame's update takes
+the copy that is active at the 25th to 28th ``core_clk`` edge after the rising
+``rx_clk`` edge that carries the first half of the frame's last word, one edge
+later for port 2 and two for port 3, when its queue is empty and the scheduler
+does not hold it. A queued record waits behind those ahead of it. Software
+reads the frozen copy, then writes ``SK_CONTROL.RELEASE``; the hardware then
+clears that copy in 256 cycles and marks it ready. ``RELEASE`` has no effect
+while the frozen copy is already released, clearing or ready. A read of the
+frozen copy between ``RELEASE`` and ``READY`` waits until the clear ends and
+returns 0. After a core reset, register accesses to the
 sketch wait until both copies are cleared, so the first read of ``SK_STATUS``
 shows copy A active and copy B ready.
 
