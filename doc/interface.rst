@@ -440,11 +440,13 @@ addresses and bits 1:0 are ignored.
    * - 0x40000 + 0x10000 P
      - Port P's register space, offsets below
 
-Any other address, a write to the sketch window, a write whose ``s_axi_wstrb``
+Any other address, offsets 0x018 and 0x01C of the top included, a write to
+the sketch window, a write whose ``s_axi_wstrb``
 is not all ones, and a transfer cut off by a core reset are answered with
 SLVERR and change nothing. Writes to read-only registers are ignored and
-answered OKAY. One read and one write may be outstanding, and each is answered
-in order of acceptance within its channel.
+answered OKAY. The slave takes one read and one write at a time: a channel's
+ready stays low from the acceptance of a transfer until its response has been
+taken.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -495,12 +497,13 @@ Top registers
      - ``MERGE_FRAMES``
      - counter
      - 0
-     - Frames of port P sent on the frame stream
+     - Frames of port P whose last beat has moved on the frame stream
 
 A counter reads its value, and a write of any value clears it. A clear in the
 same cycle as an increment wins, so that increment is lost. RELEASE also clears
-INCOMPLETE. An epoch ends within two cycles after ``SK_EPOCH_LEN`` cycles, and
-an END_EPOCH written in the cycle of a swap is taken by that swap.
+INCOMPLETE. A write that sets both bits releases the copy frozen before it,
+then ends the epoch. An epoch ends within two cycles after ``SK_EPOCH_LEN``
+cycles, and an END_EPOCH written in the cycle of a swap is taken by that swap.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -564,7 +567,7 @@ Port registers
    * - 0x064
      - ``FRAMES_OUT``
      - counter
-     - Frames sent
+     - Frames whose last beat has left the partition for the frame stream
    * - 0x068 to 0x080
      - ``DROP_CONTEXT``, ``DROP_PAGE``, ``DROP_CAP``, ``DROP_TRUNC``,
        ``DROP_AGED``, ``DROP_DISCARD``, ``DROP_QUEUE``
