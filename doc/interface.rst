@@ -341,9 +341,12 @@ A frame leaves as ceil(N / 16) beats of 16 bytes for N bytes, with ``fs_sop``
 on the first beat and ``fs_eop`` on the last. The bytes after the last valid
 byte of the last beat are zero. ``fs_port``, ``fs_port_id`` and ``fs_tcont``
 hold their values on every beat of the frame. A beat moves when ``fs_valid``
-and ``fs_ready`` are both high. The frames of the four ports are merged
-round-robin by frame and never interleave. The order of frames from one port
-is kept. The order between ports is free. ``fs_valid`` never depends
+and ``fs_ready`` are both high. The frames of the four ports never
+interleave, and the order of frames from one port is kept. Whenever a frame
+has ended on the stream, the port with the most frames waiting is served next
+(frames complete in their partition whose last beat has not yet moved on the
+stream). Ports with equal counts are served in turn, from the port after the
+last one served. ``fs_valid`` never depends
 combinationally on ``fs_ready``, and once raised it stays high with the beat
 unchanged until the beat moves.
 
