@@ -321,9 +321,13 @@ Aging
 When ``AGE_LIMIT`` is not zero, a context older than ``AGE_LIMIT`` cycles,
 counted from its first fragment's header, is released and its frame dropped.
 Aging is checked in every word slot, whether or not it carries a word, one
-context per slot in turn. Each context is therefore checked once in every
-``CONTEXTS`` (56) slots, 168 cycles, and a header that ends a fragment can
-delay a check by one slot. A context is released at the first check after it
+context per slot in turn, so each context is checked once in every
+``CONTEXTS`` (56) slots, 168 cycles. A write that turns aging on can put the
+next check one slot late, and a header that truncates a fragment can hold a
+check back by one more. A context past the limit therefore sees a check within
+``CONTEXTS`` + 2 slots (58 slots, 174 cycles), counted from the latest of the
+moment it passes the limit, its last check and the write that turns aging on.
+A context is released at the first check after it
 passes the limit at which no fragment of it is in progress, and never before
 it passes the limit. A fragment that arrives for the context first keeps it
 open until that fragment ends; if the release comes first, the fragment is
