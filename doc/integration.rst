@@ -161,11 +161,13 @@ A typical start-up runs as follows.
 
 If a PHY clock stops, or was not running through ``core_rst_n``, assert that
 port's ``rx_rst_nP`` for its minimum length once the clock runs again. The
-other ports are not affected. Words that arrive on the lanes while a port's rx
-reset or the core reset is asserted, or within 16 ``rx_clkP`` cycles after
-both end, may be lost. While ``axi_rst_n`` or ``core_rst_n`` is asserted the
-AXI ready signals stay low, and a transfer cut off by a core reset is answered
-with SLVERR.
+other ports are not affected. While ``rx_rst_nP`` is asserted the port ignores
+its lanes, whether or not its clock runs. Words that arrive on the lanes while
+a port's rx reset or the core reset is asserted, or within 16 ``rx_clkP``
+cycles after both end, may be lost. The AXI ready signals go low shortly
+after ``axi_rst_n`` or ``core_rst_n`` falls, at the ``axi_clk`` edge that the
+interface specification gives under Resets, and stay low while either is
+asserted. A transfer cut off by a core reset is answered with SLVERR.
 
 Port budgets
 ------------
