@@ -202,7 +202,9 @@ outside must be balanced to that arrival.
    * - ``core_rst_n``, ``axi_rst_n``, ``rx_rst_nP``
      - asynchronous
      - the release reaches the synchronizers within 709 ps, no hold check
-     - 1.0 ns, against the clock of the logic that each clears
+     - 1.0 ns, against the clock of the logic that each clears. The budget
+       reaches no register, because ``scan_mode`` holds the synchronizers'
+       asynchronous clear off
    * - ``scan_in_*``, ``scan_out_*``
      - the chain's clock
      - hold only, with no budget outside (setup is timed in ``shift``)
@@ -330,7 +332,10 @@ Scan
      - shift enable, also the test enable of every clock gate
    * - ``scan_mode``
      - 1
-     - test mode, which takes every reset straight from its pin
+     - test mode, which holds the reset synchronizers' asynchronous clear
+       off, so that the reset pins reach no register. Each domain's reset then
+       comes from the retiming flops of its synchronizer, which are on that
+       domain's chain
    * - ``scan_in_core``, ``scan_out_core``
      - 18
      - ``core_clk`` chains, bits 4P+3 to 4P for port P and bits 17:16 for the
