@@ -88,9 +88,11 @@ lengths count the cycles of the structures below, so if you add a stage to any
 of them you must lengthen the reset that clears it.
 
 **Synchronizers.** Each reset is synchronized where it is used, with one
-``urt_reset_sync`` per level and clock domain. Its first two flops have an
-asynchronous reset. They assert at once and release on the second clock edge.
-Their output then passes through two ordinary flops. The logic therefore sees
+``urt_reset_sync`` per level and clock domain, and each partition also
+synchronizes ``rx_rst_n`` to ``core_clk`` for its lane FIFO (see Lane FIFO).
+Each synchronizer's first two flops have an asynchronous reset. They assert at
+once and release on the second clock edge. Their output then passes through
+two ordinary flops. The logic therefore sees
 both the assertion and the release on a clock edge, two cycles after the
 asynchronous pair, and no flop of the running logic takes a reset edge at an
 arbitrary time. Every other flop that needs a reset has a synchronous one,
@@ -105,7 +107,11 @@ on a ``core_clk`` edge, and synchronize it again. The release then crosses the
 reset two cycles after the top.
 
 **Lane FIFO.** Both halves of ``rx_fifo`` are reset when either ``rx_rst_n`` or
-``core_rst_n`` is asserted. Either reset first stops the read half. The write
+``core_rst_n`` is asserted. Either reset first stops the read half. The read
+half takes the rx reset both from the ``rx_clk`` domain's synchronizer and from
+a ``core_clk`` synchronizer on the ``rx_rst_n`` pin, so that it stops and the
+lanes are ignored while ``rx_rst_n`` is asserted, even when ``rx_clk`` does
+not run. The write
 half sees the stop through a synchronizer, clears its pointer and reports that
 it is idle. The read half then restarts from zero, and the write half starts
 writing only after it has seen that restart, which releases it after the read
