@@ -98,7 +98,8 @@ asynchronous pair, and no flop of the running logic takes a reset edge at an
 arbitrary time. Every other flop that needs a reset has a synchronous one,
 because no ASAP7 scan flop has an asynchronous reset. The asynchronous pair in
 each synchronizer is the only asynchronously reset logic, and in ``scan_mode``
-the reset is taken straight from the pin so that the tester controls it.
+the asynchronous clear is held off, so the pins reach no register and the
+tester sets each reset through the retiming flops on the chains.
 
 The partitions do not take ``core_rst_n`` from the quad's pin. They take the
 output of the top's asynchronous pair, which asserts with the pin and releases
