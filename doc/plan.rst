@@ -189,7 +189,8 @@ the frame's delay to ``gem_histogram`` and its fragment and delay to
 
 In the top, ``spine_regs`` carries each partition's ``po_*``, ``sk_*`` and
 ``rb_*`` along the spine to the west leg. ``frame_merge`` merges the four frame
-streams onto ``fs_*``, and ``flow_sketch`` applies the four record streams to
+streams onto ``fs_*`` in the order that the interface specification gives
+under Frame stream, and ``flow_sketch`` applies the four record streams to
 the active sketch copy. Register accesses enter at ``s_axi_*``, cross from
 ``axi_clk`` to ``core_clk`` in ``reg_bridge``, and reach the partitions over
 ``rb_*``. Signals between the levels are registered on both sides of the
@@ -362,8 +363,8 @@ Top units
      - 3,000
    * - ``frame_merge``
      - ``core_clk``
-     - round-robin by frame over four inputs, port number added, output slice
-       at the west pins
+     - merge of four inputs by frame, the port with the most frames waiting
+       first, port number added, output slice at the west pins
      - 2,500
    * - ``flow_sketch``
      - ``core_clk``
