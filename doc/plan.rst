@@ -693,12 +693,10 @@ the clock buffer's output wire across the row. The margin and spread of each
 port and edge at SS and FF are recorded in runs/.
 
 **Constraints.** The rx input delays are -max 0.906 and -min 0.380 ns on both
-edges, against the ``rx_clk`` pin. The setup check that binds is the
-opposite-edge pair and the hold check that binds is the same-edge pair. The
-constraints therefore cut setup only from rise to rise and from fall to fall
-(``set_false_path -setup``) and hold only from rise to fall and from fall to
-rise (``set_false_path -hold``), from the rx ports alone, each with its reason.
-The capture-margin table takes hold from the same-edge check. All paths from
+edges, against the ``rx_clk`` pin. No edge pair of the lanes is cut. The
+opposite-edge setup and same-edge hold checks bind, and the other two pairs
+are looser by half a period. The capture-margin table takes hold from the
+same-edge check. All paths from
 ``rx_clk`` to ``core_clk`` and back (the Gray pointers, the FIFO storage read
 and the reset synchronizers' inputs) are bounded by ``set_max_delay`` of 0.709
 ns with clock latency ignored, and their hold checks are cut. The reset pins
