@@ -669,8 +669,9 @@ clock on its own, so after the tree ``axi_clk`` is led through a copy of each
 trunk buffer on the core tree's path to the bridge, of the same cell and beside
 it, and its own tree takes the place of the last levels. Its delay then
 follows the core tree at every corner, and delay buffers make up only the
-rest at SS (``flow/clock_balance.tcl``). The AXI registers now see their edge
-within 20 ps of the bridge's core registers at SS and FF.
+rest at SS (``flow/clock_balance.tcl``). The AXI registers see their edge
+within the 30 ps budget of the bridge's core registers at every corner, and
+the README gives the figures.
 
 **rx_clk.** ``rx_clk`` reaches its 66 capture flops through one dedicated
 buffer level, and the FIFO's write side hangs on a second branch. The capture
