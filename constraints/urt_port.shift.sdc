@@ -51,8 +51,11 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] 
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # Tester timing
-# Inputs and outputs take a quarter of the shift period on each side. With
-# scan_mode high the resets drive the registers directly from their pins.
+# Inputs and outputs take a quarter of the shift period on each side. The
+# reset pins keep theirs so that every input has a delay, but it times no
+# path. With scan_mode high the synchronizers' asynchronous clear is held off,
+# so the pins reach no register and each reset comes from retiming flops on a
+# chain.
 set tester [expr {0.25 * $shift_period}]
 set rx_inputs [get_ports rx_rst_n]
 set rx_outputs [get_ports scan_out_rx]

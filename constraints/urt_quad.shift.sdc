@@ -46,8 +46,10 @@ set_max_transition 150 [current_design]
 
 # Tester timing
 # Inputs and outputs take a quarter of the shift period on each side, against
-# the clock of their chain. With scan_mode high the resets drive the registers
-# directly from their pins.
+# the clock of their chain. The reset pins keep theirs so that every input has
+# a delay, but it times no path. With scan_mode high the synchronizers'
+# asynchronous clear is held off, so the pins reach no register and each reset
+# comes from retiming flops on a chain.
 proc tester_timing {clock budget inputs outputs} {
   set outside [at_mean_arrival $clock]
   set_input_delay {*}$outside -max $budget $inputs
