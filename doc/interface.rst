@@ -361,8 +361,8 @@ The delay of a frame is the time from its first fragment's header to its last
 fragment's header, both taken as the header reaches the context file. A header
 reaches the context file 18.3 to 21.3 ``core_clk`` cycles after the rising
 ``rx_clk`` edge that carries its first half, at the 19th to 22nd ``core_clk``
-edge after it. A whole frame has delay 0. The histogram bin is 0 for a delay under 1,024 cycles, and
-min(15, floor(log2(delay)) - 9) otherwise. Each completed frame (counted in
+edge after it. A whole frame has delay 0. The histogram bin is 0 for a delay
+under 1,024 cycles, and min(15, floor(log2(delay)) - 9) otherwise. Each completed frame (counted in
 ``FRAMES_DONE``) adds one to its GEM index's counter for its bin and raises its
 T-CONT's maximum delay to the frame's delay if that is larger.
 
