@@ -1564,6 +1564,7 @@ module urt_quad_tb;
     urt_fragment pieces[$];
     urt_fragment piece;
     real start_ns;
+    real short_stall_ns;
     logic [31:0] data;
     reset_all();
 
@@ -1666,8 +1667,10 @@ module urt_quad_tb;
     end
 
     // Minimum frames behind three jumbo frames, with the stream stalled
+    // The second stall lasts for 14 two-word frames more than the output queue holds.
     note("minimum frames behind jumbo frames with fs_ready stalls");
     start_ns = $realtime;
+    short_stall_ns = (QUEUE_FRAMES + 14) * 2 * rx_period[0];
     fork
       begin
         for (int p = 1; p < 4; p++) begin
@@ -1685,7 +1688,7 @@ module urt_quad_tb;
           queue_burst(0, pieces);
           wait (lane_queue[0].size() < 40);
         end
-        while ($realtime < start_ns + 1800) begin
+        while ($realtime < start_ns + 1400 + short_stall_ns) begin
           pieces.delete();
           for (int k = 0; k < 8; k++) begin
             pieces.push_back(fragment(port_id_of(0, 16 + k), 1, $urandom_range(1, 8)));
@@ -1695,14 +1698,14 @@ module urt_quad_tb;
         end
       end
       begin
-        // Stall for the 0.8 us that the reserve covers, then past the queue of 64 short frames
+        // Stall for the 0.8 us that the reserve covers, then past the queue of short frames
         wait_until(start_ns + 150);
         ready_hold = 1;
         wait_until(start_ns + 1000);
         ready_hold = 0;
         wait_until(start_ns + 1350);
         ready_hold = 1;
-        wait_until(start_ns + 1750);
+        wait_until(start_ns + 1350 + short_stall_ns);
         ready_hold = 0;
       end
     join
@@ -1715,7 +1718,7 @@ module urt_quad_tb;
     end
     reg_read(counter_address(0, C_DROP_QUEUE), data);
     if (data == 0) begin
-      fail("port 0 dropped no short frame while the stream was stalled past its queue of 64");
+      fail($sformatf("port 0 dropped no short frame while the stream was stalled past its queue of %0d", QUEUE_FRAMES));
     end
     note($sformatf("port 0 dropped %0d frames at the queue", data));
   endtask

@@ -31,7 +31,8 @@ package urt_ref_pkg;
   localparam int PAGES = 256;
   localparam int PAGE_BYTES = 64;
   localparam int OPEN_PAGE_CAP = 192;
-  localparam int QUEUE_FRAMES = 64;
+  // Descriptors of the output queue, shared by complete frames and frames that hold pages
+  localparam int QUEUE_FRAMES = 192;
   localparam int SK_ROWS = 4;
   localparam int SK_COUNTERS = 2048;
   localparam logic [15:0] IDLE_PORT_ID = 16'hFFFF;
