@@ -305,6 +305,7 @@ module urt_quad_tb;
   urt_frame sink_frame;
   urt_frame got_frames[4][$];
   longint sink_frames[4];
+  int sent_gem[4][256];
   longint sink_beats;
   int core_reset_cycles;
 
@@ -364,6 +365,7 @@ module urt_quad_tb;
     if (fs_eop) begin
       sink_in_frame = 0;
       sink_frames[sink_frame.port]++;
+      sent_gem[sink_frame.port][sink_frame.gem_index]++;
       model.merge_frames[sink_frame.port]++;
       model.sketch.record(model.sketch.active, sink_frame.port, sink_frame.port_id, sink_frame.bytes);
       got_frames[sink_frame.port].push_back(sink_frame);
@@ -783,6 +785,11 @@ module urt_quad_tb;
       rx_rst_n[p] = 0;
     end
     mark_core_reset();
+
+    // The core reset clears the GEM tables, so a test that follows another plans them anew
+    foreach (plan_valid[p, g]) begin
+      plan_valid[p][g] = 0;
+    end
     axi_ticks(260);
     wait_until($realtime + 0.2);
     core_rst_n = 1;
@@ -3367,12 +3374,136 @@ module urt_quad_tb;
     check_ports();
   endtask
 
+  // Faults of issue 23
+
+  // Frames of the given GEMs of a port sent since the last clear
+  task automatic clear_sent();
+    foreach (sent_gem[p, g]) begin
+      sent_gem[p][g] = 0;
+    end
+  endtask
+
+  task automatic expect_sent(int port, int first, int count, int frames, string what);
+    int total;
+    total = 0;
+    for (int g = first; g < first + count; g++) begin
+      total += sent_gem[port][g];
+    end
+    if (total != frames) begin
+      fail($sformatf("%s: port %0d sent %0d of its %0d frames", what, port, total, frames));
+    end
+  endtask
+
+  // Drop counters of each port as last read, which a test expects to stay where they are
+  logic [31:0] drops_seen[4][C_COUNT];
+
+  task automatic clear_drops_seen();
+    foreach (drops_seen[p, c]) begin
+      drops_seen[p][c] = 0;
+    end
+  endtask
+
+  task automatic expect_drops_still(int port, string what);
+    logic [31:0] data;
+    for (int c = C_DROP_CONTEXT; c <= C_DROP_QUEUE; c++) begin
+      reg_read(counter_address(port, c), data);
+      if (data !== drops_seen[port][c]) begin
+        fail($sformatf("%s: port %0d %s reads %0d, expected %0d", what, port, counter_name(c), data, drops_seen[port][c]));
+        drops_seen[port][c] = data;
+      end
+    end
+  endtask
+
+  // Section 1: 56 open frames hold 192 pages, and the reserve of 64 pages must take the 31 whole frames of
+  // 65 bytes that arrive at line rate in a stall of fs_ready of 0.8 us (1,126 cycles), the same on each port
+  task automatic run_open_reserve();
+    urt_fragment pieces[$];
+    reset_all();
+    clear_sent();
+    ready_percent = 100;
+    ready_hold = 0;
+    // The GEM entries are written in order of index over the four ports, and the allocations start once
+    // entries 0 to 20 are written: each later entry is then written over 1 us before its fragment arrives
+    note("60 GEM entries, and one allocation of 56 first fragments: 24 of 250 bytes and 32 of 186 bytes");
+    for (int g = 0; g < 60; g++) begin
+      for (int p = 0; p < 4; p++) begin
+        set_gem(p, g, port_id_of(p, g), 6'((16 * p + g) % 64));
+      end
+      if (g == 20) begin
+        for (int p = 0; p < 4; p++) begin
+          pieces.delete();
+          for (int f = 0; f < CONTEXTS; f++) begin
+            pieces.push_back(fragment(port_id_of(p, f), 0, (f < 24) ? 250 : 186));
+          end
+          queue_burst(p, pieces);
+        end
+      end
+    end
+    drain();
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_address(p, PORT_STATUS), {6'b0, 9'd192, 9'd64, 8'd56},
+                  $sformatf("port %0d STATUS with 56 open frames (192 pages held, 64 free)", p));
+    end
+
+    // fs_ready is low in the 1,126 cycles after this edge, and the new allocation starts in the first of them
+    note("fs_ready low for 1,126 cycles while 31 whole frames of 65 bytes arrive");
+    @(posedge core_clk);
+    ready_hold = 1;
+    for (int p = 0; p < 4; p++) begin
+      pieces.delete();
+      for (int k = 0; k < 31; k++) begin
+        pieces.push_back(fragment(port_id_of(p, CONTEXTS + k % 4), 1, 65));
+      end
+      queue_burst(p, pieces);
+    end
+    core_cycles(1126);
+    ready_hold = 0;
+    wait_lanes_empty();
+
+    note("one allocation of 56 last fragments of 5 bytes closes the open frames");
+    for (int p = 0; p < 4; p++) begin
+      pieces.delete();
+      for (int g = 0; g < CONTEXTS; g++) begin
+        pieces.push_back(fragment(port_id_of(p, g), 1, 5));
+      end
+      queue_burst(p, pieces);
+    end
+    drain();
+    clear_drops_seen();
+    for (int p = 0; p < 4; p++) begin
+      expect_drops_still(p, "open_reserve");
+      expect_sent(p, CONTEXTS, 4, 31, "open_reserve, whole frames of the stall");
+      expect_sent(p, 0, CONTEXTS, CONTEXTS, "open_reserve, frames closed after the stall");
+      expect_read(counter_address(p, C_FRAMES_OUT), 31 + CONTEXTS, $sformatf("open_reserve: port %0d FRAMES_OUT", p));
+    end
+    check_ports();
+  endtask
+
   // Main
+
+  // A run names one test or several, separated by commas, which run in turn
+  function automatic void split_tests(string list, ref string names[$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
 
   initial begin : watchdog
     real limit_ns;
+    string list;
+    string names[$];
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "workload";
+    end
+    split_tests(list, names);
     if (!$value$plusargs("timeout_ns=%f", limit_ns)) begin
-      limit_ns = 40000;
+      limit_ns = 40000.0 * names.size();
     end
     #(limit_ns);
     fail($sformatf("watchdog: the run did not finish in %.0f ns", limit_ns));
@@ -3381,13 +3512,18 @@ module urt_quad_tb;
   end
 
   initial begin : main
+    string test_list;
+    string test_names[$];
     $timeformat(-9, 3, " ns", 12);
     errors = 0;
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
+    end
+    split_tests(test_list, test_names);
+    test_name = test_names[0];
+
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 0.709;
-    end
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
     end
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
@@ -3410,25 +3546,30 @@ module urt_quad_tb;
     foreach (plan_valid[p, g]) begin
       plan_valid[p][g] = 0;
     end
+    clear_sent();
     for (int p = 0; p < 4; p++) begin
       trace_lanes[p] = $test$plusargs($sformatf("trace_lane%0d", p));
     end
     model = new(core_period);
     note($sformatf("core_clk %.3f ns, axi_clk %.3f ns", core_period, 2 * core_period));
-    case (test_name)
-      "workload": run_workload();
-      "hec": run_hec();
-      "delineation": run_delineation();
-      "truncation_rate": run_truncation_rate();
-      "pages": run_pages();
-      "aging": run_aging();
-      "telemetry": run_telemetry();
-      "sketch": run_sketch();
-      "registers": run_registers();
-      "reset_lanes": run_reset_lanes();
-      "reset_bus": run_reset_bus();
-      default: fail($sformatf("no run named %s", test_name));
-    endcase
+    foreach (test_names[i]) begin
+      test_name = test_names[i];
+      case (test_name)
+        "workload": run_workload();
+        "hec": run_hec();
+        "delineation": run_delineation();
+        "truncation_rate": run_truncation_rate();
+        "pages": run_pages();
+        "aging": run_aging();
+        "telemetry": run_telemetry();
+        "sketch": run_sketch();
+        "registers": run_registers();
+        "reset_lanes": run_reset_lanes();
+        "reset_bus": run_reset_bus();
+        "open_reserve": run_open_reserve();
+        default: fail($sformatf("no run named %s", test_name));
+      endcase
+    end
     if (errors == 0) begin
       note("done");
       $display("BENCH PASS");
