@@ -3479,6 +3479,124 @@ module urt_quad_tb;
     check_ports();
   endtask
 
+  // Section 2: with fs_ready always high, a port's short frames wait behind other ports' frames of
+  // 16,383 bytes (2,049 lane words, 1,024 beats each), and none may be dropped.
+  //  (a) port 0 sends the long frames, port 1 2,204 frames of 1 to 8 bytes, ports 2 and 3 idle;
+  //  (b) ports 0, 2 and 3 send the long frames, port 1 551 frames of 65 bytes;
+  //  (c) as (b), with port 1 sending 1,100 frames of 1 to 8 bytes.
+  // The parts follow each other on the lanes: port 0's long frames run through all three, and port 1 starts
+  // each part's allocation right behind the last.
+  // A long frame takes all 256 pages of its port, which it frees only as it leaves, about 30 cycles after its
+  // last lane word at best. A second long frame right behind it needs its first page 7 cycles after that
+  // word, and so every second long frame sent back to back is dropped, whatever the merge does. The long
+  // frames of a port therefore leave LONG_GAP idle lane slots between them (41 ns). For the same reason,
+  // long frames that complete together would make all but one wait 1,024 cycles or more and drop their next
+  // frame, in any merge order, so ports 2 and 3 start so that each port's long frames complete a third of a
+  // long frame's time (2,500 cycles) after the last port's. Port 1 then waits behind one long frame at a
+  // time, and its queue and pages must cover that wait.
+  localparam int LONG_BYTES = 16383;
+  localparam int LONG_GAP = 16;
+  localparam int LONG_PERIOD = 2049 + LONG_GAP;
+  localparam int MERGE_A_FRAMES = 2204;
+  localparam int MERGE_B_FRAMES = 551;
+  localparam int MERGE_C_FRAMES = 1100;
+
+  // One allocation of long frames, with the idle slots between them
+  task automatic long_frames(int port, int count);
+    logic [63:0] words[$];
+    urt_fragment piece;
+    for (int k = 0; k < count; k++) begin
+      words.delete();
+      piece = fragment(port_id_of(port, k % 4), 1, LONG_BYTES);
+      piece.append_words(words);
+      queue_words(port, words, k == 0);
+      if (k < count - 1) begin
+        queue_idle(port, LONG_GAP);
+      end
+    end
+  endtask
+
+  // Wait until a port's lane has only the given number of words left, then let the words before reach the
+  // context file
+  task automatic wait_lane_words(int port, int left);
+    while (lane_queue[port].size() > left) begin
+      @(lane_pop[port]);
+    end
+    core_cycles(100);
+  endtask
+
+  task automatic run_merge_wait();
+    urt_fragment pieces[$];
+    real start_ns;
+    int words_b;
+    int words_c;
+    reset_all();
+    clear_sent();
+    ready_percent = 100;
+    ready_hold = 0;
+    for (int p = 0; p < 4; p++) begin
+      set_gems(p, 0, 4, 8 * p);
+    end
+    // Port 1 uses four Port-IDs in each part, so that the frames of each part can be counted
+    set_gems(1, 4, 8, 12);
+    clear_drops_seen();
+
+    note("(a) frames of 16,383 bytes on port 0, 2,204 frames of 1 to 8 bytes on port 1");
+    wait_lanes_empty();
+    start_ns = $realtime;
+    long_frames(0, 5);
+    pieces.delete();
+    for (int k = 0; k < MERGE_A_FRAMES; k++) begin
+      pieces.push_back(fragment(port_id_of(1, k % 4), 1, $urandom_range(1, 8)));
+    end
+    queue_burst(1, pieces);
+    pieces.delete();
+    for (int k = 0; k < MERGE_B_FRAMES; k++) begin
+      pieces.push_back(fragment(port_id_of(1, 4 + k % 4), 1, 65));
+    end
+    words_b = burst_words(pieces);
+    queue_burst(1, pieces);
+    pieces.delete();
+    for (int k = 0; k < MERGE_C_FRAMES; k++) begin
+      pieces.push_back(fragment(port_id_of(1, 8 + k % 4), 1, $urandom_range(1, 8)));
+    end
+    words_c = burst_words(pieces);
+    queue_burst(1, pieces);
+    fork
+      begin
+        // Ports 2 and 3 start after part (a), a third and two thirds of a long frame's period after port 0's
+        // third long frame
+        wait_until(start_ns + (2 * LONG_PERIOD + LONG_PERIOD / 3) * rx_period[2]);
+        long_frames(2, 3);
+        wait_until(start_ns + (2 * LONG_PERIOD + 2 * LONG_PERIOD / 3) * rx_period[3]);
+        long_frames(3, 3);
+      end
+      begin
+        wait_lane_words(1, words_b + words_c);
+        for (int p = 0; p < 4; p++) begin
+          expect_drops_still(p, "merge_wait (a)");
+        end
+        note("(b) frames of 16,383 bytes on ports 0, 2 and 3, 551 frames of 65 bytes on port 1");
+        wait_lane_words(1, words_c);
+        for (int p = 0; p < 4; p++) begin
+          expect_drops_still(p, "merge_wait (b)");
+        end
+        note("(c) frames of 16,383 bytes on ports 0, 2 and 3, 1,100 frames of 1 to 8 bytes on port 1");
+      end
+    join
+    drain();
+    for (int p = 0; p < 4; p++) begin
+      expect_drops_still(p, "merge_wait (c)");
+    end
+    expect_sent(1, 0, 4, MERGE_A_FRAMES, "merge_wait (a)");
+    expect_sent(1, 4, 4, MERGE_B_FRAMES, "merge_wait (b)");
+    expect_sent(1, 8, 4, MERGE_C_FRAMES, "merge_wait (c)");
+    expect_sent(0, 0, 4, 5, "merge_wait, frames of 16,383 bytes");
+    expect_sent(2, 0, 4, 3, "merge_wait, frames of 16,383 bytes");
+    expect_sent(3, 0, 4, 3, "merge_wait, frames of 16,383 bytes");
+    check_ports();
+  endtask
+
   // Main
 
   // A run names one test or several, separated by commas, which run in turn
@@ -3567,6 +3685,7 @@ module urt_quad_tb;
         "reset_lanes": run_reset_lanes();
         "reset_bus": run_reset_bus();
         "open_reserve": run_open_reserve();
+        "merge_wait": run_merge_wait();
         default: fail($sformatf("no run named %s", test_name));
       endcase
     end
