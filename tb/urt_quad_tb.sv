@@ -184,6 +184,9 @@ module urt_quad_tb;
   real lane_last_ns[4];
   bit lane_measure[4];
 
+  // A still lane keeps its clock low, from time 0 until the flag falls
+  bit lane_still[4];
+
   // Words driven but not yet given to the model, so that a reset can still mark them
   logic [65:0] pend_word[4][$];
   real pend_time[4][$];
@@ -242,7 +245,13 @@ module urt_quad_tb;
       word = '0;
       wait (core_period > 0);
       period = rx_period[lane];
+      wait (!lane_still[lane]);
+
+      // A lane clock that starts late keeps its phase
       rise = rx_phase[lane] + period;
+      while (rise - period / 4.0 < $realtime) begin
+        rise += period;
+      end
       forever begin
         // An idle lane whose inputs stay zero wakes only at its clock edges, to save simulator steps
         active = lane_queue[lane].size() > 0 || lane_noise[lane] || word != '0;
@@ -3597,6 +3606,78 @@ module urt_quad_tb;
     check_ports();
   endtask
 
+  // Section 3: port 3's lane clock never runs and its rx reset is held from time 0 to the end, while the core
+  // is reset three times. No lane word may reach the port: its counters read 0, its STATUS is idle and it
+  // sends nothing.
+  // Start state: the fault shows only where port 3's rx_clk flops, which never see an edge, start so that the
+  // lane FIFO's read half runs: the reset synchronizer's retiming flops at 1, so that rx_rst reads 0 though
+  // rx_rst_n3 is low, the write half's idle flag at 1, and a write pointer away from the read pointer. All
+  // ones gives that: write pointer 4'b1111, ten entries of all ones, each a start of allocation, which count
+  // as ten clean idle headers after each core reset. The sign-off's run starts there with the plusarg
+  // +verilator+rand+reset+1 (designs/*.json), and a four-state run with tests/lane_dead_start.sv as a second
+  // top. From the zero start that is the default of the sign-off's simulator, or from a four-state X start,
+  // the read half stays stopped, and the case passes whether or not the fault is mended. start_probe, which
+  // nothing writes, shows the bench's own start.
+  logic [7:0] start_probe;
+
+  task automatic run_lane_dead();
+    note($sformatf("unwritten state starts at %b; the case shows the fault where port 3's lane flops start at ones",
+                   start_probe));
+    if (!lane_still[3] || $realtime > 0) begin
+      fail("lane_dead must be the first test of its run, with rx_clk3 still from time 0");
+    end
+
+    // The resets are asserted from time 0
+    note("core_rst_n low for 32 cycles and axi_rst_n for 256 AXI cycles, rx_rst_n3 low throughout");
+    core_rst_n = 0;
+    axi_rst_n = 0;
+    for (int p = 0; p < 4; p++) begin
+      rx_rst_n[p] = 0;
+    end
+    mark_core_reset();
+    fork
+      begin
+        core_cycles(32);
+        core_rst_n = 1;
+      end
+      begin
+        axi_ticks(256);
+        axi_rst_n = 1;
+        for (int p = 0; p < 3; p++) begin
+          rx_rst_n[p] = 1;
+        end
+      end
+    join
+    wait_until($realtime + 20 * rx_period[0]);
+    for (int p = 0; p < 3; p++) begin
+      lane_risky[p] = 0;
+    end
+
+    // Register accesses wait for the clear
+    set_gems(3, 0, 40, 0);
+    core_cycles(4000);
+    for (int k = 0; k < 2; k++) begin
+      note("core_rst_n low for 32 cycles, GEM entries written again");
+      core_rst_n = 0;
+      mark_core_reset();
+      core_cycles(32);
+      core_rst_n = 1;
+      restore_gems();
+      core_cycles(2000);
+    end
+
+    // Port 3's counters and state, and nothing of it on the stream
+    for (int c = 0; c < C_COUNT; c++) begin
+      expect_read(counter_address(3, c), 0, $sformatf("port 3 %s with rx_clk3 still", counter_name(c)));
+    end
+    expect_read(port_address(3, PORT_STATUS), 32'h0001_0000, "port 3 STATUS with rx_clk3 still");
+    drain();
+    if (sink_frames[3] != 0) begin
+      fail($sformatf("port 3 sent %0d frames with rx_clk3 still", sink_frames[3]));
+    end
+    check_ports();
+  endtask
+
   // Main
 
   // A run names one test or several, separated by commas, which run in turn
@@ -3640,6 +3721,10 @@ module urt_quad_tb;
     split_tests(test_list, test_names);
     test_name = test_names[0];
 
+    // Set the lane clocks' stillness before the clocks start: only lane_dead, first in its run, keeps one still
+    foreach (lane_still[p]) begin
+      lane_still[p] = (p == 3 && test_name == "lane_dead");
+    end
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 0.709;
     end
@@ -3686,8 +3771,12 @@ module urt_quad_tb;
         "reset_bus": run_reset_bus();
         "open_reserve": run_open_reserve();
         "merge_wait": run_merge_wait();
+        "lane_dead": run_lane_dead();
         default: fail($sformatf("no run named %s", test_name));
       endcase
+
+      // A test that follows lane_dead runs with every lane clock
+      lane_still[3] = 0;
     end
     if (errors == 0) begin
       note("done");
