@@ -76,7 +76,8 @@
       "+test=sketch",
       "+test=registers",
       "+test=reset_lanes",
-      "+test=reset_bus"
+      "+test=reset_bus",
+      "+test=lane_dead,open_reserve,merge_wait +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/interface.rst",
