@@ -3701,8 +3701,12 @@ module urt_quad_tb;
       list = "workload";
     end
     split_tests(list, names);
+    // 40 us for each test, and 60 us for merge_wait, whose lanes run for 31 us
     if (!$value$plusargs("timeout_ns=%f", limit_ns)) begin
-      limit_ns = 40000.0 * names.size();
+      limit_ns = 0;
+      foreach (names[i]) begin
+        limit_ns += (names[i] == "merge_wait") ? 60000.0 : 40000.0;
+      end
     end
     #(limit_ns);
     fail($sformatf("watchdog: the run did not finish in %.0f ns", limit_ns));
