@@ -3383,7 +3383,7 @@ module urt_quad_tb;
     check_ports();
   endtask
 
-  // Faults of issue 23
+  // Output queue, merge and dead lane runs
 
   // Frames of the given GEMs of a port sent since the last clear
   task automatic clear_sent();
@@ -3423,7 +3423,7 @@ module urt_quad_tb;
     end
   endtask
 
-  // Section 1: 56 open frames hold 192 pages, and the reserve of 64 pages must take the 31 whole frames of
+  // Open frames and the reserve: 56 open frames hold 192 pages, and the reserve of 64 pages must take the 31 whole frames of
   // 65 bytes that arrive at line rate in a stall of fs_ready of 0.8 us (1,126 cycles), the same on each port
   task automatic run_open_reserve();
     urt_fragment pieces[$];
@@ -3488,7 +3488,7 @@ module urt_quad_tb;
     check_ports();
   endtask
 
-  // Section 2: with fs_ready always high, a port's short frames wait behind other ports' frames of
+  // Merge wait: with fs_ready always high, a port's short frames wait behind other ports' frames of
   // 16,383 bytes (2,049 lane words, 1,024 beats each), and none may be dropped.
   //  (a) port 0 sends the long frames, port 1 2,204 frames of 1 to 8 bytes, ports 2 and 3 idle;
   //  (b) ports 0, 2 and 3 send the long frames, port 1 551 frames of 65 bytes;
@@ -3606,7 +3606,7 @@ module urt_quad_tb;
     check_ports();
   endtask
 
-  // Section 3: port 3's lane clock never runs and its rx reset is held from time 0 to the end, while the core
+  // Dead lane: port 3's lane clock never runs and its rx reset is held from time 0 to the end, while the core
   // is reset three times. No lane word may reach the port: its counters read 0, its STATUS is idle and it
   // sends nothing.
   // Start state: the fault shows only where port 3's rx_clk flops, which never see an edge, start so that the

@@ -33,6 +33,10 @@ package urt_ref_pkg;
   localparam int OPEN_PAGE_CAP = 192;
   // Descriptors of the output queue, shared by complete frames and frames that hold pages
   localparam int QUEUE_FRAMES = 192;
+  // The model decides a frame's first page later than the RTL, by its lag
+  // behind the lanes, and frames that left the stream in that time may still
+  // have held their places in the RTL's queue
+  localparam real QUEUE_WINDOW_NS = 100.0;
   localparam int SK_ROWS = 4;
   localparam int SK_COUNTERS = 2048;
   localparam logic [15:0] IDLE_PORT_ID = 16'hFFFF;
@@ -412,6 +416,7 @@ package urt_ref_pkg;
 
     // Output
     urt_frame expected[$];
+    real delivered_ns[$];
 
     // Counters and telemetry
     urt_range counters[C_COUNT];
@@ -462,6 +467,7 @@ package urt_ref_pkg;
         counters[c].set(0);
       end
       contexts.delete();
+      delivered_ns.delete();
       open_pages = 0;
       age_limit = 0;
       in_sync = 0;
@@ -510,6 +516,13 @@ package urt_ref_pkg;
         total++;
       end
       return total;
+    endfunction
+
+    function int recently_delivered();
+      while (delivered_ns.size() > 0 && delivered_ns[0] < $realtime - QUEUE_WINDOW_NS) begin
+        void'(delivered_ns.pop_front());
+      end
+      return delivered_ns.size();
     endfunction
 
     function longint cycles(real from_ns, real to_ns);
@@ -689,7 +702,7 @@ package urt_ref_pkg;
           frame.loose = 1;
           gem_uncertain[frame.gem_index] = 1;
         end
-        if (frame.bytes.size() == 0 && frames_holding() >= QUEUE_FRAMES) begin
+        if (frame.bytes.size() == 0 && frames_holding() + recently_delivered() >= QUEUE_FRAMES) begin
           counters[C_DROP_QUEUE].bump(0);
           frame.loose = 1;
           gem_uncertain[frame.gem_index] = 1;
@@ -856,6 +869,7 @@ package urt_ref_pkg;
         end
         matched = expected.pop_front();
         matched.delivered = 1;
+        delivered_ns.push_back($realtime);
 
         // A loose frame may have left around a core reset that cleared the counters
         counters[C_FRAMES_OUT].bump(!matched.loose);
