@@ -46,7 +46,7 @@ module context_file
   output logic [15:0]  cd_port_id,
   output logic [5:0]   cd_tcont,
   output logic [43:0]  cd_hash,
-  input  logic [6:0]   fo_queue_free,
+  input  logic [7:0]   fo_queue_free,
 
   // Telemetry
   output logic         hist_valid,
@@ -452,7 +452,7 @@ module context_file
   assign keeping = frame_active && frame_keep;
   assign page_short = !fb_free_avail;
   assign cap_full = frame_has_entry && (open_pages >= 9'(OPEN_PAGE_CAP));
-  assign queue_full = !frame_has_pages && (holding >= fo_queue_free);
+  assign queue_full = !frame_has_pages && ({1'b0, holding} >= fo_queue_free);
   assign refuse = read_data && keeping && need_page && (page_short || cap_full || queue_full);
   assign accept = read_data && keeping && !refuse;
 

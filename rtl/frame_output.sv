@@ -14,7 +14,7 @@ module frame_output
   input  logic [15:0]  cd_port_id,
   input  logic [5:0]   cd_tcont,
   input  logic [43:0]  cd_hash,
-  output logic [6:0]   queue_free,
+  output logic [7:0]   queue_free,
 
   // Fragment buffer reads
   output logic         rd_req,
@@ -70,15 +70,19 @@ module frame_output
 
   // Descriptor queue, one clock gate for each entry. Only 14 bits of the byte
   // count are kept, the width in which the context file counts a frame.
-  logic [6:0]  write_ptr;
-  logic [6:0]  walk_ptr;
+  // Each pointer is an entry index and a lap bit, which tells a full queue
+  // from an empty one.
+  logic [7:0]  write_index;
+  logic        write_lap;
+  logic [7:0]  walk_index;
+  logic        walk_lap;
   logic [OUT_QUEUE_DEPTH-1:0][44:0] queue_entry;
   logic [OUT_QUEUE_DEPTH-1:0] queue_clk;
 
   for (genvar i = 0; i < OUT_QUEUE_DEPTH; i++) begin : g_queue
     urt_icg u_icg (
       .clk(clk),
-      .enable(cd_valid && write_ptr[5:0] == 6'(i)),
+      .enable(cd_valid && write_index == 8'(i)),
       .test_enable(scan_en),
       .gclk(queue_clk[i])
     );
@@ -107,8 +111,14 @@ module frame_output
   assign next_bytes_less = next_bytes - 14'd1;
   assign next_empty = next_bytes == '0;
 
+  // The index stays below the depth, and the guard keeps indices past it
+  // defined for equivalence.
   always_ff @(posedge clk) begin
-    next_entry <= queue_entry[walk_ptr[5:0]];
+    if (walk_index < 8'(OUT_QUEUE_DEPTH)) begin
+      next_entry <= queue_entry[walk_index];
+    end else begin
+      next_entry <= '0;
+    end
   end
 
   // Walk the pages of each descriptor
@@ -157,13 +167,15 @@ module frame_output
     if (rst) begin
       walk_active <= 1'b0;
       link_ready <= 1'b0;
-      walk_ptr <= '0;
+      walk_index <= '0;
+      walk_lap <= 1'b0;
       next_valid <= 1'b0;
     end else begin
-      next_valid <= walk_ptr != write_ptr && !walk_start;
+      next_valid <= {walk_lap, walk_index} != {write_lap, write_index} && !walk_start;
       link_ready <= 1'b1;
       if (walk_start) begin
-        walk_ptr <= walk_ptr + 7'd1;
+        walk_index <= (walk_index == 8'(OUT_QUEUE_DEPTH - 1)) ? 8'd0 : walk_index + 8'd1;
+        walk_lap <= walk_lap ^ (walk_index == 8'(OUT_QUEUE_DEPTH - 1));
         walk_active <= !next_empty;
         link_ready <= 1'b0;
       end else if (walk_finish) begin
@@ -226,11 +238,15 @@ module frame_output
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_ptr <= '0;
-      queue_free <= 7'(OUT_QUEUE_DEPTH);
+      write_index <= '0;
+      write_lap <= 1'b0;
+      queue_free <= 8'(OUT_QUEUE_DEPTH);
     end else begin
-      write_ptr <= write_ptr + 7'(cd_valid);
-      queue_free <= queue_free - 7'(cd_valid) + 7'(finish_released) + 7'(entry_done);
+      if (cd_valid) begin
+        write_index <= (write_index == 8'(OUT_QUEUE_DEPTH - 1)) ? 8'd0 : write_index + 8'd1;
+        write_lap <= write_lap ^ (write_index == 8'(OUT_QUEUE_DEPTH - 1));
+      end
+      queue_free <= queue_free - 8'(cd_valid) + 8'(finish_released) + 8'(entry_done);
     end
   end
 
@@ -381,7 +397,7 @@ module frame_output
   end
 
   // Check the queue and the read return
-  assert property (@(posedge clk) disable iff (rst || !checks_armed) cd_valid |-> queue_free != 7'd0)
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) cd_valid |-> queue_free != 8'd0)
     else $error("frame_output: descriptor with the queue full");
   assert property (@(posedge clk) disable iff (rst || !checks_armed) rd_valid |-> buffer_count != 2'(BUFFER_DEPTH) || output_free)
     else $error("frame_output: read data with no room");

@@ -4,6 +4,7 @@ module rx_fifo (
   input  logic        rx_rst,
   input  logic        core_clk,
   input  logic        core_rst,
+  input  logic        rx_pin_rst,
   input  logic        scan_en,
 
   // Write side
@@ -37,13 +38,20 @@ module rx_fifo (
   logic read_ready_rx;
   logic write_idle;
   logic write_idle_core;
+  logic rx_reset_synced;
 
   urt_sync u_sync_rx_reset (
     .clk(core_clk),
     .rst(1'b0),
     .d(rx_rst),
-    .q(rx_reset_core)
+    .q(rx_reset_synced)
   );
+
+  // Stop the read half from the pin as well
+  // rx_rst moves only on rx_clk edges, so a port whose PHY sends no clock
+  // would otherwise keep its power-up value. rx_pin_rst is the pin's own
+  // core_clk synchronizer, which asserts without rx_clk.
+  assign rx_reset_core = rx_reset_synced || rx_pin_rst;
 
   urt_sync u_sync_write_idle (
     .clk(core_clk),

@@ -5,7 +5,7 @@ package urt_pkg;
   localparam int CONTEXTS = 56;
   localparam int PAGES = 256;
   localparam int OPEN_PAGE_CAP = 192;
-  localparam int OUT_QUEUE_DEPTH = 64;
+  localparam int OUT_QUEUE_DEPTH = 192;
   localparam int SKETCH_QUEUE_DEPTH = 8;
 
   // Event kinds from the delineator

@@ -49,6 +49,7 @@ module urt_port
   // Resets
   logic core_rst;
   logic rx_rst;
+  logic rx_pin_rst;
 
   urt_reset_sync u_core_reset (
     .clk(core_clk),
@@ -62,6 +63,13 @@ module urt_port
     .rst_n(rx_rst_n),
     .scan_mode(scan_mode),
     .rst(rx_rst)
+  );
+
+  urt_reset_sync u_rx_pin_reset (
+    .clk(core_clk),
+    .rst_n(rx_rst_n),
+    .scan_mode(scan_mode),
+    .rst(rx_pin_rst)
   );
 
   // Capture
@@ -91,6 +99,7 @@ module urt_port
     .rx_rst(rx_rst),
     .core_clk(core_clk),
     .core_rst(core_rst),
+    .rx_pin_rst(rx_pin_rst),
     .scan_en(scan_en),
     .wr_valid(cap_valid),
     .wr_data(cap_data),
@@ -185,7 +194,7 @@ module urt_port
   logic [15:0]  cd_port_id;
   logic [5:0]   cd_tcont;
   logic [43:0]  cd_hash;
-  logic [6:0]   fo_queue_free;
+  logic [7:0]   fo_queue_free;
   logic         hist_valid;
   logic [7:0]   hist_gem;
   logic [3:0]   hist_bin;

@@ -332,6 +332,7 @@ module urt_quad
     .in_bytes(mg_bytes),
     .in_port_id(mg_port_id),
     .in_tcont(mg_tcont),
+    .in_queued(sr_valid),
     .fs_valid(fs_valid),
     .fs_ready(fs_ready),
     .fs_data(fs_data),

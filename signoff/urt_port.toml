@@ -80,8 +80,8 @@ reason = "asynchronous reset pin, released through its own synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["rx_rst_n"]
-to = ["u_rx_reset.held", "u_rx_reset.meta"]
-reason = "asynchronous reset pin, released through its own synchronizer"
+to = ["u_rx_reset.held", "u_rx_reset.meta", "u_rx_pin_reset.held", "u_rx_pin_reset.meta"]
+reason = "asynchronous reset pin, released through its own synchronizer in each of rx_clk and core_clk"
 
 [[crossing]]
 scheme = "reset"
@@ -104,7 +104,7 @@ reason = "Gray-coded read pointer; the synchronizer clears while the read half i
 scheme = "synchroniser"
 from = ["u_rx_fifo.write_gray"]
 to = ["u_rx_fifo.u_sync_write_gray.stage1"]
-gated_by = ["u_rx_fifo.read_ready", "u_rx_fifo.u_sync_rx_reset.stage2", "u_core_reset.retime2"]
+gated_by = ["u_rx_fifo.read_ready", "u_rx_fifo.u_sync_rx_reset.stage2", "u_rx_pin_reset.retime2", "u_core_reset.retime2"]
 reason = "Gray-coded write pointer; the synchronizer clears while either half is in reset"
 
 [[crossing]]
