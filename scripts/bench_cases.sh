@@ -2,7 +2,8 @@
 # Bad designs that the testbench must refuse
 #
 # Each case edits one RTL file in a copy of rtl/, builds the testbench on it as
-# the sign-off command builds it, and runs the one run that must fail.
+# the sign-off command builds it, and runs the one run that must fail, with
+# the run's own plusargs where it has any.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -11,6 +12,8 @@ cases=(
   "bench_gem_lookup.sed gem_table.sv hec"
   "bench_discard_group.sed context_file.sv delineation"
   "bench_hist_queue.sed gem_histogram.sv hec"
+  "bench_queue_depth.sed urt_pkg.sv open_reserve"
+  "bench_lane_pin_reset.sed rx_fifo.sv lane_dead +verilator+rand+reset+1"
 )
 failed=0
 
@@ -37,7 +40,7 @@ for entry in "${cases[@]}"; do
     continue
   fi
   log=${BUILD:-build}/bench_case_${1%.sed}.log
-  "$work/obj/bench" +verilator+seed+1 +test=$3 +period_ns=0.709 > "$log" 2>&1
+  "$work/obj/bench" +verilator+seed+1 +test=$3 +period_ns=0.709 "${@:4}" > "$log" 2>&1
 
   # Judge the run
   if grep -q "^BENCH PASS" "$log"; then
