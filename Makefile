@@ -259,6 +259,7 @@ include flow/handoff.mk
 # Project checks of the layout targets and of the IR drop over both levels
 include tools/reset_check.mk
 include tools/equivalence.mk
+include tools/lane_dead.mk
 
 TARGET_LOGS := $(BUILD)/targets
 

@@ -89,6 +89,8 @@ step ir make ir-sum
 step ir.cases make ir-cases
 step reset make reset-check reset-check-netlist
 step reset.case make reset-check-case
+step lane_dead make lane-dead
+step lane_dead.case make lane-dead-case
 
 # Summary
 for name in "${failures[@]}"; do
