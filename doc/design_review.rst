@@ -5,7 +5,11 @@ Before design work the plan was reviewed by readers who had no part in it and
 had only the requirements and the plan. They worked concrete cases through it,
 recomputed its budgets and reported only faults that they could show with a
 failing case. Findings R1 to R11 come from that review, and S1 to S4 from a
-second review of the plan together with the interface specification. The plan
+second review of the plan together with the interface specification. Q1 to Q9
+cover the output queue, the merge and the lane reset: Q1 to Q3 are the faults
+that tests found in the signed-off design, and Q4 to Q9 come from a review of
+their repair, given the requirements, the plan, the interface specification
+and the changed RTL. The plan
 and the interface specification were changed as each row states, and the last
 column names the testbench run, flow run or project script that covers the
 case.
@@ -146,3 +150,72 @@ case.
        the T-CONT statistics and the GEM valid bits. Register accesses to them
        wait until the clear ends.
      - telemetry and registers runs
+   * - Q1
+     - With 56 frames open and holding pages, only 8 complete frames could wait
+       in the queue of 64, so 22 of 31 whole frames of 65 bytes in a stall of
+       0.8 us were dropped although the reserve had pages for them.
+     - high
+     - The queue has 192 descriptors shared by complete frames and frames that
+       hold pages, which leaves at least 135 places for complete frames.
+     - open_reserve run
+   * - Q2
+     - With ``fs_ready`` high, a port of short frames waited for one frame of
+       each other port, up to three frames of 16,383 bytes (3,072 cycles), and
+       dropped frames at its queue.
+     - high
+     - Whenever a frame ends, the port with the most frames waiting is served
+       next. The queue's 192 descriptors hold the 144 two-word frames that
+       arrive during one long frame.
+     - merge_wait run
+   * - Q3
+     - A port whose lane clock never runs took up to 15 words that never
+       arrived after each core reset, because its read half saw the rx reset
+       only through the rx_clk domain.
+     - medium
+     - A ``core_clk`` synchronizer on ``rx_rst_n`` also stops the read half.
+     - lane_dead run, in the sign-off's bench and four-state
+   * - Q4
+     - The merge served the next port in turn whenever the lead port's next
+       beat came a cycle late, and the partition sends one-beat frames at most
+       every second cycle. Port 0's 2-word frames then waited for three long
+       frames again and 214 were dropped.
+     - high
+     - The merge waits for the lead port's first beat. Every counted frame has
+       its beats on the way.
+     - merge_wait run, part (c)
+   * - Q5
+     - The lead port was found after the grant, through the count compare, and
+       the top missed ``core_clk`` by 115 ps after the clock tree.
+     - high
+     - The lead is found from registers for each way a cycle can end, and the
+       grant only selects among the results.
+     - flow run, the top's setup at SS
+   * - Q6
+     - The interface counted a frame as waiting from its completion in the
+       partition and until its last beat moved on the stream, where the merge
+       counts from the record's arrival to the beat's entry into its output
+       register.
+     - medium
+     - The interface specification states where the merge takes its counts.
+     - review of the interface specification
+   * - Q7
+     - The plan's outline, cell counts, scan chains and load time were those of
+       the queue of 64, and a queue of 192 does not fit the outline goal at 63%.
+     - medium
+     - The outline is drawn again at 63% and the plan's figures follow the new
+       layouts. The outline goals of both levels stand open in
+       ``signoff/pending``.
+     - floorplan check, layout targets
+   * - Q8
+     - The 192-entry queue is read through a 192:1 multiplexer in one cycle.
+     - low
+     - None. The routed partition meets setup with +36.6 ps, and its worst
+       path is elsewhere.
+     - flow run, the partition's setup at SS
+   * - Q9
+     - A port whose lane clock never runs and whose ``rx_rst_n`` is released
+       still starts its read half from the power-up state of the write half.
+     - low
+     - None in the RTL. The integration notes require ``rx_rst_nP`` to stay
+       asserted while its clock does not run.
+     - integration notes, Resets

@@ -25,20 +25,20 @@ a core margin short of it.
    :header-rows: 1
 
    * - Item
-     - ``urt_quad`` at ``32312e5``
+     - ``urt_quad``
    * - Bounding box
-     - 811.944 x 369.090 um
+     - 855.144 x 388.800 um
    * - Notch
-     - x from 487.188 um to the east edge, y from 240.030 um to the north
-       edge (324.756 x 129.060 um)
+     - x from 513.108 um to the east edge, y from 252.720 um to the north
+       edge (342.036 x 136.080 um)
    * - Core margin inside the die edge
      - 2.16 um
    * - Partitions
-     - four, R0, 194.40 x 213.84 um each, 10 um apart
+     - four, R0, 205.20 x 225.72 um each, 10 um apart
 
-The figures are those of the routed layouts of commit ``32312e5``, measured on
-the LEF view. The floorplan of the partition row is being reworked, so take
-positions from the LEF of the release that you integrate, not from this table.
+The figures are those of the routed layouts with the output queue of 192
+descriptors, measured on the layout database. Take positions from the LEF of
+the release that you integrate, not from this table.
 
 The LEF gives the bounding box as the block's size and obstructs the whole box,
 the notch included, on M1 to M9. It carries no shape that marks the notch as
@@ -159,10 +159,12 @@ A typical start-up runs as follows.
 4. Program the GEM table. Until an entry is valid, every fragment of its
    Port-ID is dropped and counted as unknown.
 
-If a PHY clock stops, or was not running through ``core_rst_n``, assert that
-port's ``rx_rst_nP`` for its minimum length once the clock runs again. The
-other ports are not affected. While ``rx_rst_nP`` is asserted the port ignores
-its lanes, whether or not its clock runs. Words that arrive on the lanes while
+Hold a port's ``rx_rst_nP`` asserted for as long as its PHY clock does not
+run, from power-up on, and release it no sooner than its minimum length after
+the clock runs again. The port then ignores its lanes, and the other ports are
+not affected. If ``rx_rst_nP`` is released while the clock does not run, the
+write half of the port's lane FIFO keeps its power-up state, and the port can
+take words that never arrived. Words that arrive on the lanes while
 a port's rx reset or the core reset is asserted, or within 16 ``rx_clkP``
 cycles after both end, may be lost. The AXI ready signals go low shortly
 after ``axi_rst_n`` or ``core_rst_n`` falls, at the ``axi_clk`` edge that the
@@ -350,9 +352,9 @@ Scan
 Chains never mix clock domains, and the SRAMs are not in them. The PHY cannot
 shift, so you must be able to drive each ``rx_clkP`` from the test clock. Each
 level's chains, with their lengths and whether a chain inverts its data, are
-listed in ``views/LEVEL/LEVEL.scan_chains.txt``. At ``32312e5`` a partition's
-four core chains hold 6,023 or 6,024 flops and its rx chain 673, the top's two
-core chains 5,282 each and its axi chain 173. Core chains 0 and 1 and the rx
+listed in ``views/LEVEL/LEVEL.scan_chains.txt``. A partition's
+four core chains hold 7,465 or 7,466 flops and its rx chain 673, the top's two
+core chains 5,299 each and its axi chain 173. Core chains 0 and 1 and the rx
 chain of each partition, and the top's axi chain, invert their data.
 
 Views
@@ -578,8 +580,13 @@ Known limitations
   records, which are counted in ``SK_DROPS`` and flag the epoch as incomplete.
 - An ``fs_ready`` stall longer than the reserve of 64 pages covers at full
   line rate (0.8 us for the worst frame length, 1.3 us for frames that fill
-  their pages, ``doc/interface.rst``), or one that fills a port's queue of 64
-  frames, makes that port drop arriving frames. The
+  their pages, 0.33 us for frames of two words, ``doc/interface.rst``) makes
+  that port drop arriving frames. The
   block never holds the PHY.
+- A frame of 16,321 bytes or more takes all 256 pages of its port and frees
+  them only as it leaves, at the earliest about 30 core cycles after its last
+  lane word. A frame that needs its first page before then is dropped and
+  counted in ``DROP_PAGE``. With ``fs_ready`` high, 16 idle lane words between
+  the two are enough.
 - No crosstalk analysis was run on the block. The bound below shows where
   your chip's analysis must look first.

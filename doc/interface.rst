@@ -278,7 +278,7 @@ in ``DROP_DISCARD``. The frame drops, each counted once for the frame:
      - ``DROP_TRUNC``
    * - its context passed the age limit
      - ``DROP_AGED``
-   * - 64 frames are queued or hold pages when the frame needs its first page
+   * - 192 frames are queued or hold pages when the frame needs its first page
      - ``DROP_QUEUE``
 
 A truncated fragment with LF=0 marks the discard map even when it carried no
@@ -302,15 +302,22 @@ cap, all 56 contexts can each hold an open frame of up to 192 bytes (3 pages)
 with no drop, which leaves 24 pages under the cap for some of them to grow, and
 fewer frames can hold more, up to 12,288 bytes in all.
 
-Complete frames wait in a queue of 64 and leave in the order in which their
+Complete frames wait in a queue of 192 and leave in the order in which their
 last fragment arrived. Their pages return to the pool as they leave. A dropped
 frame that holds pages passes through the same queue, sends nothing, and counts
-against the 64 frames until its last page is released. The reserve of 64 pages
-covers a stall of ``fs_ready`` of at least 0.8 us at full line rate for frames
-of 64 bytes or more (32 frames of 65 bytes, 80 bytes each on the line, take
-all 64 pages), and 1.3 us for frames that fill their pages. Frames of under
-64 bytes are limited by the queue of 64 frames instead. Beyond that, arriving
-frames are dropped and counted, and the port never stalls.
+against the 192 frames until its last page is released. A frame that holds
+pages but is not yet complete counts against them too, so that it always finds
+a place in the queue. At most 57 frames do so (one in each context and the
+whole frame being received), which leaves room for at least 135 complete
+frames.
+
+The reserve of 64 pages covers a stall of ``fs_ready`` of at least 0.8 us at
+full line rate for frames of 64 bytes or more (32 frames of 65 bytes, 80 bytes
+each on the line, take all 64 pages), and 1.3 us for frames that fill their
+pages. Frames of under 64 bytes take a page each, so the reserve holds 64 of
+them (0.33 us of frames of two words). With no frame open, the queue holds
+191 frames of two words (0.98 us). Beyond that, arriving frames are dropped
+and counted, and the port never stalls.
 
 When more than one limit refuses a page, the drop is counted once, in the first
 of ``DROP_QUEUE``, ``DROP_CAP`` and ``DROP_PAGE`` that applies.
@@ -345,14 +352,25 @@ A frame leaves as ceil(N / 16) beats of 16 bytes for N bytes, with ``fs_sop``
 on the first beat and ``fs_eop`` on the last. The bytes after the last valid
 byte of the last beat are zero. ``fs_port``, ``fs_port_id`` and ``fs_tcont``
 hold their values on every beat of the frame. A beat moves when ``fs_valid``
-and ``fs_ready`` are both high. The frames of the four ports never
-interleave, and the order of frames from one port is kept. Whenever a frame
-has ended on the stream, the port with the most frames waiting is served next
-(frames complete in their partition whose last beat has not yet moved on the
-stream). Ports with equal counts are served in turn, from the port after the
-last one served. ``fs_valid`` never depends
-combinationally on ``fs_ready``, and once raised it stays high with the beat
-unchanged until the beat moves.
+and ``fs_ready`` are both high. ``fs_valid`` never depends combinationally on
+``fs_ready``, and once raised it stays high with the beat unchanged until the
+beat moves.
+
+The frames of the four ports never interleave, and the order of frames from one
+port is kept. Whenever a frame has ended, the port with the most frames
+waiting is served next, and the merge waits for that port's first beat. A
+frame counts as waiting from the arrival of its sketch record at the merge, 2
+to 4 cycles after its completion in the partition, until its last beat enters
+the merge's output register, and the counts taken are those at the start of
+the cycle that decides. Ports with equal counts are served in turn, from the
+port after the last one served (port 0 first after a core reset).
+
+While ``fs_ready`` is high, a port with more frames waiting than any other
+port therefore waits at most for the frame on the stream, which takes up to
+1,024 cycles (0.73 us, a frame of 16,383 bytes). At line rate at most 144
+frames of two words arrive in that time, one page each. The queue holds them
+while at most 48 frames hold pages, and the pages hold them while open frames
+hold at most 112 pages.
 
 Telemetry
 ---------

@@ -341,7 +341,7 @@ The models had to settle these points, which the specification should state:
    dropped through the discard map that the age-out marks.
 #. A dropped frame that holds pages is queued as a dropped entry, and the page
    walk releases its pages in queue order without sending beats. It counts
-   against the limit of 64 frames until its last page is released, and its
+   against the queue's limit of frames until its last page is released, and its
    pages appear in ``STATUS`` as free only then.
 #. The frame count for ``DROP_QUEUE`` rises when a frame takes its first page
    and falls when the walk releases its last page. The page count for the cap

@@ -6,7 +6,7 @@ reassembles fragmented frames and keeps per-GEM and per-flow telemetry. It is
 built in ASAP7 for a 1.41 GHz core clock as two levels. The port partition
 ``urt_port`` is hardened once and placed four times, and the quad top
 ``urt_quad`` holds the merge, the count-min sketch and the register port.
-Together they hold about 314,000 placed cells and 56 SRAMs. What is seen at the
+Together they hold about 355,000 placed cells and 56 SRAMs. What is seen at the
 ports and registers is given in the interface specification, and this plan
 describes how the block is built to meet it.
 
@@ -24,12 +24,12 @@ Levels and names
    * - Partition
      - ``urt_port``
      - ``u_port0`` to ``u_port3``, all R0
-     - 66,000 each
+     - 75,800 each
      - 8 x 256x128, 1 x 256x64, 1 x 64x64 two-port
    * - Top
      - ``urt_quad``
      - one
-     - 49,700 of its own
+     - 52,000 of its own
      - 16 x 256x128
 
 Each level has its own design file and sign-off configuration, named after its
@@ -240,9 +240,9 @@ Partition units
      - 12,000
    * - ``frame_output``
      - ``core_clk``
-     - queue of 64 complete frames, page walk, 128-bit beats on ``po_*``, page
+     - queue of 192 frames, page walk, 128-bit beats on ``po_*``, page
        release, ``sk_*`` record
-     - 6,000
+     - 14,500
    * - ``gem_histogram``
      - ``core_clk``
      - 4 x 256x128 SRAM, 256 GEM x 16 bins x 32 bits, read-modify-write with
@@ -277,8 +277,11 @@ have 53,217 and 62,433. The planned partition is therefore corrected to about
 62,400 placed cells (53,200 synthesized) at ``CONTEXTS`` = 56, which stays at
 the top of its range. The transition limit of release 1.2 (see Transitions
 below) adds repair, and the layouts of ``23ebed5`` have 53,778 synthesized
-and 66,049 placed cells, so the plan takes 66,000. With the top at about
-49,700 placed cells (see the top's units below) the quad holds about 314,000.
+and 66,049 placed cells. The output queue of 192 descriptors (see Output
+below) adds 5,760 flops and their read multiplexer, and the partition
+synthesizes to 62,218 cells and places to 75,765, so the plan takes 75,800.
+With the top at about 52,000 placed cells (see the top's units below) the quad
+holds about 355,000.
 The locked
 ``cells`` limits of the sign-off configurations (144,000 for ``urt_port`` and
 60,000 for ``urt_quad``) are a ceiling that the synthesized count is held to,
@@ -309,8 +312,21 @@ The reserve covers a stall of ``fs_ready`` of 4,096 x 8 / 24.88 Gb/s = 1.3 us
 at line rate when frames fill their pages. The shortest stall that it covers
 for frames of 64 bytes or more comes with frames of 65 bytes, which take two
 pages each for 80 bytes on the line, so 32 of them fill the reserve in 32 x 80
-x 8 / 24.88 Gb/s = 0.82 us. Minimum frames of 2 words fill the queue of 64
-first, after 64 x 2 x 2.572 ns = 0.33 us.
+x 8 / 24.88 Gb/s = 0.82 us. Minimum frames of 2 words take a page each and
+fill the reserve after 64 x 2 x 2.572 ns = 0.33 us.
+
+The output queue has 192 descriptors, shared by complete frames and by frames
+that hold pages but are not yet complete, so that every frame that holds pages
+finds a place when it completes or is dropped. Those are at most 57 (the 56
+contexts and the whole frame being received), so 135 places remain for
+complete frames, more than the 64 that the reserve's pages can feed. The depth
+is set by the merge. While another port's frame of 16,383 bytes holds the
+stream for 1,024 cycles, a port at line rate receives up to 1,024 / 7.26 = 141
+frames of two words, about 144 with the spine and the merge's turn. The
+merge serves the port with the most frames waiting next, so that wait is not
+repeated for each other port (``doc/interface.rst``, Frame stream). The 192
+descriptors cost about 8,600 flops in each partition, 5,800 more than a queue
+of 64, and the outline was redrawn for them.
 
 Age-out runs through the same match, read and update pipeline, one context per
 word slot in turn. The check reads its entry in a cycle of the slot that
@@ -388,8 +404,9 @@ top's own, most of the growth being repair that the router's noise cures put
 on every net into or over a partition or an SRAM (``runs/cell_accounting.rst``,
 ``runs/top_area_trials.rst``). With the cures off and the spine stages placed
 by region, the top placed to about 42,000 cells. Under the transition limit
-of release 1.2 it places to about 49,700 (``runs/transition_limit.rst``), and
-the planned figure is corrected to that.
+of release 1.2 it placed to about 49,700 (``runs/transition_limit.rst``), and
+with the wider partitions of the 192-descriptor queue, whose spine and west
+leg are longer, to 52,047. The planned figure is corrected to 52,000.
 
 **Sketch.** Each row's 2,048 counters lie in two 256x128 SRAMs. Index bit 10
 selects the SRAM, bits 9:2 the address and bits 1:0 the lane. An update reads
@@ -492,49 +509,51 @@ Partition
 
 The outline comes from 63% utilization, counted as cells, taps and macros over
 the core, on the placed design with scan flops, repair and the clock tree. The
-table gives the routed partition of ``a5c756d`` at ``CONTEXTS`` = 56.
+table gives the routed partition with the output queue of 192 descriptors at
+``CONTEXTS`` = 56.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - 24,771 flops, all but the four asynchronous flops of the reset
+   * - 30,540 flops, all but the six asynchronous flops of the reset
        synchronizers swapped to scan flops (``SDFHx1`` is 0.36 um2)
-     - 9,030
-   * - 37,662 other cells (logic, repair and clock tree) at 0.113 um2 on
+     - 11,133
+   * - 45,225 other cells (logic, repair and clock tree) at 0.118 um2 on
        average
-     - 4,242
-   * - 5,534 taps and end caps
-     - 161
+     - 5,328
+   * - 6,166 taps and end caps
+     - 180
    * - 8 x 256x128 + 256x64 + 64x64 macros
      - 12,172
    * - Total
-     - 25,605
+     - 28,812
 
-The flops take most of the cell area, and 13,608 of them (243 in each of the
-56 contexts) hold the open frames. The floorplan script sizes the core before
-placement from the synthesized cells. It adds 0.07 um2 for each flop to be
-swapped, 5.4% for placement, 2% for the clock tree and 1.4% for taps, which
-gave 13,450 um2 for the cells of ``a5c756d`` with their 24,767 flops to swap.
-With the macros, the core needs (13,450 + 12,172) / 0.63 = 40,670 um2. At a
+The flops take most of the cell area. 13,608 of them (243 in each of the 56
+contexts) hold the open frames and 8,640 the output queue. The floorplan script
+sizes the core before placement from the synthesized cells. It adds 0.07 um2
+for each flop to be swapped, 5.4% for placement, 2% for the clock tree and 1.4%
+for taps, which gives 16,306 um2 for the cells with their 30,534 flops to swap.
+With the macros, the core needs (16,306 + 12,172) / 0.63 = 45,203 um2. At a
 width-to-height ratio of 1:1.1, snapped to 20 sites and an even number of rows,
-that is a core of 192.24 x 211.68 um and, with margins of 1.08 um, an outline of
-194.40 x 213.84 um (41,570 um2). The routed layout fills 25,605 / 40,693 =
-62.92% of that core. An outline drawn from the synthesized area (22,457 um2
+that is a core of 203.04 x 223.56 um and, with margins of 1.08 um, an outline of
+205.20 x 225.72 um (46,318 um2). The routed layout fills 28,812 / 45,392 =
+63.47% of that core. An outline drawn from the synthesized area (22,457 um2
 with the macros) would have a core of 35,650 um2 and reach 72% once the scan
 flops, taps, repair and clock tree are in, which is why the outline is sized
 for the placed design. If you change ``CONTEXTS``, the script redraws the
 outline, at about 180 um2 of core for each context.
 
-The outline goal of the partition is at most 41,600 um2, and the layouts of
-``32312e5`` and ``a5c756d`` have 41,570 um2.
+The outline goal of the partition, at most 41,600 um2, was drawn at RTL freeze
+with a queue of 64 descriptors. The queue of 192 needs 5,760 more flops, and
+at 63% the outline grows to 46,318 um2, over the goal (``signoff/pending``).
 
 All macro pins face the middle of the partition.
 
 - The fragment buffer is two columns of two 256x128 SRAMs at the west edge,
   mirrored (MY) so that the pins face east, with a 12 um pin channel between
-  the columns. Each column is 2 x 84 = 168 um of the 211.68 um core height.
+  the columns. Each column is 2 x 84 = 168 um of the 223.56 um core height.
 - The histogram banks are two columns of two at the east edge in R0 (pins
   facing west). The 64x64 T-CONT file is placed west of them in R0, and the
   256x64 GEM table east of the fragment buffer in MY, its pins facing the
@@ -564,25 +583,26 @@ All macro pins face the middle of the partition.
      - none
      - 0
 
-North and south pins are on M5. The 318 north pins take 0.61 um each of the
-194.40 um edge.
+North and south pins are on M5. The 318 north pins take 0.65 um each of the
+205.20 um edge.
 
 Top
 ~~~
 
-The top is an L shape in a 2.2:1 bounding box of 811.94 x 369.09 um. The notch
-in the northeast corner, 40% of the width by 35% of the height (324.76 x 129.06
+The top is an L shape in a 2.2:1 bounding box of 855.14 x 388.80 um. The notch
+in the northeast corner, 40% of the width by 35% of the height (342.03 x 136.08
 um), belongs to the downstream framer and holds nothing of the block. The
 outline follows from the partition row. Four partitions and three channels of
-10 um need 4 x 194.40 + 3 x 10 = 807.60 um, and margins of 2.16 um at either
-end make the box 811.94 um wide once it is snapped to the sites. Its height is
-811.94 / 2.2 = 369.09 um, snapped to the rows. Under the notch the height is
-65% of the box, 240.03 um. The partitions stand 4.59 um above the south edge
-and reach 218.43 um, which leaves 21.6 um for the spine.
+10 um need 4 x 205.20 + 3 x 10 = 850.80 um, and margins of 2.16 um at either
+end make the box 855.14 um wide once it is snapped to the sites. Its height is
+855.14 / 2.2 = 388.70 um, snapped up to the rows. Under the notch the height is
+65% of the box, 252.72 um. The partitions stand 4.59 um above the south edge
+and reach 230.31 um, which leaves 22.41 um for the spine.
 
-The outline goal of the top is at most 304,400 um2, the 2.2:1 bounding box over
-four partitions in a row with channels of 12 um. The box of ``32312e5`` and
-``a5c756d`` has 299,680 um2.
+The outline goal of the top, at most 304,400 um2, is the 2.2:1 bounding box
+over four partitions of the RTL freeze in a row with channels of 12 um. The box
+over the wider partitions has 332,478 um2, over the goal
+(``signoff/pending``).
 
 - The partitions sit in a row on the south edge, all R0, ``u_port0`` at the
   west. Each top rx pin lies directly below the matching partition pin, and the
@@ -810,8 +830,8 @@ on its north edge. Chains do not mix clock domains. The flops are swapped to
 scan flops by a script on the layout database after the floorplan, and stitched
 by location after the first global placement. A partition's rx chain holds
 673 flops (capture, assembly and FIFO storage), and its four core chains
-6,023 or 6,024 each. The top's two core chains hold 5,282 flops each and its
-axi chain 173. A load at 250 MHz takes about 24 us. The clock of each
+7,465 or 7,466 each. The top's two core chains hold 5,299 flops each and its
+axi chain 173. A load at 250 MHz takes about 30 us. The clock of each
 SRAM and register bank (FIFO storage, context entries, page links) passes an
 ICG whose test enable is ``scan_en``. ``scan_en`` is buffered as a tree,
 because it reaches all flops.
@@ -851,7 +871,7 @@ runs.
        empty frames
    * - pages
      - context and page exhaustion, the open-page cap, the reserve under an
-       ``fs_ready`` stall, the queue of 64 frames
+       ``fs_ready`` stall
    * - aging
      - a continuation in each slot around the age limit
    * - telemetry
