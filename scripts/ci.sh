@@ -155,6 +155,9 @@ step reset make reset-check-netlist reset-check-case
 step floorplan make check
 step floorplan.case make check-cases
 
+# The committed bump points against the routed top, and a stale file
+step bumps make bumps-current bumps-current-case
+
 # Constraints and taps on the placed layouts
 step port.early signoff_step port_early signoff/urt_port.toml --early build/urt_port/4_place.def
 step quad.early signoff_step quad_early signoff/urt_quad.toml --early build/urt_quad/4_place.def

@@ -87,6 +87,8 @@ step targets make targets
 step targets.cases make targets-cases
 step ir make ir-sum
 step ir.cases make ir-cases
+step bumps make bumps-current
+step bumps.case make bumps-current-case
 step reset make reset-check reset-check-netlist
 step reset.case make reset-check-case
 step lane_dead make lane-dead
