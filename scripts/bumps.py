@@ -4,7 +4,8 @@
 # Usage: scripts/bumps.py TOP.def OUT.toml
 #
 # Each rail's bumps stand on a 64.8 um grid, on the M9 straps of the rail that
-# lie on that grid, with the ground rows half a pitch above the supply rows. A
+# lie on that grid, with the ground rows half a pitch above the supply rows.
+# A row stands wherever its whole pad lies over the straps' length. A
 # bump pad of 16 um sits above M9 and reaches every strap of its own rail
 # under its footprint through the passivation, so each bump feeds three points
 # 6 um apart along each of those straps.
@@ -57,7 +58,7 @@ def main():
             under = [strap for strap in rail
                      if abs(strap[0] - x) / units + strap[3] / units / 2 <= PAD_UM / 2]
             y = low + 20.0 + row_offset * BUMP_PITCH_UM
-            while y < high - 10.0:
+            while y <= high - PAD_UM / 2:
                 for strap_x, strap_low, strap_high, _ in under:
                     for offset in PAD_POINTS_UM:
                         if strap_low / units < y + offset < strap_high / units:
