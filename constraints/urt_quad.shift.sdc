@@ -46,8 +46,8 @@ set_max_transition 150 [current_design]
 
 # Tester timing
 # Inputs and outputs take a quarter of the shift period on each side, against
-# the clock of their chain. The reset pins keep theirs so that every input has
-# a delay, but it times no path. With scan_mode high the synchronizers'
+# the clock of their chain. The core and AXI reset pins keep theirs so that
+# every input has a delay, but it times no path. With scan_mode high the synchronizers'
 # asynchronous clear is held off, so the pins reach no register and each reset
 # comes from retiming flops on a chain.
 proc tester_timing {clock budget inputs outputs} {
@@ -60,10 +60,22 @@ proc tester_timing {clock budget inputs outputs} {
 
 set tester [expr {0.25 * $shift_period}]
 foreach port $ports {
-  tester_timing rx_clk$port $tester \
-    [get_ports "rx_rst_n$port"] \
-    [get_ports "scan_out_rx\[$port\]"]
+  set outside [at_mean_arrival rx_clk$port]
+  set_output_delay {*}$outside -max $tester [get_ports "scan_out_rx\[$port\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out_rx\[$port\]"]
 }
+
+# Lane resets
+# The partition's timing view checks rx_rst_n at its rx_clk and its core_clk
+# synchronizer, with no condition on scan_mode, so a tester budget against
+# rx_clkP would also reach a core_clk register. Each is bounded as in the
+# functional mode instead: asserted asynchronously, released through the
+# synchronizers, with no hold check.
+foreach port $ports {
+  set_input_delay 0 -clock rx_clk$port [get_ports rx_rst_n$port]
+}
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rx_rst_n*]
+set_false_path -hold -from [get_ports rx_rst_n*]
 
 # The lane chains start on a falling-edge capture flop, so the tester drives
 # their inputs against the falling edge.
