@@ -480,8 +480,8 @@ Transitions and crosstalk
 Every net of both levels meets a transition of 150 ps at SS in both modes, set
 by ``set_max_transition`` in each mode's constraints and held by the sign-off.
 The clock trees' leaves aim at 60 ps, and the routed repair sizes the
-trunk's drivers to keep the long trunk hops under the limit (148.7 ps at worst,
-on an ``axi_clk`` trunk net). The derivation is in ``doc/plan.rst``. If your
+trunk's drivers to keep the long trunk hops under the limit (142.6 ps at worst
+in the top, on a repair buffer's input). The derivation is in ``doc/plan.rst``. If your
 flow holds blocks to a tighter limit, time the block's views against it, since
 the views were written with 150 ps.
 
@@ -494,6 +494,7 @@ worst moment. It is an estimate, not a sign-off check, and it is pessimistic
 for most nets, but not for the bits of one bus that leave their registers on
 one edge and run side by side, which can switch together in the window of
 each other's paths. The figures below are those of the layouts of
+``e706582`` (``make signoff``), and the classes after them those of
 ``06d02d7`` (``runs/crosstalk_bound.rst``).
 
 .. list-table::
@@ -504,20 +505,21 @@ each other's paths. The figures below are those of the layouts of
      - Failing endpoints
      - Hold at FF, couplings removed (ps)
    * - ``urt_port``
-     - -3.7 (+19.4 as extracted)
-     - 2
-     - +0.6 (+6.0)
+     - +14.2 (+40.4 as extracted)
+     - 0
+     - -6.3 at 6 endpoints (+6.1)
    * - ``urt_quad``
-     - -90.3 (+33.8)
-     - 346
-     - -0.0 at 1 endpoint (+5.2)
+     - -81.8 (+23.2)
+     - 192
+     - +1.1 (+5.0)
    * - flat quad
-     - -127.1 (+12.3)
-     - 470
-     - -0.0 at 1 endpoint
+     - -94.7 (+23.2)
+     - 201
+     - +1.1 (+5.0)
 
-Hold holds under the bound to within 0.1 ps, because the routed repair keeps
-10 ps more hold at every SRAM input, where the bound took up to 25 ps. Setup
+At the top, hold holds under the bound, because the routed repair keeps 10 ps
+more hold at every SRAM input, where the bound took up to 25 ps. In the
+partition it misses by 6.3 ps at 6 endpoints, which were not traced. Setup
 does not, in these classes, each a bus whose bits leave their registers on
 one edge and run side by side:
 

@@ -387,6 +387,61 @@ adjusted capacity (all with free tracks left).
      - 0
      - 811.94 x 369.09
      - 66.7%
+   * - `output queue <output_queue.rst>`_, run 1
+     - ``urt_port``
+     - GDS
+     - 62,218
+     - +36.6 (``core_clk``)
+     - 0
+     - +6.1 (FF)
+     - 17
+     - 0
+     - 205.20 x 225.72
+     - 63.5%
+   * - `output queue <output_queue.rst>`_, run 1
+     - ``urt_quad``
+     - GDS
+     - 35,762
+     - -100.9 (``core_clk``, ``lead_port``)
+     - -222.9
+     - +5.2 (FF)
+     - not recorded
+     - 0
+     - 855.14 x 388.80
+     - not recorded
+   * - `output queue <output_queue.rst>`_, run 2
+     - ``urt_quad``
+     - GDS
+     - 36,583
+     - +32.7 (``core_clk``)
+     - 0
+     - +5.0 (FF)
+     - not recorded
+     - 0
+     - 855.14 x 388.80
+     - not recorded
+   * - `output queue <output_queue.rst>`_, run 3 and ``make signoff`` at ``e706582``
+     - ``urt_port``
+     - GDS, SIGNOFF OPEN (outline goal)
+     - 62,208
+     - +43.4 (``core_clk``, sign-off)
+     - 0
+     - +6.0 (FF, sign-off)
+     - 17
+     - 0
+     - 205.20 x 225.72
+     - 63.5%
+   * - `output queue <output_queue.rst>`_, run 3 and ``make signoff`` at ``e706582``
+     - ``urt_quad``
+     - GDS, SIGNOFF FAIL (ir, sdc)
+     - 36,455
+     - +23.3 (``core_clk``, sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 1,245
+     - 0
+     - 855.14 x 388.80
+     - 66.0%
 
 Runs that read the routed layouts without a stage of the flow have records of
 their own: `hand-off views and reports <views.rst>`_ (layouts of ``32312e5``), `cell accounting <cell_accounting.rst>`_,
