@@ -18,7 +18,6 @@ module context_entry (
   input  logic [7:0]   progress_head,
   input  logic [7:0]   progress_tail,
   input  logic [13:0]  progress_bytes,
-  input  logic [119:0] progress_row,
   input  logic [43:0]  progress_hash,
 
   // Contents
@@ -28,7 +27,6 @@ module context_entry (
   output logic [7:0]   head,
   output logic [7:0]   tail,
   output logic [13:0]  bytes,
-  output logic [119:0] row,
   output logic [43:0]  hash
 );
 
@@ -62,7 +60,6 @@ module context_entry (
     head <= progress_head;
     tail <= progress_tail;
     bytes <= progress_bytes;
-    row <= progress_row;
     hash <= progress_hash;
   end
 

@@ -24,8 +24,10 @@ module context_file
   output logic [3:0]   pk_bytes,
   output logic [3:0]   pk_offset,
   output logic         pk_commit,
-  output logic         pk_load,
-  output logic [119:0] pk_load_row,
+  output logic         pk_start,
+  output logic         pk_fetch,
+  output logic [1:0]   pk_fetch_bank,
+  output logic [7:0]   pk_fetch_page,
   output logic         pk_write,
   output logic         pk_write_spill,
   output logic [1:0]   pk_write_bank,
@@ -35,7 +37,6 @@ module context_file
   output logic [7:0]   pk_link_page,
   input  logic         fb_free_avail,
   input  logic [7:0]   fb_free_page,
-  input  logic [119:0] fb_row_next,
   input  logic [127:0] fb_row_merged,
 
   // Completion descriptors
@@ -75,7 +76,7 @@ module context_file
   output logic         cnt_drop_queue
 );
 
-  localparam int READ_BITS = 8 + 32 + 8 + 8 + 14 + 120 + 44;
+  localparam int READ_BITS = 8 + 32 + 8 + 8 + 14 + 44;
   localparam int DISCARD_GROUPS = 16;
 
   // Transpose the H3 rows, so that hash bit b is the parity of the key bits in column b
@@ -194,7 +195,6 @@ module context_file
   logic [7:0]           entry_head [CONTEXTS];
   logic [7:0]           entry_tail [CONTEXTS];
   logic [13:0]          entry_bytes [CONTEXTS];
-  logic [119:0]         entry_row [CONTEXTS];
   logic [43:0]          entry_hash [CONTEXTS];
   logic [CONTEXTS-1:0]  open_select;
   logic [CONTEXTS-1:0]  progress_select;
@@ -218,7 +218,6 @@ module context_file
       .progress_head(progress_head_bus),
       .progress_tail(progress_tail_bus),
       .progress_bytes(progress_bytes_bus),
-      .progress_row(fb_row_next),
       .progress_hash(progress_hash_bus),
       .valid(entry_valid[i]),
       .port_id(entry_port_id[i]),
@@ -226,7 +225,6 @@ module context_file
       .head(entry_head[i]),
       .tail(entry_tail[i]),
       .bytes(entry_bytes[i]),
-      .row(entry_row[i]),
       .hash(entry_hash[i])
     );
   end
@@ -331,18 +329,17 @@ module context_file
   logic [7:0]           read_head;
   logic [7:0]           read_tail;
   logic [13:0]          read_bytes;
-  logic [119:0]         read_row;
   logic [43:0]          read_hash;
 
   always_comb begin
     read_entry = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
       read_entry = read_entry | ({READ_BITS{read_select[i]}} & {entry_port_id[i][7:0], entry_time[i], entry_head[i],
-        entry_tail[i], entry_bytes[i], entry_row[i], entry_hash[i]});
+        entry_tail[i], entry_bytes[i], entry_hash[i]});
     end
   end
 
-  assign {read_port_low, read_time, read_head, read_tail, read_bytes, read_row, read_hash} = read_entry;
+  assign {read_port_low, read_time, read_head, read_tail, read_bytes, read_hash} = read_entry;
 
   // Find the lowest free entry
   logic [CONTEXTS-1:0] free_vector;
@@ -478,7 +475,7 @@ module context_file
     step_cap_full <= cap_full;
     step_need_page <= need_page;
     step_page_at_start <= (frame_bytes[5:0] == 6'd0);
-    step_write_spill <= accept && frame_ends && row_done && (row_span[3:0] != 4'd0);
+    step_write_spill <= accept && event_last && row_done && (row_span[3:0] != 4'd0);
     step_complete <= accept && frame_ends;
     step_write_back <= accept && event_last && !frame_last_fragment;
     step_last <= event_last;
@@ -657,9 +654,11 @@ module context_file
     assign discard_map[g] = discard_bits;
   end
 
-  // Register each row write a cycle ahead, so that the read grant sees flops
-  // A frame that ends across a row boundary writes its second row one cycle
-  // after the first.
+  // Register each row write a cycle ahead
+  // Every fragment writes its last row, full or not, because the partly filled
+  // row waits in the fragment buffer for the frame's next fragment. A fragment
+  // that ends across a row boundary writes its second row one cycle after the
+  // first.
   logic       write_now;
   logic [1:0] write_bank_now;
   logic       spill_pending;
@@ -670,11 +669,25 @@ module context_file
       write_now <= 1'b0;
       spill_pending <= 1'b0;
     end else begin
-      write_now <= (accept && (row_done || frame_ends)) || (commit_data && step_write_spill);
+      write_now <= (accept && (row_done || event_last)) || (commit_data && step_write_spill);
       spill_pending <= commit_data && step_write_spill;
     end
     write_bank_now <= read_data ? frame_bytes[5:4] : (frame_bytes[5:4] + 2'd1);
     spill_page <= tail_next;
+  end
+
+  // Read back the partly filled row with the fragment's first data word
+  // A fragment that ends before its first data word reads nothing.
+  logic fetch_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_armed <= 1'b0;
+    end else if (commit_header) begin
+      fetch_armed <= header_hit && (frame_bytes[3:0] != 4'd0);
+    end else if (gt_valid) begin
+      fetch_armed <= 1'b0;
+    end
   end
 
   // Drive the fragment buffer
@@ -682,8 +695,10 @@ module context_file
   assign pk_word = event_word;
   assign pk_bytes = event_bytes;
   assign pk_offset = frame_bytes[3:0];
-  assign pk_load = read_header;
-  assign pk_load_row = read_row;
+  assign pk_start = commit_header;
+  assign pk_fetch = gt_valid && (gt_kind == EV_DATA) && fetch_armed;
+  assign pk_fetch_bank = frame_bytes[5:4];
+  assign pk_fetch_page = frame_tail;
   assign pk_commit = data_accept;
   assign pk_write = write_now;
   assign pk_write_spill = spill_pending;

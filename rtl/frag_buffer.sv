@@ -12,8 +12,10 @@ module frag_buffer
   input  logic [3:0]   pk_bytes,
   input  logic [3:0]   pk_offset,
   input  logic         pk_commit,
-  input  logic         pk_load,
-  input  logic [119:0] pk_load_row,
+  input  logic         pk_start,
+  input  logic         pk_fetch,
+  input  logic [1:0]   pk_fetch_bank,
+  input  logic [7:0]   pk_fetch_page,
   input  logic         pk_write,
   input  logic         pk_write_spill,
   input  logic [1:0]   pk_write_bank,
@@ -23,7 +25,6 @@ module frag_buffer
   input  logic [7:0]   pk_link_page,
   output logic         free_avail,
   output logic [7:0]   free_page,
-  output logic [119:0] row_next,
   output logic [127:0] row_merged,
 
   // Frame output read port
@@ -43,7 +44,21 @@ module frag_buffer
 );
 
   // Pack words into rows
+  // Each fragment starts from an empty row, or from the partly filled row that
+  // the frame's previous fragment left in the buffer, which its first data
+  // word merges with as the row returns from the bank.
   logic [127:0] row_spill;
+  logic [127:0] bank_data [4];
+  logic [1:0]   read_bank;
+  logic         fetch_return;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_return <= 1'b0;
+    end else begin
+      fetch_return <= pk_fetch;
+    end
+  end
 
   row_packer u_row_packer (
     .clk(clk),
@@ -53,9 +68,9 @@ module frag_buffer
     .bytes(pk_bytes),
     .offset(pk_offset),
     .commit(pk_commit),
-    .load(pk_load),
-    .load_row(pk_load_row),
-    .row_next(row_next),
+    .clear(pk_start),
+    .fetched(fetch_return),
+    .fetched_row(bank_data[read_bank][127:8]),
     .row_merged(row_merged),
     .row_spill(row_spill)
   );
@@ -96,25 +111,85 @@ module frag_buffer
 
   assign link_next = links[link_page];
 
-  // Give a write its bank for the cycle and grant reads of the other banks
+  // Hold each row write for a cycle while the page walk reads its bank
+  // A held write takes its bank in the next cycle, which costs the walk a
+  // cycle only where it reads one bank twice, at the boundary of two frames.
+  // A row write and its spill come in consecutive cycles and are both written
+  // by the third cycle after their data word merged, while the packer still
+  // holds their data.
+  logic       row_held;
+  logic [1:0] row_held_bank;
+  logic [7:0] row_held_page;
+  logic       spill_held;
+  logic [1:0] spill_held_bank;
+  logic [7:0] spill_held_page;
+  logic       row_wait;
+  logic [1:0] row_bank;
+  logic [7:0] row_page;
+  logic       spill_wait;
+  logic [1:0] spill_bank;
+  logic [7:0] spill_page;
+  logic [3:0] bank_busy;
+  logic       row_go;
+  logic       spill_go;
+
+  assign row_wait = (pk_write && !pk_write_spill) || row_held;
+  assign row_bank = row_held ? row_held_bank : pk_write_bank;
+  assign row_page = row_held ? row_held_page : pk_write_page;
+  assign spill_wait = (pk_write && pk_write_spill) || spill_held;
+  assign spill_bank = spill_held ? spill_held_bank : pk_write_bank;
+  assign spill_page = spill_held ? spill_held_page : pk_write_page;
+
+  // Read back a partly filled row ahead of the page walk
+  // The walk gives up its cycle, so that the row returns as the fragment's
+  // first data word merges.
+  assign rd_gnt = rd_req && !pk_fetch
+    && !(row_held && row_held_bank == rd_bank) && !(spill_held && spill_held_bank == rd_bank);
+
+  for (genvar b = 0; b < 4; b++) begin : g_busy
+    assign bank_busy[b] = (rd_gnt && rd_bank == 2'(b)) || (pk_fetch && pk_fetch_bank == 2'(b));
+  end
+
+  assign row_go = row_wait && !bank_busy[row_bank];
+  assign spill_go = spill_wait && !bank_busy[spill_bank] && !row_go;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_held <= 1'b0;
+      spill_held <= 1'b0;
+    end else begin
+      row_held <= row_wait && !row_go;
+      spill_held <= spill_wait && !spill_go;
+    end
+    row_held_bank <= row_bank;
+    row_held_page <= row_page;
+    spill_held_bank <= spill_bank;
+    spill_held_page <= spill_page;
+  end
+
+  // Give each bank its access for the cycle
   logic [127:0] write_data;
+  logic [7:0]   write_page;
+  logic [1:0]   write_bank;
+  logic         write_go;
   logic [3:0]   bank_write;
   logic [3:0]   bank_read;
-  logic [127:0] bank_data [4];
 
-  assign write_data = pk_write_spill ? row_spill : row_merged;
-  assign rd_gnt = rd_req && !(pk_write && (pk_write_bank == rd_bank));
+  assign write_go = row_go || spill_go;
+  assign write_bank = row_go ? row_bank : spill_bank;
+  assign write_page = row_go ? row_page : spill_page;
+  assign write_data = row_go ? row_merged : row_spill;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    assign bank_write[b] = pk_write && (pk_write_bank == 2'(b));
-    assign bank_read[b] = rd_gnt && (rd_bank == 2'(b));
+    assign bank_write[b] = write_go && (write_bank == 2'(b));
+    assign bank_read[b] = bank_busy[b];
 
     urt_sram_256x128 u_sram (
       .clk(clk),
       .test_enable(scan_en),
       .enable(bank_write[b] || bank_read[b]),
       .write(bank_write[b]),
-      .addr(bank_write[b] ? pk_write_page : rd_page),
+      .addr(bank_write[b] ? write_page : ((pk_fetch && pk_fetch_bank == 2'(b)) ? pk_fetch_page : rd_page)),
       .wdata(write_data),
       .rdata(bank_data[b])
     );
@@ -122,7 +197,6 @@ module frag_buffer
 
   // Register the read data one cycle after the macro gives it
   logic       read_pending;
-  logic [1:0] read_bank;
   logic       read_clk;
 
   always_ff @(posedge clk) begin
@@ -133,7 +207,7 @@ module frag_buffer
       read_pending <= rd_gnt;
       rd_valid <= read_pending;
     end
-    read_bank <= rd_bank;
+    read_bank <= pk_fetch ? pk_fetch_bank : rd_bank;
   end
 
   urt_icg u_read_icg (
@@ -163,6 +237,24 @@ module frag_buffer
   // Check that no granted read meets a write in its bank
   assert property (@(posedge clk) disable iff (rst || !checks_armed) !(|(bank_write & bank_read)))
     else $error("frag_buffer: read and write in one bank");
+
+  // Check that a held write still finds its data and its row unread
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) pk_merge |-> !(row_wait && !row_go) && !(spill_wait && !spill_go))
+    else $error("frag_buffer: row write still held at the next merge");
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) pk_write |-> !(pk_write_spill ? spill_held : row_held))
+    else $error("frag_buffer: row write arrived with one of its kind held");
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) (!row_held || row_go) && (!spill_held || spill_go))
+    else $error("frag_buffer: held row write not written in its second cycle");
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) pk_fetch |-> !row_wait && !spill_wait)
+    else $error("frag_buffer: read back with a row write pending");
+  assert property (@(posedge clk) disable iff (rst || !checks_armed)
+      rd_gnt |-> !(row_wait && !row_go && row_bank == rd_bank && row_page == rd_page)
+              && !(spill_wait && !spill_go && spill_bank == rd_bank && spill_page == rd_page))
+    else $error("frag_buffer: page walk read a row before its write");
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) fetch_return |-> pk_merge)
+    else $error("frag_buffer: row read back with no word to merge");
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(pk_start && pk_commit))
+    else $error("frag_buffer: row cleared and committed in one cycle");
   assert property (@(posedge clk) disable iff (rst || !checks_armed) pk_link |-> pk_alloc)
     else $error("frag_buffer: link written without a page taken");
 

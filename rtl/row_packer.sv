@@ -11,11 +11,11 @@ module row_packer (
 
   // Partial row updates
   input  logic         commit,
-  input  logic         load,
-  input  logic [119:0] load_row,
+  input  logic         clear,
+  input  logic         fetched,
+  input  logic [119:0] fetched_row,
 
   // Results
-  output logic [119:0] row_next,
   output logic [127:0] row_merged,
   output logic [127:0] row_spill
 );
@@ -27,6 +27,8 @@ module row_packer (
   logic [4:0]   span;
 
   logic [119:0] row;
+  logic [119:0] row_start;
+  logic [119:0] row_next;
   logic [183:0] merged;
   logic         merged_done;
   logic         merged_clk;
@@ -40,10 +42,11 @@ module row_packer (
   end
 
   // Place the word after the filled bytes
-  // The partial row is zero past its last byte, because it is loaded cleared or
-  // from a row written back here, and every merge clears past the word.
+  // The partial row is zero past its last byte, because it is cleared or read
+  // back from a row written here, and every merge clears past the word.
+  assign row_start = fetched ? fetched_row : row;
   assign placed = {word_kept, 120'd0} >> {offset, 3'b000};
-  assign window = placed | {row, 64'd0};
+  assign window = placed | {row_start, 64'd0};
   assign span = {1'b0, offset} + {1'b0, bytes};
 
   urt_icg u_merged_icg (
@@ -65,14 +68,14 @@ module row_packer (
 
   urt_icg u_row_icg (
     .clk(clk),
-    .enable(load || commit),
+    .enable(clear || commit),
     .test_enable(scan_en),
     .gclk(row_clk)
   );
 
   always_ff @(posedge row_clk) begin
-    if (load) begin
-      row <= load_row;
+    if (clear) begin
+      row <= '0;
     end else begin
       row <= row_next;
     end

@@ -223,8 +223,10 @@ module urt_port
   logic [3:0]   pk_bytes;
   logic [3:0]   pk_offset;
   logic         pk_commit;
-  logic         pk_load;
-  logic [119:0] pk_load_row;
+  logic         pk_start;
+  logic         pk_fetch;
+  logic [1:0]   pk_fetch_bank;
+  logic [7:0]   pk_fetch_page;
   logic         pk_write;
   logic         pk_write_spill;
   logic [1:0]   pk_write_bank;
@@ -234,7 +236,6 @@ module urt_port
   logic [7:0]   pk_link_page;
   logic         fb_free_avail;
   logic [7:0]   fb_free_page;
-  logic [119:0] fb_row_next;
   logic [127:0] fb_row_merged;
   logic [8:0]   free_pages;
 
@@ -255,8 +256,10 @@ module urt_port
     .pk_bytes(pk_bytes),
     .pk_offset(pk_offset),
     .pk_commit(pk_commit),
-    .pk_load(pk_load),
-    .pk_load_row(pk_load_row),
+    .pk_start(pk_start),
+    .pk_fetch(pk_fetch),
+    .pk_fetch_bank(pk_fetch_bank),
+    .pk_fetch_page(pk_fetch_page),
     .pk_write(pk_write),
     .pk_write_spill(pk_write_spill),
     .pk_write_bank(pk_write_bank),
@@ -266,7 +269,6 @@ module urt_port
     .pk_link_page(pk_link_page),
     .fb_free_avail(fb_free_avail),
     .fb_free_page(fb_free_page),
-    .fb_row_next(fb_row_next),
     .fb_row_merged(fb_row_merged),
     .cd_valid(cd_valid),
     .cd_drop(cd_drop),
@@ -319,8 +321,10 @@ module urt_port
     .pk_bytes(pk_bytes),
     .pk_offset(pk_offset),
     .pk_commit(pk_commit),
-    .pk_load(pk_load),
-    .pk_load_row(pk_load_row),
+    .pk_start(pk_start),
+    .pk_fetch(pk_fetch),
+    .pk_fetch_bank(pk_fetch_bank),
+    .pk_fetch_page(pk_fetch_page),
     .pk_write(pk_write),
     .pk_write_spill(pk_write_spill),
     .pk_write_bank(pk_write_bank),
@@ -330,7 +334,6 @@ module urt_port
     .pk_link_page(pk_link_page),
     .free_avail(fb_free_avail),
     .free_page(fb_free_page),
-    .row_next(fb_row_next),
     .row_merged(fb_row_merged),
     .rd_req(fo_rd_req),
     .rd_bank(fo_rd_bank),

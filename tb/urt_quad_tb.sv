@@ -3606,6 +3606,52 @@ module urt_quad_tb;
     check_ports();
   endtask
 
+  // Merge wait with open frames: port 1 holds 48 open frames on 112 pages while its frames of 1 to 8 bytes wait
+  // behind port 0's frames of 16,383 bytes, each of which must hold the stream for its 1,024 beats alone, since
+  // port 0's own row writes wait for the page walk. The queue then has room for the frames that arrive.
+  localparam int OPEN_WAIT_FRAMES = 48;
+  localparam int OPEN_WAIT_WHOLE = 2204;
+
+  task automatic run_merge_open();
+    urt_fragment pieces[$];
+    reset_all();
+    clear_sent();
+    ready_percent = 100;
+    ready_hold = 0;
+    set_gems(0, 0, 4);
+    set_gems(1, 0, 60, 12);
+    clear_drops_seen();
+
+    note("48 open frames on 112 pages and 2,204 frames of 1 to 8 bytes on port 1, frames of 16,383 bytes on port 0");
+    wait_lanes_empty();
+    pieces.delete();
+    for (int k = 0; k < OPEN_WAIT_FRAMES; k++) begin
+      pieces.push_back(fragment(port_id_of(1, k), 0, (k < 16) ? $urandom_range(129, 192) : $urandom_range(65, 128)));
+    end
+    for (int k = 0; k < OPEN_WAIT_WHOLE; k++) begin
+      pieces.push_back(fragment(port_id_of(1, OPEN_WAIT_FRAMES + k % 4), 1, $urandom_range(1, 8)));
+    end
+    for (int k = 0; k < OPEN_WAIT_FRAMES; k++) begin
+      pieces.push_back(fragment(port_id_of(1, k), 1, $urandom_range(1, 8)));
+    end
+    queue_burst(1, pieces);
+    long_frames(0, 3);
+
+    // The model may count port 0's last long frame as uncertain, and the drain does not wait for such frames
+    wait_lanes_empty();
+    for (int t = 0; t < 200 && sent_gem[0][0] + sent_gem[0][1] + sent_gem[0][2] < 3; t++) begin
+      core_cycles(20);
+    end
+    drain();
+    for (int p = 0; p < 2; p++) begin
+      expect_drops_still(p, "merge_open");
+    end
+    expect_sent(1, OPEN_WAIT_FRAMES, 4, OPEN_WAIT_WHOLE, "merge_open, whole frames");
+    expect_sent(1, 0, OPEN_WAIT_FRAMES, OPEN_WAIT_FRAMES, "merge_open, frames open during the waits");
+    expect_sent(0, 0, 4, 3, "merge_open, frames of 16,383 bytes");
+    check_ports();
+  endtask
+
   // Dead lane: port 3's lane clock never runs and its rx reset is held from time 0 to the end, while the core
   // is reset three times. No lane word may reach the port: its counters read 0, its STATUS is idle and it
   // sends nothing.
@@ -3775,6 +3821,7 @@ module urt_quad_tb;
         "reset_bus": run_reset_bus();
         "open_reserve": run_open_reserve();
         "merge_wait": run_merge_wait();
+        "merge_open": run_merge_open();
         "lane_dead": run_lane_dead();
         default: fail($sformatf("no run named %s", test_name));
       endcase
