@@ -14,6 +14,8 @@ cases=(
   "bench_hist_queue.sed gem_histogram.sv hec"
   "bench_queue_depth.sed urt_pkg.sv open_reserve"
   "bench_lane_pin_reset.sed rx_fifo.sv lane_dead +verilator+rand+reset+1"
+  "bench_row_fetch.sed frag_buffer.sv workload"
+  "bench_row_hold.sed frag_buffer.sv workload"
 )
 failed=0
 
