@@ -158,6 +158,8 @@ module flow_sketch
   logic       active;
   logic [1:0] frozen_state;
   logic [1:0] clearing;
+  logic [1:0] wipe_next;
+  logic       checks_armed;
   logic [7:0] clear_addr;
   logic       reg_slot;
 
@@ -694,6 +696,24 @@ module flow_sketch
   // SRAMs by copy, row and half (index bit 10)
   for (genvar c = 0; c < 2; c++) begin : g_copy
     for (genvar r = 0; r < 4; r++) begin : g_row
+
+      // Register the clear select again for each row of a copy
+      // The select gates 128 data pins of both halves, and one register for
+      // each row reaches them from beside their SRAMs, where a single select
+      // had to cross the whole SRAM row to 1,024 gates.
+      logic wipe;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          wipe <= 1'b1;
+        end else begin
+          wipe <= wipe_next[c];
+        end
+      end
+
+      assert property (@(posedge clk) disable iff (rst || !checks_armed) wipe == clearing[c])
+        else $error("flow_sketch: clear select of copy %0d row %0d differs", c, r);
+
       for (genvar h = 0; h < 2; h++) begin : g_half
         logic       write_update;
         logic       read_access;
@@ -709,7 +729,7 @@ module flow_sketch
           .enable(write_update || read_access || clearing[c]),
           .write(write_update || clearing[c]),
           .addr(addr),
-          .wdata(clearing[c] ? 128'd0 : r6_data[r]),
+          .wdata(wipe ? 128'd0 : r6_data[r]),
           .rdata(sram_rdata[c][r][h])
         );
       end
@@ -761,6 +781,27 @@ module flow_sketch
   assign init_done = init_done_q;
   assign clearing[0] = !init_done_q || ((frozen_state == FROZEN_CLEARING) && active);
   assign clearing[1] = !init_done_q || ((frozen_state == FROZEN_CLEARING) && !active);
+
+  // Clear select of the next cycle
+  // No swap can come while the frozen copy is released or clearing, so the
+  // copy to clear next is the one that is not active now.
+  logic clearing_ahead;
+  logic init_ahead;
+
+  assign init_ahead = !init_done_q && (clear_addr != 8'hFF);
+  assign clearing_ahead = ((frozen_state == FROZEN_RELEASED) && !frozen_busy) ||
+                          ((frozen_state == FROZEN_CLEARING) && (clear_addr != 8'hFF));
+  assign wipe_next[0] = init_ahead || (clearing_ahead && active);
+  assign wipe_next[1] = init_ahead || (clearing_ahead && !active);
+
+  // Arm the checks at the first reset
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
 
   // Epochs and swaps
   logic [31:0] epoch_len;
