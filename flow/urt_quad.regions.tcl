@@ -43,6 +43,8 @@ foreach inst [$block getInsts] {
   }
   set stages [expr {$port == 3 ? 3 : ($port == 2 ? 2 : 1)}]
   if {[regexp {^g_stage\\?\[(\d)\\?\]\.} $rest -> stage]} {
+  } elseif {[regexp {^g_pipe\\?\[(\d)\\?\]\.u_(record|ack|request)_icg\.} $rest -> depth field]} {
+    set stage [expr {$field eq "request" ? $stages - $depth - 1 : $depth}]
   } elseif {[regexp {^(record|ack|request)(_valid)?\\?\[(\d+)\\?\]} $rest -> field valid index]} {
     set width [dict get {record 60 ack 33 request 50} $field]
     set depth [expr {$valid ne "" ? $index : $index / $width}]

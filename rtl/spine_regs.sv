@@ -4,6 +4,7 @@ module spine_regs #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // Frame stream, partition to merge
   input  logic         up_valid,
@@ -91,13 +92,32 @@ module spine_regs #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (main_open) begin
-        main_beat <= skid_valid ? skid_beat : beat[i];
-      end
-      if (!skid_valid) begin
-        skid_beat <= beat[i];
-      end
+    // Clock the beat registers only when a beat moves in
+    // An idle stage keeps its last beat, which nothing reads while its valid
+    // is low, and the skid takes every beat that the stage takes.
+    logic main_clk;
+    logic skid_clk;
+
+    urt_icg u_main_icg (
+      .clk(clk),
+      .enable(main_open && (skid_valid || take)),
+      .test_enable(scan_en),
+      .gclk(main_clk)
+    );
+
+    urt_icg u_skid_icg (
+      .clk(clk),
+      .enable(take),
+      .test_enable(scan_en),
+      .gclk(skid_clk)
+    );
+
+    always_ff @(posedge main_clk) begin
+      main_beat <= skid_valid ? skid_beat : beat[i];
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid_beat <= beat[i];
     end
 
     assign valid[i+1] = main_valid;
@@ -136,9 +156,41 @@ module spine_regs #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Clock each pipe's word only with its valid
+    logic record_clk;
+    logic request_clk;
+    logic ack_clk;
+
+    urt_icg u_record_icg (
+      .clk(clk),
+      .enable(record_valid[i]),
+      .test_enable(scan_en),
+      .gclk(record_clk)
+    );
+
+    urt_icg u_request_icg (
+      .clk(clk),
+      .enable(request_valid[i]),
+      .test_enable(scan_en),
+      .gclk(request_clk)
+    );
+
+    urt_icg u_ack_icg (
+      .clk(clk),
+      .enable(ack_valid[i]),
+      .test_enable(scan_en),
+      .gclk(ack_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
       record[i+1] <= record[i];
+    end
+
+    always_ff @(posedge request_clk) begin
       request[i+1] <= request[i];
+    end
+
+    always_ff @(posedge ack_clk) begin
       ack[i+1] <= ack[i];
     end
   end

@@ -277,6 +277,7 @@ module urt_quad
     ) u_spine (
       .clk(core_clk),
       .rst(core_rst),
+      .scan_en(scan_en),
       .up_valid(po_valid[p]),
       .up_ready(po_ready[p]),
       .up_data(po_data[p]),

@@ -3,7 +3,8 @@
 #
 # Each case edits one RTL file in a copy of rtl/, builds the testbench on it as
 # the sign-off command builds it, and runs the one run that must fail, with
-# the run's own plusargs where it has any.
+# the run's own plusargs where it has any. A failed check of the testbench or
+# a failed assertion of the RTL refuses the case.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -16,6 +17,8 @@ cases=(
   "bench_lane_pin_reset.sed rx_fifo.sv lane_dead +verilator+rand+reset+1"
   "bench_row_fetch.sed frag_buffer.sv workload"
   "bench_row_hold.sed frag_buffer.sv workload"
+  "bench_wipe_copy.sed flow_sketch.sv sketch"
+  "bench_spine_skid.sed spine_regs.sv workload"
 )
 failed=0
 
@@ -48,7 +51,7 @@ for entry in "${cases[@]}"; do
   if grep -q "^BENCH PASS" "$log"; then
     echo "FAIL: the testbench passed a bad design, see $log"
     failed=$((failed + 1))
-  elif grep -a -m1 "BENCH FAIL" "$log"; then
+  elif grep -a -m1 -E "BENCH FAIL|Assertion failed" "$log"; then
     echo "refused as expected"
   else
     echo "FAIL: the run gave no verdict, see $log"
