@@ -179,22 +179,22 @@ if {$level eq "urt_port"} {
       [expr {[llength $wrong] ? ", wrong: $wrong" : ""}]]
 
   # Sketch SRAMs in the west leg as mirrored and unmirrored pairs
-  # Each pair holds copy A and copy B of one row half.
+  # Each pair holds both halves of one row of one copy.
   set banks [lsort -real -index 0 [lmap inst [macros_of u_flow_sketch.*] {
     list [lindex [microns [$inst getBBox]] 0] [$inst getOrient] [lindex [microns [$inst getBBox]] 2] [$inst getName]
   }]]
   set pattern [lmap bank $banks {lindex $bank 1}]
   set split 0
   foreach {west east} $banks {
-    regsub -all {g_copy\\?\[\d+\\?\]} [lindex $west 3] {} west_half
-    regsub -all {g_copy\\?\[\d+\\?\]} [lindex $east 3] {} east_half
-    if {$west_half ne $east_half} {
+    regsub -all {g_half\\?\[\d+\\?\]} [lindex $west 3] {} west_row
+    regsub -all {g_half\\?\[\d+\\?\]} [lindex $east 3] {} east_row
+    if {$west_row ne $east_row} {
       incr split
     }
   }
   set inside [expr {[lindex $banks end 2] <= $notch_left}]
   verdict sketch_srams [expr {[llength $banks] == 16 && $pattern eq [lrepeat 8 MY R0] && !$split && $inside}] \
-    "[llength $banks] of 16, west to east $pattern, $split pairs not of one row half"
+    "[llength $banks] of 16, west to east $pattern, $split pairs not of one row of one copy"
 }
 
 # Check the keep-outs

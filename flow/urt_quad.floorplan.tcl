@@ -74,14 +74,15 @@ foreach port {0 1 2 3} {
 # Place the sketch SRAMs in the west leg
 # One row along the north edge, ending a halo short of the notch, in pairs of a
 # mirrored and an unmirrored bank whose pins face a shared 12 um channel. Each
-# pair holds copy A and copy B of one row half, which share their addresses.
+# pair holds both halves of one row of one copy, which take the same write
+# data, so that one gate in the channel drives each data pin of both.
 set halo 2.0
 set pin_channel 12.0
 set banks {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[[$inst getMaster] isBlock] && [regexp {g_copy\\?\[(\d+)\\?\]\.g_row\\?\[(\d+)\\?\]\.g_half\\?\[(\d+)\\?\]} $name -> copy row half]} {
-    lappend banks [list [format %d.%d.%d $row $half $copy] $name]
+    lappend banks [list [format %d.%d.%d $row $copy $half] $name]
   }
 }
 set banks [lmap bank [lsort -dictionary -index 0 $banks] {lindex $bank 1}]
