@@ -32,9 +32,9 @@ BLACKBOXES_urt_quad := urt_port
 BLOCK_LEFS_urt_quad := $(BUILD)/urt_port/urt_port.lef
 BLOCK_LIBS_urt_quad := $(BUILD)/urt_port/urt_port_CORNER.lib
 TOP_LAYER_urt_quad := M7
-# The west leg's logic packs to 0.70. At 0.60 its nets spread further, and
-# 5,250 of them broke the transition limit at placement against 4,665.
-PLACE_DENSITY_urt_quad := 0.70
+# The west leg's logic packs to 0.80. Looser packing spreads its nets: at 0.70,
+# 4,467 of them broke the transition limit at placement against 4,317.
+PLACE_DENSITY_urt_quad := 0.80
 
 # Environment of one stage of level $(1)
 # A block's timing view is named with CORNER, which each session replaces by
@@ -84,13 +84,13 @@ $(foreach level,$(LEVELS),$(eval $(level).gds: $(BUILD)/$(level)/final.gds))
 
 # Synthesis
 $(BUILD)/%/synth.hash: $(RTL) constraints/%.func.sdc $(RX_LANES) tools/synth.tcl FORCE
-	$(call stamp,$(MACROS_$*) $(BLACKBOXES_$*) $(SYNTH_EFFORT))
+	$(call stamp,$(MACROS_$*) $(BLACKBOXES_$*) $(or $(SYNTH_EFFORT_$*),$(SYNTH_EFFORT)))
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
 	@echo "synthesis $* ..."
 	@SYNTH_TOP=$* SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/$*.func.sdc SYNTH_NETLIST=$@ \
 	  SYNTH_REPORTS=$(BUILD)/$*/synth SYNTH_MACROS="$(MACROS_$*)" SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" \
-	  SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTHESIS) > $(BUILD)/$*/synth.log 2>&1 || { tail -20 $(BUILD)/$*/synth.log; false; }
+	  SYNTH_EFFORT=$(or $(SYNTH_EFFORT_$*),$(SYNTH_EFFORT)) $(SYNTHESIS) > $(BUILD)/$*/synth.log 2>&1 || { tail -20 $(BUILD)/$*/synth.log; false; }
 	@grep -h "^cells\|^registers\|^area" $(BUILD)/$*/synth/results.txt
 
 # Floorplan: outline, macros, keep-outs and pins
@@ -234,7 +234,7 @@ clean:
 ci:
 	scripts/ci.sh
 
-# Show that the testbench refuses three bad designs
+# Show that the testbench refuses the bad designs of tests/cases
 bench-cases:
 	scripts/bench_cases.sh
 
