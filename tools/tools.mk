@@ -3,6 +3,7 @@
 # Synthesis runs a Tcl script that reads its settings from the environment.
 SYNTHESIS = gatesyn tools/synth.tcl
 SYNTH_EFFORT = medium
+SYNTH_EFFORT_urt_quad = high
 
 # The router takes OpenROAD's commands and Tcl; -exit ends it after the script.
 ROUTER = laypnr -exit
