@@ -1,0 +1,141 @@
+Outline and top goals
+=====================
+
+The output queue of 192 descriptors took both outlines past their goals
+(41,600 um2 for the partition, 304,400 um2 for the top) and the top past its
+cell area and power goals (7,450 um2 and 193.5 mW). These runs looked for the
+room in what the partition stores and in how the top is built. Each trial
+below was laid out in full, with the figures of the flow's own reports and of
+``signoff run --only placement,goals`` where named.
+
+Partition outline
+-----------------
+
+The outline script sizes the core from the synthesized netlist at 63%
+utilization (``doc/plan.rst``, Floorplan), so each trial was judged by the
+outline that it draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Outline (um)
+     - Area (um2)
+   * - Repair (``e706582``)
+     - queue of 192 descriptors, 56 contexts with their partly filled rows
+     - 205.20 x 225.72
+     - 46,318
+   * - Fewer contexts
+     - ``CONTEXTS`` = 48
+     - 200.88 x 220.86
+     - 44,366
+   * - Shorter descriptor
+     - the descriptor without its byte count, read from the frame instead
+     - 199.80 x 219.78
+     - 43,912
+   * - Row in the buffer (``1e6f3b4``)
+     - each open frame's partly filled 128-bit row kept in the fragment
+       buffer, not in its context
+     - 193.32 x 212.76
+     - 41,131
+
+The partly filled rows took 56 x 120 = 6,720 flops, more than the queue's
+growth. Every fragment now writes its last row whole, and a fragment that
+continues an open frame reads that row back as its first word arrives
+(``doc/plan.rst``, Reassembly and pages). The read takes one cycle from the
+page walk, and a row write waits one cycle for the walk. The first form let
+row writes take the walk's bank, and a frame of 16,383 bytes held the stream
+for 1,105 cycles while its port received. ``merge_open`` failed on it with
+``DROP_PAGE`` on port 1 and passes on ``1e6f3b4``. The other two trials were
+not laid out: neither reached the goal, and fewer contexts would also have
+cut the open frames that a port can hold. The top's outline follows from the
+partition row, 807.62 x 367.20 um (296,559 um2).
+
+Top's cell area and placed cells
+--------------------------------
+
+All trials ran on the partition of ``1b53db8`` and the flow of the same
+commit with the changes named, each from the top's synthesis or floorplan to
+the final report. Cell area and cells leave out taps and fillers, as the
+sign-off counts them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Cell area (um2)
+     - Cells
+     - Setup SS, hold FF (ps)
+   * - Start (``1b53db8``)
+     - none
+     - 7,618.5
+     - 50,754
+     - +37.9, +5.1 (router's extraction)
+   * - Power recovery
+     - ``repair_timing -recover_power 100`` after setup repair at placement
+     - unchanged (no cell resized)
+     -
+     -
+   * - Paired by copy
+     - sketch SRAMs paired by row and copy, halves facing
+     - 7,547.4
+     - 50,584
+     - +25.6, +5.2
+   * - Paired, density 0.80
+     - as above, placement density 0.80
+     - 7,528.8
+     - 50,404
+     - +33.2, +5.0
+   * - Paired, density 0.85
+     - as above, placement density 0.85
+     - 7,703.3
+     - 50,863
+     - +26.0, +4.7
+   * - Clear select by row
+     - paired, 0.70, one clear select register for each row of a copy
+     - 7,504.0
+     - 49,443
+     - +19.5, +4.7
+   * - Select by row, 0.80
+     - as above, density 0.80
+     - 7,492.8
+     - 48,795
+     - +30.2, +5.1
+   * - High effort
+     - as above, the top synthesized at high effort
+     - 7,478.3
+     - 49,049
+     - +30.1, +5.1
+   * - Spine clock gates (``5d38c71``)
+     - as above, each spine stage's words clocked only when they move
+     - 7,469.0
+     - 47,620
+     - +40.1, +5.0
+
+**Cause.** At the start, setup repair at placement began at -735.6 ps on
+2,437 endpoints, led by the sketch SRAMs' data pins, and about 2,650 repair
+cells ended at those pins. The select of a zero write, one function of the
+frozen state, gated 1,024 data gates along the whole SRAM row, and each
+copy's data net ran 45 um to the next pair. Timed before setup repair, the
+paired layout still had 1,303 of its 2,599 failing endpoints behind that
+select::
+
+          0 |       0 |       0 |        0 |      0 |     0 |    +0.0% | -640.406 |  -338605.1 |   2599 | u_flow_sketch.g_copy\[1\].g_row\[3\].g_half\[1\].u_sram.u_macro/wd_in[68]
+
+With the pairs and the row registers the start fell to -281.1 ps at 1,564
+endpoints. Placement density 0.85 crowded the west leg and cost 175 um2.
+Power recovery found nothing to resize, because the router's setup repair
+already sizes every cell for area where it meets timing.
+
+What remains is mostly fixed: 10,783 scan flops take 3,961.5 um2 (53%),
+and slew and setup repair take 1,083 um2 on the spine hops of up to 122 um,
+the sketch's read data and the SRAM pins. The gated spine saved 105 um2 of
+logic, but its clock gates and their tree cost 35 um2 and hold padding at
+the SRAM data pins, now driven from beside them, 13 um2. The goal of 7,450 um2
+is missed by 19.0 um2 and stays open in ``signoff/pending``, as does the
+project's limit of 45,000 placed cells (47,620).
+
+Not run: a layout without the port buffers, which would save 28 um2 but
+leave every top port to drive the logic behind it directly.
