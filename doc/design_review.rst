@@ -164,8 +164,8 @@ case.
        dropped frames at its queue.
      - high
      - Whenever a frame ends, the port with the most frames waiting is served
-       next. The queue's 192 descriptors hold the 144 two-word frames that
-       arrive during one long frame.
+       next. The queue's 192 descriptors hold the two-word frames that arrive
+       during one long frame (``doc/interface.rst``, Frame stream).
      - merge_wait run
    * - Q3
      - A port whose lane clock never runs took up to 15 words that never
@@ -202,9 +202,9 @@ case.
      - The plan's outline, cell counts, scan chains and load time were those of
        the queue of 64, and a queue of 192 does not fit the outline goal at 63%.
      - medium
-     - The outline is drawn again at 63% and the plan's figures follow the new
-       layouts. The outline goals of both levels stand open in
-       ``signoff/pending``.
+     - The partly filled row of each open frame waits in the fragment buffer
+       instead of its context, 6,720 flops fewer in each partition, and the
+       outlines drawn again at 63% meet both outline goals.
      - floorplan check, layout targets
    * - Q8
      - The 192-entry queue is read through a 192:1 multiplexer in one cycle.
@@ -219,3 +219,21 @@ case.
      - None in the RTL. The integration notes require ``rx_rst_nP`` to stay
        asserted while its clock does not run.
      - integration notes, Resets
+   * - Q10
+     - The merge's wait was given as the 1,024 cycles of a frame of 16,383
+       bytes, but a row write of its own port took the bank that the page walk
+       was reading, and the frame held the stream for up to 1,105 cycles.
+     - medium
+     - A row write waits one cycle for the walk and then takes the bank. The
+       interface specification gives the wait with the one cycle that each
+       continuing fragment's row read takes from the walk.
+     - merge_open run
+   * - Q11
+     - A continuing fragment merges with the row that its frame's previous
+       fragment wrote last. A write that is still held or pending when the row
+       is read returns stale data, and the frame's bytes are silently wrong.
+     - high
+     - A held write takes its bank ahead of the walk. Assertions in the
+       fragment buffer flag a row read back while a write is pending and a walk
+       read of a row before its write.
+     - workload run, bench cases ``bench_row_fetch`` and ``bench_row_hold``

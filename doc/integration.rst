@@ -27,17 +27,17 @@ a core margin short of it.
    * - Item
      - ``urt_quad``
    * - Bounding box
-     - 855.144 x 388.800 um
+     - 807.624 x 367.200 um
    * - Notch
-     - x from 513.108 um to the east edge, y from 252.720 um to the north
-       edge (342.036 x 136.080 um)
+     - x from 484.596 um to the east edge, y from 238.680 um to the north
+       edge (323.028 x 128.520 um)
    * - Core margin inside the die edge
      - 2.16 um
    * - Partitions
-     - four, R0, 205.20 x 225.72 um each, 10 um apart
+     - four, R0, 193.32 x 212.76 um each, 10 um apart
 
-The figures are those of the routed layouts with the output queue of 192
-descriptors, measured on the layout database. Take positions from the LEF of
+The figures are those of the routed layouts, measured on the layout
+database. Take positions from the LEF of
 the release that you integrate, not from this table.
 
 The LEF gives the bounding box as the block's size and obstructs the whole box,

@@ -6,7 +6,7 @@ reassembles fragmented frames and keeps per-GEM and per-flow telemetry. It is
 built in ASAP7 for a 1.41 GHz core clock as two levels. The port partition
 ``urt_port`` is hardened once and placed four times, and the quad top
 ``urt_quad`` holds the merge, the count-min sketch and the register port.
-Together they hold about 355,000 placed cells and 56 SRAMs. What is seen at the
+Together they hold about 315,000 placed cells and 56 SRAMs. What is seen at the
 ports and registers is given in the interface specification, and this plan
 describes how the block is built to meet it.
 
@@ -24,12 +24,12 @@ Levels and names
    * - Partition
      - ``urt_port``
      - ``u_port0`` to ``u_port3``, all R0
-     - 75,800 each
+     - 66,800 each
      - 8 x 256x128, 1 x 256x64, 1 x 64x64 two-port
    * - Top
      - ``urt_quad``
      - one
-     - 52,000 of its own
+     - 47,600 of its own
      - 16 x 256x128
 
 Each level has its own design file and sign-off configuration, named after its
@@ -232,7 +232,7 @@ Partition units
      - ``core_clk``
      - ``CONTEXTS`` open frames, match and read of the hit in two cycles,
        update in the third, page allocation, sketch hash accumulation, age-out
-     - 23,600 at 56
+     - 16,000 at 56
    * - ``frag_buffer``
      - ``core_clk``
      - 4 x 256x128 SRAM as 256 pages of 64 bytes, free-page FIFO, page links,
@@ -258,17 +258,15 @@ Partition units
      - registers, counters and memory windows on ``rb_*``
      - 4,000
 
-The units add to about 58,000 synthesized cells at ``CONTEXTS`` = 56. Keeping
+The units add to about 59,000 synthesized cells at ``CONTEXTS`` = 56. Keeping
 all registers through synthesis, so that the netlist can be checked against the
 RTL, adds about 5%, and repair and the clock tree add about 25%, which gives
-58,000 x 1.05 x 1.25 = 76,100 placed cells. Each context holds 243 flops
-(valid bit, Port-ID, first-fragment time, head and tail page, byte count,
-partial row and hash) and costs about 450 cells with its match and read logic,
-which is the difference between 49,654 synthesized cells at 48 contexts and
-53,265 at 56 (commit ``01e145d``). Because 56 is the top of the accepted range,
-the parameter can only take the size down, by about 450 cells a context. If
-the first synthesis is far from this estimate, the planned size is corrected
-and the design is not padded.
+59,000 x 1.05 x 1.25 = 77,400 placed cells. Each context holds 123 flops
+(valid bit, Port-ID, first-fragment time, head and tail page, byte count and
+hash) and costs about 250 cells with its match and read logic. Because 56 is
+the top of the accepted range, the parameter can only take the size down, by
+about 250 cells a context. If the first synthesis is far from this estimate,
+the planned size is corrected and the design is not padded.
 
 The first synthesis at ``CONTEXTS`` = 56 (commit ``01e145d``,
 ``runs/contexts_and_sketch.rst``) gave 53,265 synthesized and 63,519 placed
@@ -278,10 +276,12 @@ have 53,217 and 62,433. The planned partition is therefore corrected to about
 the top of its range. The transition limit of release 1.2 (see Transitions
 below) adds repair, and the layouts of ``23ebed5`` have 53,778 synthesized
 and 66,049 placed cells. The output queue of 192 descriptors (see Output
-below) adds 5,760 flops and their read multiplexer, and the partition
-synthesizes to 62,218 cells and places to 75,765, so the plan takes 75,800.
-With the top at about 52,000 placed cells (see the top's units below) the quad
-holds about 355,000.
+below) adds 5,760 flops and their read multiplexer. With the partly filled
+rows kept in the fragment buffer instead of the contexts (6,720 flops fewer)
+the partition synthesizes to 53,724 cells and places to 66,767 without taps,
+so the plan takes 66,800.
+With the top at about 47,600 placed cells (see the top's units below) the quad
+holds about 315,000.
 The locked
 ``cells`` limits of the sign-off configurations (144,000 for ``urt_port`` and
 60,000 for ``urt_quad``) are a ceiling that the synthesized count is held to,
@@ -295,12 +295,25 @@ multiple of 8 bytes, and a fragment that is not idle takes at least 2 words.
 
 **Reassembly and pages.** A context holds a valid bit, the Port-ID, the
 first-fragment time from which its age is counted, head and tail page, byte
-count, the partly filled 128-bit row (the SRAMs have no write mask) and the
-partial sketch hash. Each fragment takes its T-CONT from its own GEM table
-lookup, so the context does not keep it. A 256-bit discard map marks a GEM
-index whose frame was dropped. The fragment buffer holds 4 x 256 x 128 bits =
-16 KB as 256 pages of 64 bytes, one 16-byte row in each bank, and a page walk
-reads the four banks in turn. Open frames may hold at most 192 pages
+count and the partial sketch hash. Each fragment takes its T-CONT from its own
+GEM table lookup, so the context does not keep it. A 256-bit discard map marks
+a GEM index whose frame was dropped. The fragment buffer holds 4 x 256 x 128
+bits = 16 KB as 256 pages of 64 bytes, one 16-byte row in each bank, and a page
+walk reads the four banks in turn.
+
+The SRAMs have no write mask, so every fragment writes its last row whole, full
+or not, and the partly filled row of an open frame waits in the fragment
+buffer rather than in its context. When the frame's next fragment brings its
+first data word, its bank is read at the tail page and the row returns in time
+for that word to merge with it. The read takes the cycle from the page walk,
+so a walk loses at most one cycle for each fragment that continues an open
+frame, and fragments take at least two lane words. A row write whose bank the
+walk reads waits one cycle and then takes the bank, which costs the walk a
+cycle only where it reads one bank twice, at the boundary of two frames. Each
+write takes its data from the packer, whose merged row is replaced only by the
+next data word at least three cycles later, and a row and its spill are both
+written by then. The last row of a frame is written at least one cycle before
+its walk can read the frame's first row. Open frames may hold at most 192 pages
 (``OPEN_PAGE_CAP``), so 64 pages (4 KB) always remain for whole frames and for
 frames waiting to leave. The cap is 192 x 64 = 12,288 open bytes, or 3.4 pages
 for each of the 56 contexts. Every context can therefore hold an open frame of
@@ -320,10 +333,15 @@ that hold pages but are not yet complete, so that every frame that holds pages
 finds a place when it completes or is dropped. Those are at most 57 (the 56
 contexts and the whole frame being received), so 135 places remain for
 complete frames, more than the 64 that the reserve's pages can feed. The depth
-is set by the merge. While another port's frame of 16,383 bytes holds the
-stream for 1,024 cycles, a port at line rate receives up to 1,024 / 7.26 = 141
-frames of two words, about 144 with the spine and the merge's turn. The
-merge serves the port with the most frames waiting next, so that wait is not
+is set by the merge. Another port's frame of 16,383 bytes holds the stream for
+1,024 cycles while its own port receives whole frames. While that port receives
+fragments that continue open frames, one in every two lane words (7.25 cycles)
+at line rate, the walk loses a cycle to each, and the frame holds the stream
+for up to 1,024 x 7.25 / 6.25 = 1,188 cycles, 1,190 with the fragments at
+either end. A port at line rate receives up to 141 or 164 frames of two words
+in those times, 144 or 166 with the spine and the merge's turn, so 192
+descriptors hold them while at most 48 or 26 frames hold pages. The merge
+serves the port with the most frames waiting next, so that wait is not
 repeated for each other port (``doc/interface.rst``, Frame stream). The 192
 descriptors cost about 8,600 flops in each partition, 5,800 more than a queue
 of 64, and the outline was redrawn for them.
@@ -404,9 +422,11 @@ top's own, most of the growth being repair that the router's noise cures put
 on every net into or over a partition or an SRAM (``runs/cell_accounting.rst``,
 ``runs/top_area_trials.rst``). With the cures off and the spine stages placed
 by region, the top placed to about 42,000 cells. Under the transition limit
-of release 1.2 it placed to about 49,700 (``runs/transition_limit.rst``), and
-with the wider partitions of the 192-descriptor queue, whose spine and west
-leg are longer, to 52,047. The planned figure is corrected to 52,000.
+of release 1.2 it placed to about 49,700 (``runs/transition_limit.rst``). With
+the spine's registers clock gated, the sketch SRAMs paired by row and copy
+and the top synthesized at high effort, it synthesizes to 33,297 cells and
+places to 47,620 (``runs/outline_goals.rst``). The planned figure is
+corrected to 47,600.
 
 **Sketch.** Each row's 2,048 counters lie in two 256x128 SRAMs. Index bit 10
 selects the SRAM, bits 9:2 the address and bits 1:0 the lane. An update reads
@@ -517,43 +537,40 @@ table gives the routed partition with the output queue of 192 descriptors at
 
    * - Item
      - Area (um2)
-   * - 30,540 flops, all but the six asynchronous flops of the reset
+   * - 23,844 flops, all but the six asynchronous flops of the reset
        synchronizers swapped to scan flops (``SDFHx1`` is 0.36 um2)
-     - 11,133
-   * - 45,225 other cells (logic, repair and clock tree) at 0.118 um2 on
+     - 8,692
+   * - 42,923 other cells (logic, repair and clock tree) at 0.112 um2 on
        average
-     - 5,328
-   * - 6,166 taps and end caps
-     - 180
+     - 4,802
+   * - 5,512 taps
+     - 161
    * - 8 x 256x128 + 256x64 + 64x64 macros
      - 12,172
    * - Total
-     - 28,812
+     - 25,827
 
-The flops take most of the cell area. 13,608 of them (243 in each of the 56
+The flops take most of the cell area. 6,888 of them (123 in each of the 56
 contexts) hold the open frames and 8,640 the output queue. The floorplan script
 sizes the core before placement from the synthesized cells. It adds 0.07 um2
 for each flop to be swapped, 5.4% for placement, 2% for the clock tree and 1.4%
-for taps, which gives 16,306 um2 for the cells with their 30,534 flops to swap.
-With the macros, the core needs (16,306 + 12,172) / 0.63 = 45,203 um2. At a
+for taps, which gives 13,250 um2 for the cells with their 23,838 flops to swap.
+With the macros, the core needs (13,250 + 12,172) / 0.63 = 40,352 um2. At a
 width-to-height ratio of 1:1.1, snapped to 20 sites and an even number of rows,
-that is a core of 203.04 x 223.56 um and, with margins of 1.08 um, an outline of
-205.20 x 225.72 um (46,318 um2). The routed layout fills 28,812 / 45,392 =
-63.47% of that core. An outline drawn from the synthesized area (22,457 um2
-with the macros) would have a core of 35,650 um2 and reach 72% once the scan
-flops, taps, repair and clock tree are in, which is why the outline is sized
-for the placed design. If you change ``CONTEXTS``, the script redraws the
-outline, at about 180 um2 of core for each context.
-
-The outline goal of the partition, at most 41,600 um2, was drawn at RTL freeze
-with a queue of 64 descriptors. The queue of 192 needs 5,760 more flops, and
-at 63% the outline grows to 46,318 um2, over the goal (``signoff/pending``).
+that is a core of 191.16 x 210.60 um and, with margins of 1.08 um, an outline of
+193.32 x 212.76 um (41,131 um2), within the outline goal of 41,600 um2. The
+routed layout fills 25,827 / 40,258 = 64.15% of that core. An outline drawn
+from the synthesized area (22,342 um2 with the macros) would have a core of
+35,463 um2 and reach 73% once the scan flops, taps, repair and clock tree are
+in, which is why the outline is sized for the placed design. If you change
+``CONTEXTS``, the script redraws the outline, at about 100 um2 of core for
+each context.
 
 All macro pins face the middle of the partition.
 
 - The fragment buffer is two columns of two 256x128 SRAMs at the west edge,
   mirrored (MY) so that the pins face east, with a 12 um pin channel between
-  the columns. Each column is 2 x 84 = 168 um of the 223.56 um core height.
+  the columns. Each column is 2 x 84 = 168 um of the 210.60 um core height.
 - The histogram banks are two columns of two at the east edge in R0 (pins
   facing west). The 64x64 T-CONT file is placed west of them in R0, and the
   256x64 GEM table east of the fragment buffer in MY, its pins facing the
@@ -583,33 +600,29 @@ All macro pins face the middle of the partition.
      - none
      - 0
 
-North and south pins are on M5. The 318 north pins take 0.65 um each of the
-205.20 um edge.
+North and south pins are on M5. The 318 north pins take 0.61 um each of the
+193.32 um edge.
 
 Top
 ~~~
 
-The top is an L shape in a 2.2:1 bounding box of 855.14 x 388.80 um. The notch
-in the northeast corner, 40% of the width by 35% of the height (342.03 x 136.08
-um), belongs to the downstream framer and holds nothing of the block. The
-outline follows from the partition row. Four partitions and three channels of
-10 um need 4 x 205.20 + 3 x 10 = 850.80 um, and margins of 2.16 um at either
-end make the box 855.14 um wide once it is snapped to the sites. Its height is
-855.14 / 2.2 = 388.70 um, snapped up to the rows. Under the notch the height is
-65% of the box, 252.72 um. The partitions stand 4.59 um above the south edge
-and reach 230.31 um, which leaves 22.41 um for the spine.
-
-The outline goal of the top, at most 304,400 um2, is the 2.2:1 bounding box
-over four partitions of the RTL freeze in a row with channels of 12 um. The box
-over the wider partitions has 332,478 um2, over the goal
-(``signoff/pending``).
+The top is an L shape in a 2.2:1 bounding box of 807.62 x 367.20 um (296,559
+um2, within the outline goal of 304,400 um2). The notch in the northeast
+corner, 40% of the width by 35% of the height (323.02 x 128.52 um), belongs to
+the downstream framer and holds nothing of the block. The outline follows from
+the partition row. Four partitions and three channels of 10 um need 4 x 193.32
++ 3 x 10 = 803.28 um, and margins of 2.16 um at either end make the box 807.62
+um wide once it is snapped to the sites. Its height is 807.62 / 2.2 = 367.10
+um, snapped up to the rows. Under the notch the height is 65% of the box,
+238.68 um. The partitions stand 4.59 um above the south edge and reach 217.35
+um, which leaves 21.33 um for the spine.
 
 - The partitions sit in a row on the south edge, all R0, ``u_port0`` at the
   west. Each top rx pin lies directly below the matching partition pin, and the
   top adds a short and equal wire to each lane.
-- The spine is the channel of 21.6 um above the partition row and under the
+- The spine is the channel of 21.33 um above the partition row and under the
   notch. Its east-west wires use the horizontal layers M4 and M6, with M2 for
-  short hops. That gives 21.6 / 0.048 + 21.6 / 0.064 = 787 tracks before the
+  short hops. That gives 21.33 / 0.048 + 21.33 / 0.064 = 777 tracks before the
   power straps take their share. At the notch's west corner it carries the
   buses of ``u_port3`` and most of those of ``u_port2``, at most 2 x 304 = 608
   signals.
@@ -618,14 +631,17 @@ over the wider partitions has 332,478 um2, over the goal
 - Each spine stage is placed in a region of its own at the foot of the
   channel (``flow/urt_quad.regions.tcl``). A port's spine runs from the middle
   of its north pins to the merge at x = 200 um, and its S stages split it in
-  S + 1 equal hops: 124 um for ``u_port3``, 97 um for ``u_port2``, 43 um for
-  ``u_port1`` and 59 um for ``u_port0``. Without the regions the placer drew
+  S + 1 equal hops: 122 um for ``u_port3``, 95 um for ``u_port2``, 40 um for
+  ``u_port1`` and 61 um for ``u_port0``. Without the regions the placer drew
   the three stages of ``u_port3`` to the west leg, 270 to 400 um from their
   pins (``runs/top_area_trials.rst``).
-- The west leg, 487 um wide and the full height, holds the 16 sketch SRAMs as
+- The west leg, 485 um wide and the full height, holds the 16 sketch SRAMs as
   one row along its north edge. They form 8 pairs of MY and R0 macros whose
-  pins face each other across a shared 12 um channel, copy A and copy B of one
-  row half in each pair, about 8 x 45.4 = 363 um of row. ``flow_sketch``,
+  pins face each other across a shared 12 um channel, both halves of one row
+  of one copy in each pair, about 8 x 45.4 = 363 um of row. The two halves
+  take the same write data, so one gate in the channel drives each data pin
+  of both, and each row of a copy has its own register for the clear select
+  of its 128 data gates. ``flow_sketch``,
   ``frame_merge``, ``axi_slave`` and ``reg_bridge`` sit between the SRAM row
   and the spine.
 - The lane pins are on the south edge under their partitions. All other pins
