@@ -3652,6 +3652,174 @@ module urt_quad_tb;
     check_ports();
   endtask
 
+  // Merge wait with fetches: as merge_open, but port 0 also receives continued fragments of 8 open frames
+  // while its own frame of 15,871 bytes (992 beats, on 248 pages beside the 8 open frames' pages) is on the
+  // stream. Each continued fragment reads its frame's partly filled row back from the fragment buffer. The
+  // frame on the stream must still leave in its 992 cycles, within the 1,024 that the queue and pages of port 1
+  // are sized for, so port 1 may drop none of its frames of 1 to 8 bytes.
+  localparam int FETCH_OPEN = 8;
+  localparam int FETCH_LONG_BYTES = 15871;
+  localparam int FETCH_STEPS = 22;
+  localparam int FETCH_ROUNDS = 2;
+  localparam int FETCH_WHOLE = 2300;
+
+  task automatic run_merge_fetch();
+    urt_fragment pieces[$];
+    reset_all();
+    clear_sent();
+    ready_percent = 100;
+    ready_hold = 0;
+    set_gems(0, 0, 4 + FETCH_OPEN);
+    set_gems(1, 0, 60, 12);
+    clear_drops_seen();
+
+    note("48 open frames on 112 pages and 2,300 frames of 1 to 8 bytes on port 1");
+    note("frames of 15,871 bytes on port 0, each followed by 176 continued fragments of 8 open frames");
+    wait_lanes_empty();
+    pieces.delete();
+    for (int k = 0; k < OPEN_WAIT_FRAMES; k++) begin
+      pieces.push_back(fragment(port_id_of(1, k), 0, (k < 16) ? $urandom_range(129, 192) : $urandom_range(65, 128)));
+    end
+    for (int k = 0; k < FETCH_WHOLE; k++) begin
+      pieces.push_back(fragment(port_id_of(1, OPEN_WAIT_FRAMES + k % 4), 1, $urandom_range(1, 8)));
+    end
+    for (int k = 0; k < OPEN_WAIT_FRAMES; k++) begin
+      pieces.push_back(fragment(port_id_of(1, k), 1, $urandom_range(1, 8)));
+    end
+    queue_burst(1, pieces);
+
+    // Odd byte counts keep every open frame's partly filled row non-empty, so each continued fragment reads back
+    for (int r = 0; r < FETCH_ROUNDS; r++) begin
+      pieces.delete();
+      for (int f = 0; f < FETCH_OPEN; f++) begin
+        pieces.push_back(fragment(port_id_of(0, 4 + f), 0, 1));
+      end
+      queue_burst(0, pieces);
+      pieces.delete();
+      pieces.push_back(fragment(port_id_of(0, r % 4), 1, FETCH_LONG_BYTES));
+      queue_burst(0, pieces);
+      for (int s = 0; s < FETCH_STEPS; s++) begin
+        pieces.delete();
+        for (int f = 0; f < FETCH_OPEN; f++) begin
+          pieces.push_back(fragment(port_id_of(0, 4 + f), 0, 2));
+        end
+        queue_burst(0, pieces);
+      end
+      pieces.delete();
+      for (int f = 0; f < FETCH_OPEN; f++) begin
+        pieces.push_back(fragment(port_id_of(0, 4 + f), 1, 1));
+      end
+      queue_burst(0, pieces);
+    end
+
+    wait_lanes_empty();
+    for (int t = 0; t < 200 && sent_gem[0][0] + sent_gem[0][1] < FETCH_ROUNDS; t++) begin
+      core_cycles(20);
+    end
+    drain();
+    for (int p = 0; p < 2; p++) begin
+      expect_drops_still(p, "merge_fetch");
+    end
+    expect_sent(1, OPEN_WAIT_FRAMES, 4, FETCH_WHOLE, "merge_fetch, whole frames");
+    expect_sent(1, 0, OPEN_WAIT_FRAMES, OPEN_WAIT_FRAMES, "merge_fetch, frames open during the waits");
+    expect_sent(0, 0, 4, FETCH_ROUNDS, "merge_fetch, frames of 15,871 bytes");
+    expect_sent(0, 4, FETCH_OPEN, FETCH_ROUNDS * FETCH_OPEN, "merge_fetch, frames continued during the waits");
+    check_ports();
+  endtask
+
+  // Row offsets: 12 open frames per port grow by fragments of 1 to 23 bytes, so that every fragment starts
+  // and ends at each byte offset of a row and across page ends, with a frame's next fragment right behind
+  // its last one or behind other frames' fragments, and whole frames in between keep the page walk reading
+  // while fs_ready is high 70% of the time.
+  localparam int OFFSET_FRAMES = 12;
+  localparam int OFFSET_STEPS = 48;
+
+  task automatic run_row_offsets();
+    urt_fragment pieces[$];
+    int length;
+    reset_all();
+    clear_sent();
+    ready_percent = 70;
+    ready_hold = 0;
+    for (int p = 0; p < 4; p++) begin
+      set_gems(p, 0, OFFSET_FRAMES + 4, 4 * p);
+    end
+    clear_drops_seen();
+    wait_lanes_empty();
+
+    note("12 open frames on each port, each taking 48 fragments of 1 to 23 bytes, with whole frames between");
+    for (int p = 0; p < 4; p++) begin
+      for (int s = 0; s < OFFSET_STEPS; s++) begin
+        pieces.delete();
+        for (int f = 0; f < OFFSET_FRAMES; f++) begin
+          // A third of the frames take two fragments in a row in odd steps
+          for (int twice = 0; twice < ((s % 2 == 1 && f % 3 == 0) ? 2 : 1); twice++) begin
+            length = 1 + (7 * f + 5 * s + 3 * twice + p) % 23;
+            pieces.push_back(fragment(port_id_of(p, f), 0, length));
+          end
+          if ((f + s) % 4 == 0) begin
+            pieces.push_back(fragment(port_id_of(p, OFFSET_FRAMES + (s % 4)), 1, $urandom_range(1, 200)));
+          end
+        end
+        queue_burst(p, pieces);
+      end
+      pieces.delete();
+      for (int f = 0; f < OFFSET_FRAMES; f++) begin
+        pieces.push_back(fragment(port_id_of(p, f), 1, 1 + (3 * f + p) % 17));
+      end
+      queue_burst(p, pieces);
+    end
+    drain(20000);
+    for (int p = 0; p < 4; p++) begin
+      expect_drops_still(p, "row_offsets");
+      expect_sent(p, 0, OFFSET_FRAMES, OFFSET_FRAMES, "row_offsets, frames of many fragments");
+    end
+    check_ports();
+  endtask
+
+  // Walk boundary: port 0's walk drains a backlog of frames of 65 to 80 bytes (5 rows, the last in bank 0), so
+  // that it reads bank 0 in two cycles in a row at each frame boundary, while frames of 1 to 8 bytes arrive and
+  // write their rows to bank 0. A row write held by the first of those reads must take the bank in the second.
+  localparam int BOUNDARY_ROUNDS = 6;
+  localparam int BOUNDARY_BACKLOG = 40;
+  localparam int BOUNDARY_SMALL = 120;
+
+  task automatic run_walk_boundary();
+    urt_fragment pieces[$];
+    reset_all();
+    clear_sent();
+    ready_percent = 100;
+    ready_hold = 0;
+    set_gems(0, 0, 8);
+    clear_drops_seen();
+    wait_lanes_empty();
+
+    note("6 rounds: 40 frames of 65 to 80 bytes held by fs_ready, then 120 frames of 1 to 8 bytes as they leave");
+    for (int r = 0; r < BOUNDARY_ROUNDS; r++) begin
+      ready_hold = 1;
+      pieces.delete();
+      for (int k = 0; k < BOUNDARY_BACKLOG; k++) begin
+        pieces.push_back(fragment(port_id_of(0, k % 4), 1, $urandom_range(65, 80)));
+      end
+      queue_burst(0, pieces);
+      wait_lanes_empty();
+      core_cycles(60);
+      pieces.delete();
+      for (int k = 0; k < BOUNDARY_SMALL; k++) begin
+        pieces.push_back(fragment(port_id_of(0, 4 + k % 4), 1, $urandom_range(1, 8)));
+      end
+      queue_burst(0, pieces);
+      core_cycles(r % 4);
+      ready_hold = 0;
+      wait_lanes_empty();
+    end
+    drain();
+    expect_drops_still(0, "walk_boundary");
+    expect_sent(0, 0, 4, BOUNDARY_ROUNDS * BOUNDARY_BACKLOG, "walk_boundary, frames of 65 to 80 bytes");
+    expect_sent(0, 4, 4, BOUNDARY_ROUNDS * BOUNDARY_SMALL, "walk_boundary, frames of 1 to 8 bytes");
+    check_ports();
+  endtask
+
   // Dead lane: port 3's lane clock never runs and its rx reset is held from time 0 to the end, while the core
   // is reset three times. No lane word may reach the port: its counters read 0, its STATUS is idle and it
   // sends nothing.
@@ -3822,6 +3990,9 @@ module urt_quad_tb;
         "open_reserve": run_open_reserve();
         "merge_wait": run_merge_wait();
         "merge_open": run_merge_open();
+        "merge_fetch": run_merge_fetch();
+        "row_offsets": run_row_offsets();
+        "walk_boundary": run_walk_boundary();
         "lane_dead": run_lane_dead();
         default: fail($sformatf("no run named %s", test_name));
       endcase
