@@ -676,19 +676,13 @@ module context_file
     spill_page <= tail_next;
   end
 
-  // Read back the partly filled row with the fragment's first data word
-  // A fragment that ends before its first data word reads nothing.
-  logic fetch_armed;
+  // Read back the partly filled row as the header commits
+  // The frame's earlier row writes are done by then, and the fragment's first
+  // data word merges at least two cycles later. A fragment that is thrown away
+  // reads nothing.
+  logic fetch_wanted;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fetch_armed <= 1'b0;
-    end else if (commit_header) begin
-      fetch_armed <= header_hit && (frame_bytes[3:0] != 4'd0);
-    end else if (gt_valid) begin
-      fetch_armed <= 1'b0;
-    end
-  end
+  assign fetch_wanted = header_known && !header_discard && header_hit && (frame_bytes[3:0] != 4'd0);
 
   // Drive the fragment buffer
   assign pk_merge = read_data;
@@ -696,7 +690,7 @@ module context_file
   assign pk_bytes = event_bytes;
   assign pk_offset = frame_bytes[3:0];
   assign pk_start = commit_header;
-  assign pk_fetch = gt_valid && (gt_kind == EV_DATA) && fetch_armed;
+  assign pk_fetch = fetch_wanted;
   assign pk_fetch_bank = frame_bytes[5:4];
   assign pk_fetch_page = frame_tail;
   assign pk_commit = data_accept;

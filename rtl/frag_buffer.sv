@@ -50,14 +50,19 @@ module frag_buffer
   logic [127:0] row_spill;
   logic [127:0] bank_data [4];
   logic [1:0]   read_bank;
+  logic [1:0]   fetch_read_bank;
+  logic         fetch_go;
+  logic [1:0]   fetch_bank;
+  logic [7:0]   fetch_page;
   logic         fetch_return;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fetch_return <= 1'b0;
     end else begin
-      fetch_return <= pk_fetch;
+      fetch_return <= fetch_go;
     end
+    fetch_read_bank <= fetch_bank;
   end
 
   row_packer u_row_packer (
@@ -70,7 +75,7 @@ module frag_buffer
     .commit(pk_commit),
     .clear(pk_start),
     .fetched(fetch_return),
-    .fetched_row(bank_data[read_bank][127:8]),
+    .fetched_row(bank_data[fetch_read_bank][127:8]),
     .row_merged(row_merged),
     .row_spill(row_spill)
   );
@@ -140,14 +145,35 @@ module frag_buffer
   assign spill_bank = spill_held ? spill_held_bank : pk_write_bank;
   assign spill_page = spill_held ? spill_held_page : pk_write_page;
 
-  // Read back a partly filled row ahead of the page walk
-  // The walk gives up its cycle, so that the row returns as the fragment's
-  // first data word merges.
-  assign rd_gnt = rd_req && !pk_fetch
+  // Read back a partly filled row beside the page walk
+  // The read goes in the cycle that asks for it, or where the walk reads the
+  // same bank then, in the next one with the bank taken from the walk. A walk
+  // that streams reads another bank in one of the two cycles.
+  logic       fetch_defer;
+  logic       fetch_late;
+  logic [1:0] fetch_late_bank;
+  logic [7:0] fetch_late_page;
+
+  assign fetch_defer = pk_fetch && rd_req && (rd_bank == pk_fetch_bank);
+  assign fetch_go = (pk_fetch && !fetch_defer) || fetch_late;
+  assign fetch_bank = fetch_late ? fetch_late_bank : pk_fetch_bank;
+  assign fetch_page = fetch_late ? fetch_late_page : pk_fetch_page;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_late <= 1'b0;
+    end else begin
+      fetch_late <= fetch_defer;
+    end
+    fetch_late_bank <= pk_fetch_bank;
+    fetch_late_page <= pk_fetch_page;
+  end
+
+  assign rd_gnt = rd_req && !(fetch_go && fetch_bank == rd_bank)
     && !(row_held && row_held_bank == rd_bank) && !(spill_held && spill_held_bank == rd_bank);
 
   for (genvar b = 0; b < 4; b++) begin : g_busy
-    assign bank_busy[b] = (rd_gnt && rd_bank == 2'(b)) || (pk_fetch && pk_fetch_bank == 2'(b));
+    assign bank_busy[b] = (rd_gnt && rd_bank == 2'(b)) || (fetch_go && fetch_bank == 2'(b));
   end
 
   assign row_go = row_wait && !bank_busy[row_bank];
@@ -189,7 +215,7 @@ module frag_buffer
       .test_enable(scan_en),
       .enable(bank_write[b] || bank_read[b]),
       .write(bank_write[b]),
-      .addr(bank_write[b] ? write_page : ((pk_fetch && pk_fetch_bank == 2'(b)) ? pk_fetch_page : rd_page)),
+      .addr(bank_write[b] ? write_page : ((fetch_go && fetch_bank == 2'(b)) ? fetch_page : rd_page)),
       .wdata(write_data),
       .rdata(bank_data[b])
     );
@@ -207,7 +233,7 @@ module frag_buffer
       read_pending <= rd_gnt;
       rd_valid <= read_pending;
     end
-    read_bank <= pk_fetch ? pk_fetch_bank : rd_bank;
+    read_bank <= rd_bank;
   end
 
   urt_icg u_read_icg (
@@ -245,14 +271,20 @@ module frag_buffer
     else $error("frag_buffer: row write arrived with one of its kind held");
   assert property (@(posedge clk) disable iff (rst || !checks_armed) (!row_held || row_go) && (!spill_held || spill_go))
     else $error("frag_buffer: held row write not written in its second cycle");
-  assert property (@(posedge clk) disable iff (rst || !checks_armed) pk_fetch |-> !row_wait && !spill_wait)
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) fetch_go |-> !row_wait && !spill_wait)
     else $error("frag_buffer: read back with a row write pending");
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(rd_gnt && fetch_go && (rd_bank == fetch_bank)))
+    else $error("frag_buffer: page walk and read back in one bank");
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) !(pk_fetch && fetch_late))
+    else $error("frag_buffer: read back asked for with one deferred");
   assert property (@(posedge clk) disable iff (rst || !checks_armed)
       rd_gnt |-> !(row_wait && !row_go && row_bank == rd_bank && row_page == rd_page)
               && !(spill_wait && !spill_go && spill_bank == rd_bank && spill_page == rd_page))
     else $error("frag_buffer: page walk read a row before its write");
-  assert property (@(posedge clk) disable iff (rst || !checks_armed) fetch_return |-> pk_merge)
-    else $error("frag_buffer: row read back with no word to merge");
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) pk_merge |-> !fetch_late)
+    else $error("frag_buffer: word merged before its row was read back");
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) fetch_return |-> !pk_commit && !pk_start)
+    else $error("frag_buffer: row read back in the cycle of another row update");
   assert property (@(posedge clk) disable iff (rst || !checks_armed) !(pk_start && pk_commit))
     else $error("frag_buffer: row cleared and committed in one cycle");
   assert property (@(posedge clk) disable iff (rst || !checks_armed) pk_link |-> pk_alloc)

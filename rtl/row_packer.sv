@@ -43,7 +43,8 @@ module row_packer (
 
   // Place the word after the filled bytes
   // The partial row is zero past its last byte, because it is cleared or read
-  // back from a row written here, and every merge clears past the word.
+  // back from a row written here, and every merge clears past the word. A row
+  // that returns from the buffer in the cycle of the merge passes straight in.
   assign row_start = fetched ? fetched_row : row;
   assign placed = {word_kept, 120'd0} >> {offset, 3'b000};
   assign window = placed | {row_start, 64'd0};
@@ -68,7 +69,7 @@ module row_packer (
 
   urt_icg u_row_icg (
     .clk(clk),
-    .enable(clear || commit),
+    .enable(clear || commit || fetched),
     .test_enable(scan_en),
     .gclk(row_clk)
   );
@@ -76,8 +77,10 @@ module row_packer (
   always_ff @(posedge row_clk) begin
     if (clear) begin
       row <= '0;
-    end else begin
+    end else if (commit) begin
       row <= row_next;
+    end else begin
+      row <= fetched_row;
     end
   end
 

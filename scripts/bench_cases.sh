@@ -17,6 +17,7 @@ cases=(
   "bench_lane_pin_reset.sed rx_fifo.sv lane_dead +verilator+rand+reset+1"
   "bench_row_fetch.sed frag_buffer.sv workload"
   "bench_row_hold.sed frag_buffer.sv workload"
+  "bench_walk_held.sed frag_buffer.sv walk_boundary"
   "bench_wipe_copy.sed flow_sketch.sv sketch"
   "bench_spine_skid.sed spine_regs.sv workload"
 )
