@@ -222,18 +222,22 @@ case.
    * - Q10
      - The merge's wait was given as the 1,024 cycles of a frame of 16,383
        bytes, but a row write of its own port took the bank that the page walk
-       was reading, and the frame held the stream for up to 1,105 cycles.
+       was reading, and the frame held the stream for up to 1,105 cycles. The
+       first form of the row read-back took a walk cycle for each continuing
+       fragment, 1,150 cycles for a frame of 992 beats.
      - medium
      - A row write waits one cycle for the walk and then takes the bank. The
-       interface specification gives the wait with the one cycle that each
-       continuing fragment's row read takes from the walk.
-     - merge_open run
+       row is read back as its fragment's header commits, in a cycle in which
+       the walk reads another bank.
+     - merge_open and merge_fetch runs
    * - Q11
      - A continuing fragment merges with the row that its frame's previous
        fragment wrote last. A write that is still held or pending when the row
        is read returns stale data, and the frame's bytes are silently wrong.
      - high
      - A held write takes its bank ahead of the walk. Assertions in the
-       fragment buffer flag a row read back while a write is pending and a walk
-       read of a row before its write.
-     - workload run, bench cases ``bench_row_fetch`` and ``bench_row_hold``
+       fragment buffer flag a row read back while a write is pending, a walk
+       read of a row before its write, and a walk read and a read-back in one
+       bank.
+     - workload, row_offsets and walk_boundary runs, bench cases
+       ``bench_row_fetch`` and ``bench_row_hold``

@@ -591,7 +591,7 @@ Known limitations
   counted in ``DROP_PAGE``. With ``fs_ready`` high, 16 idle lane words between
   the two are enough while no other port's frame holds the stream. Otherwise
   the gap must be 16 lane words more than that frame still needs of the
-  stream, up to 344 words in all for the wait that the interface
+  stream, up to 299 words in all for the wait that the interface
   specification gives under Frame stream.
 - No crosstalk analysis was run on the block. The bound below shows where
   your chip's analysis must look first.

@@ -366,16 +366,11 @@ the cycle that decides. Ports with equal counts are served in turn, from the
 port after the last one served (port 0 first after a core reset).
 
 While ``fs_ready`` is high, a port with more frames waiting than any other
-port therefore waits at most for the frame on the stream and the merge's turn.
-A frame of N beats holds the stream for N cycles, plus at most one cycle for
-each fragment that continues an open frame on its own port meanwhile, which is
-at most one fragment in every two lane words. A frame of 16,383 bytes (1,024
-beats) holds it for 1,024 cycles (0.73 us) while its port receives whole
-frames, and for up to 1,190 cycles (0.84 us) while its port receives such
-fragments at line rate. With the turn, at most 144 or 166 frames of two words
-arrive in those times, one page each. The queue holds them while at most 48 or
-26 frames hold pages, and the pages hold them while open frames hold at most
-112 or 90 pages.
+port therefore waits at most for the frame on the stream, which takes up to
+1,024 cycles (0.73 us, a frame of 16,383 bytes) whatever its own port receives
+meanwhile. At line rate at most 144 frames of two words arrive in that time,
+one page each. The queue holds them while at most 48 frames hold pages, and
+the pages hold them while open frames hold at most 112 pages.
 
 Telemetry
 ---------

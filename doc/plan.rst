@@ -6,7 +6,7 @@ reassembles fragmented frames and keeps per-GEM and per-flow telemetry. It is
 built in ASAP7 for a 1.41 GHz core clock as two levels. The port partition
 ``urt_port`` is hardened once and placed four times, and the quad top
 ``urt_quad`` holds the merge, the count-min sketch and the register port.
-Together they hold about 315,000 placed cells and 56 SRAMs. What is seen at the
+Together they hold about 309,000 placed cells and 56 SRAMs. What is seen at the
 ports and registers is given in the interface specification, and this plan
 describes how the block is built to meet it.
 
@@ -24,12 +24,12 @@ Levels and names
    * - Partition
      - ``urt_port``
      - ``u_port0`` to ``u_port3``, all R0
-     - 66,800 each
+     - 65,200 each
      - 8 x 256x128, 1 x 256x64, 1 x 64x64 two-port
    * - Top
      - ``urt_quad``
      - one
-     - 47,600 of its own
+     - 47,900 of its own
      - 16 x 256x128
 
 Each level has its own design file and sign-off configuration, named after its
@@ -278,10 +278,10 @@ below) adds repair, and the layouts of ``23ebed5`` have 53,778 synthesized
 and 66,049 placed cells. The output queue of 192 descriptors (see Output
 below) adds 5,760 flops and their read multiplexer. With the partly filled
 rows kept in the fragment buffer instead of the contexts (6,720 flops fewer)
-the partition synthesizes to 53,724 cells and places to 66,767 without taps,
-so the plan takes 66,800.
-With the top at about 47,600 placed cells (see the top's units below) the quad
-holds about 315,000.
+the partition synthesizes to 53,817 cells and places to 65,238 without taps,
+so the plan takes 65,200.
+With the top at about 47,900 placed cells (see the top's units below) the quad
+holds about 309,000.
 The locked
 ``cells`` limits of the sign-off configurations (144,000 for ``urt_port`` and
 60,000 for ``urt_quad``) are a ceiling that the synthesized count is held to,
@@ -303,17 +303,19 @@ walk reads the four banks in turn.
 
 The SRAMs have no write mask, so every fragment writes its last row whole, full
 or not, and the partly filled row of an open frame waits in the fragment
-buffer rather than in its context. When the frame's next fragment brings its
-first data word, its bank is read at the tail page and the row returns in time
-for that word to merge with it. The read takes the cycle from the page walk,
-so a walk loses at most one cycle for each fragment that continues an open
-frame, and fragments take at least two lane words. A row write whose bank the
-walk reads waits one cycle and then takes the bank, which costs the walk a
-cycle only where it reads one bank twice, at the boundary of two frames. Each
-write takes its data from the packer, whose merged row is replaced only by the
-next data word at least three cycles later, and a row and its spill are both
-written by then. The last row of a frame is written at least one cycle before
-its walk can read the frame's first row. Open frames may hold at most 192 pages
+buffer rather than in its context. As the header of the frame's next fragment
+commits, the bank of that row is read at the tail page, in the same cycle or,
+where the page walk reads that bank then, in the next one with the bank taken
+from the walk. The row returns to the packer before the fragment's first data
+word merges, or in the cycle of the merge. A row write whose bank the walk
+reads waits one cycle and then takes the bank. A walk that streams reads
+another bank in the next cycle, so neither costs it a cycle except where it
+reads one bank twice, at the boundary of two frames. Each write takes its data
+from the packer, whose merged row is replaced only by the next data word at
+least three cycles later, and a row and its spill are both written by then.
+The frame's earlier writes are therefore done when its row is read back, and
+its last row is written at least one cycle before its walk can read the
+frame's first row. Open frames may hold at most 192 pages
 (``OPEN_PAGE_CAP``), so 64 pages (4 KB) always remain for whole frames and for
 frames waiting to leave. The cap is 192 x 64 = 12,288 open bytes, or 3.4 pages
 for each of the 56 contexts. Every context can therefore hold an open frame of
@@ -333,14 +335,10 @@ that hold pages but are not yet complete, so that every frame that holds pages
 finds a place when it completes or is dropped. Those are at most 57 (the 56
 contexts and the whole frame being received), so 135 places remain for
 complete frames, more than the 64 that the reserve's pages can feed. The depth
-is set by the merge. Another port's frame of 16,383 bytes holds the stream for
-1,024 cycles while its own port receives whole frames. While that port receives
-fragments that continue open frames, one in every two lane words (7.25 cycles)
-at line rate, the walk loses a cycle to each, and the frame holds the stream
-for up to 1,024 x 7.25 / 6.25 = 1,188 cycles, 1,190 with the fragments at
-either end. A port at line rate receives up to 141 or 164 frames of two words
-in those times, 144 or 166 with the spine and the merge's turn, so 192
-descriptors hold them while at most 48 or 26 frames hold pages. The merge
+is set by the merge. While another port's frame of 16,383 bytes holds the
+stream for 1,024 cycles, a port at line rate receives up to 1,024 / 7.26 = 141
+frames of two words, about 144 with the spine and the merge's turn, so 192
+descriptors hold them while at most 48 frames hold pages. The merge
 serves the port with the most frames waiting next, so that wait is not
 repeated for each other port (``doc/interface.rst``, Frame stream). The 192
 descriptors cost about 8,600 flops in each partition, 5,800 more than a queue
@@ -425,8 +423,8 @@ by region, the top placed to about 42,000 cells. Under the transition limit
 of release 1.2 it placed to about 49,700 (``runs/transition_limit.rst``). With
 the spine's registers clock gated, the sketch SRAMs paired by row and copy
 and the top synthesized at high effort, it synthesizes to 33,297 cells and
-places to 47,620 (``runs/outline_goals.rst``). The planned figure is
-corrected to 47,600.
+places to 47,898 (``runs/outline_goals.rst``). The planned figure is
+corrected to 47,900.
 
 **Sketch.** Each row's 2,048 counters lie in two 256x128 SRAMs. Index bit 10
 selects the SRAM, bits 9:2 the address and bits 1:0 the lane. An update reads
@@ -537,31 +535,31 @@ table gives the routed partition with the output queue of 192 descriptors at
 
    * - Item
      - Area (um2)
-   * - 23,844 flops, all but the six asynchronous flops of the reset
+   * - 23,856 flops, all but the six asynchronous flops of the reset
        synchronizers swapped to scan flops (``SDFHx1`` is 0.36 um2)
-     - 8,692
-   * - 42,923 other cells (logic, repair and clock tree) at 0.112 um2 on
+     - 8,696
+   * - 41,382 other cells (logic, repair and clock tree) at 0.113 um2 on
        average
-     - 4,802
+     - 4,677
    * - 5,512 taps
      - 161
    * - 8 x 256x128 + 256x64 + 64x64 macros
      - 12,172
    * - Total
-     - 25,827
+     - 25,706
 
 The flops take most of the cell area. 6,888 of them (123 in each of the 56
 contexts) hold the open frames and 8,640 the output queue. The floorplan script
 sizes the core before placement from the synthesized cells. It adds 0.07 um2
 for each flop to be swapped, 5.4% for placement, 2% for the clock tree and 1.4%
-for taps, which gives 13,250 um2 for the cells with their 23,838 flops to swap.
-With the macros, the core needs (13,250 + 12,172) / 0.63 = 40,352 um2. At a
+for taps, which gives 13,261 um2 for the cells with their 23,850 flops to swap.
+With the macros, the core needs (13,261 + 12,172) / 0.63 = 40,370 um2. At a
 width-to-height ratio of 1:1.1, snapped to 20 sites and an even number of rows,
 that is a core of 191.16 x 210.60 um and, with margins of 1.08 um, an outline of
 193.32 x 212.76 um (41,131 um2), within the outline goal of 41,600 um2. The
-routed layout fills 25,827 / 40,258 = 64.15% of that core. An outline drawn
-from the synthesized area (22,342 um2 with the macros) would have a core of
-35,463 um2 and reach 73% once the scan flops, taps, repair and clock tree are
+routed layout fills 25,706 / 40,258 = 63.85% of that core. An outline drawn
+from the synthesized area (22,351 um2 with the macros) would have a core of
+35,478 um2 and reach 72% once the scan flops, taps, repair and clock tree are
 in, which is why the outline is sized for the placed design. If you change
 ``CONTEXTS``, the script redraws the outline, at about 100 um2 of core for
 each context.

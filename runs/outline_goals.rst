@@ -52,6 +52,23 @@ not laid out: neither reached the goal, and fewer contexts would also have
 cut the open frames that a port can hold. The top's outline follows from the
 partition row, 807.62 x 367.20 um (296,559 um2).
 
+The read-back of ``1e6f3b4`` still took a walk cycle: the row was read with
+the fragment's first data word, whatever bank the walk read, so a port
+receiving continued fragments slowed its own frame on the stream. ``merge_fetch`` (port 1 as in ``merge_open``, port 0 sending frames of
+15,871 bytes with 176 continued fragments of 8 open frames behind each)
+failed on it::
+
+  [16086.146 ns] BENCH FAIL merge_fetch: merge_fetch: port 1 DROP_QUEUE reads 22, expected 0
+
+and a probe read 1,150 cycles on the stream for a frame of 992 beats. The row
+is now read back as the fragment's header commits, in a cycle in which the
+walk reads another bank, and loaded into the packer, so the walk gives no
+cycle to it. ``merge_fetch`` passes, as do ``row_offsets`` (every byte offset
+of a row, on all four ports) and ``walk_boundary`` (row writes held at frame
+boundaries), added with it. ``walk_boundary`` is the only run
+that reaches a held write at a frame boundary, and the bench case
+``bench_walk_held.sed`` shows it.
+
 Top's cell area and placed cells
 --------------------------------
 
@@ -113,6 +130,12 @@ sign-off counts them.
      - 7,469.0
      - 47,620
      - +40.1, +5.0
+   * - Read-back at the header (``bacb02f``)
+     - as above, with the partition whose read-back no longer takes a walk
+       cycle; no file of the top changed
+     - 7,435.8
+     - 47,898
+     - +24.7, +5.0
 
 **Cause.** At the start, setup repair at placement began at -735.6 ps on
 2,437 endpoints, led by the sketch SRAMs' data pins, and about 2,650 repair
@@ -129,13 +152,27 @@ endpoints. Placement density 0.85 crowded the west leg and cost 175 um2.
 Power recovery found nothing to resize, because the router's setup repair
 already sizes every cell for area where it meets timing.
 
-What remains is mostly fixed: 10,783 scan flops take 3,961.5 um2 (53%),
-and slew and setup repair take 1,083 um2 on the spine hops of up to 122 um,
-the sketch's read data and the SRAM pins. The gated spine saved 105 um2 of
-logic, but its clock gates and their tree cost 35 um2 and hold padding at
-the SRAM data pins, now driven from beside them, 13 um2. The goal of 7,450 um2
-is missed by 19.0 um2 and stays open in ``signoff/pending``, as does the
-project's limit of 45,000 placed cells (47,620).
+The last layout meets the goal of 7,450 um2 with 7,435.8 um2. Its top is
+built from the same files as the one before, and only the partition's timing
+view changed, so the 33 um2 between the two is the spread that the same top
+shows between layouts, more than twice its margin. What remains is mostly
+fixed: 10,783 scan flops take 3,959.6 um2 (53%), and slew and setup repair
+take 1,018 um2 on the spine hops of up to 122 um, the sketch's read data and
+the SRAM pins. The gated spine saved about 100 um2 of logic, but its clock
+gates and their tree cost 42 um2 and the hold padding at the SRAM data pins,
+now driven from beside them, 34 um2. The top's 47,898 placed cells stay over
+the project's limit of 45,000 in ``signoff/pending``.
+
+Top's power
+-----------
+
+The quad's workload power counts each partition's own run. With the partition
+at 35.40 mW (``1b53db8``) and the top's own 57.41 mW (select by row, 0.80),
+the sum was 199.0 mW against the goal of 193.5. The spine's clock gates cut
+the top's own power to 51.10 mW (clock 6.24 to 5.08 mW, sequential 14.69 to
+9.74 mW), which brings the sum to 192.71 mW. On the final layouts
+(``bacb02f``) the partition draws 34.998 mW and the top 51.546 mW, 191.54 mW
+in all, from partial runs (``signoff run --only bench,power``) of each level.
 
 Not run: a layout without the port buffers, which would save 28 um2 but
 leave every top port to drive the logic behind it directly.
