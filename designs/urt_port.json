@@ -77,7 +77,7 @@
       "+test=registers",
       "+test=reset_lanes",
       "+test=reset_bus",
-      "+test=lane_dead,open_reserve,merge_wait,merge_open +verilator+rand+reset+1", "+test=merge_fetch,row_offsets,walk_boundary"
+      "+test=lane_dead,open_reserve,merge_wait,merge_open,merge_fetch,row_offsets,walk_boundary +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/interface.rst",
