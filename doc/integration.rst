@@ -494,7 +494,7 @@ worst moment. It is an estimate, not a sign-off check, and it is pessimistic
 for most nets, but not for the bits of one bus that leave their registers on
 one edge and run side by side, which can switch together in the window of
 each other's paths. The figures below are those of the layouts of
-``e706582`` (``make signoff``), and the classes after them those of
+``d099210`` (``make signoff``), and the classes after them those of
 ``06d02d7`` (``runs/crosstalk_bound.rst``).
 
 .. list-table::
@@ -505,22 +505,23 @@ each other's paths. The figures below are those of the layouts of
      - Failing endpoints
      - Hold at FF, couplings removed (ps)
    * - ``urt_port``
-     - +14.2 (+40.4 as extracted)
-     - 0
-     - -6.3 at 6 endpoints (+6.1)
+     - -5.6 (+24.4 as extracted)
+     - 5
+     - +0.6 (+6.1)
    * - ``urt_quad``
-     - -81.8 (+23.2)
-     - 192
-     - +1.1 (+5.0)
+     - -74.6 (+24.7)
+     - 207
+     - -4.9 at 3 endpoints (+5.0)
    * - flat quad
-     - -94.7 (+23.2)
-     - 201
-     - +1.1 (+5.0)
+     - -74.6 (+24.4)
+     - 246
+     - -4.9 at 3 endpoints (+5.0)
 
-At the top, hold holds under the bound, because the routed repair keeps 10 ps
-more hold at every SRAM input, where the bound took up to 25 ps. In the
-partition it misses by 6.3 ps at 6 endpoints, which were not traced. Setup
-does not, in these classes, each a bus whose bits leave their registers on
+In the partition, hold holds under the bound by 0.6 ps, the repair's margin
+at FF less the cost of the couplings on short scan links. At the top it misses
+by 4.9 ps at the address pins of one sketch SRAM, whose drivers now stand
+beside the SRAMs in their pin channels, where the bound took 22.6 ps against
+17.7 ps of hold. Setup does not hold, in these classes, each a bus whose bits leave their registers on
 one edge and run side by side:
 
 .. list-table::

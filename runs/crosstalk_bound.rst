@@ -573,3 +573,52 @@ buses more was not traced. The flat session's own figures at factor 1 (setup
 +12.3 ps, hold -0.5 ps) differ from ``make check-flat`` on the same layouts
 (+19.4 and +1.9 ps); as before, that difference was not traced, and the check
 is the one that counts. No spacing rule was applied.
+
+On the layouts of ``d099210``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``crosstalk bound`` step of ``make signoff`` at ``d099210`` gave these
+figures (func mode; shift setup and hold meet with wide margins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Setup at SS x2 (ps)
+     - Failing
+     - At factor 1 (ps)
+     - Hold at FF x0 (ps)
+     - At factor 1 (ps)
+   * - ``urt_port``
+     - -5.6
+     - 5
+     - +24.4
+     - +0.6
+     - +6.1
+   * - ``urt_quad``
+     - -74.6
+     - 207
+     - +24.7
+     - -4.9 (3 endpoints)
+     - +5.0
+   * - flat
+     - -74.6
+     - 246
+     - +24.4
+     - -4.9 (3 endpoints)
+     - +5.0
+
+The partition's hold under the bound, -6.3 ps at 6 endpoints on the layouts
+of ``e706582``, all of them ``u_port_regs.request_wdata`` behind the
+``rb_wdata`` pins, is +0.6 ps here. On the partition of ``1b53db8`` it read
+-0.04 ps at one scan link (``u_frame_output.sk_index[43]`` to a context's
+hash register), where removing the couplings took 6.2 ps against the 6.1 ps
+of hold that the repair keeps at FF. The top's hold now misses at three
+address pins of one sketch SRAM::
+
+  -4.9  17.7  22.6  u_flow_sketch.g_copy[0].g_row[2].g_half[0].u_sram.u_macro/addr_in[6]
+        same pins 22.6 ps: other 14.4, sketch_write 5.1, clock 1.2; rest 1.9
+
+With the SRAMs paired by row and copy, the address logic stands in the pin
+channel beside the SRAM, so these paths are short and the couplings of the
+channel's dense wires weigh more on them. No margin was added for it.

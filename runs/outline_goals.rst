@@ -176,3 +176,49 @@ in all, from partial runs (``signoff run --only bench,power``) of each level.
 
 Not run: a layout without the port buffers, which would save 28 um2 but
 leave every top port to drive the logic behind it directly.
+
+Sign-off
+--------
+
+``make signoff`` from a clean clone of ``d099210`` took 136 minutes and built
+the same layouts as the runs above (``final.def`` of both levels byte for
+byte against the working build). ``urt_port`` gave SIGNOFF PASS (28 checks),
+and ``urt_quad`` SIGNOFF FAIL with its goals met and two checks failed::
+
+  fail slew/func/SS: 1 pins over; worst clkbuf_5_1__f_core_clk/A 0.1524 ns (at most 0.15)
+  fail drop/VSS: 2.0406 % (at most 2), 14.3 mV at clkbuf_11_7__f_core_clk (411.426, 353.7)
+  SIGNOFF FAIL urt_quad (not signed off): 27 passed; failed: ir, electrical
+
+Both are new with this top. The drop's worst point is a core clock buffer in
+the sketch SRAM row, where the gated spine and the paired SRAMs moved the
+tree's branches, and the transition is at the input of a buffer of the core
+tree's fifth level. Neither was traced further, and no layout was made to
+mend them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Repair (``e706582``)
+     - Now (``d099210``)
+   * - Partition outline
+     - 205.20 x 225.72 um, 46,318 um2
+     - 193.32 x 212.76 um, 41,131 um2 (goal 41,600)
+   * - Top outline
+     - 855.14 x 388.80 um, 332,478 um2
+     - 807.62 x 367.20 um, 296,559 um2 (goal 304,400)
+   * - Top's cell area and placed cells
+     - 7,604.8 um2, 52,047
+     - 7,435.8 um2 (goal 7,450), 47,898 (limit 45,000, open)
+   * - Quad's workload power
+     - 197.86 mW
+     - 191.54 mW (goal 193.5)
+   * - Setup SS, partition and top (sign-off)
+     - +43.4 and +23.3 ps
+     - +25.0 and +24.7 ps
+   * - Hold FF, partition and top (sign-off)
+     - +6.0 and +5.1 ps
+     - +5.9 and +5.0 ps
+   * - Static drop at the top, VDD and VSS
+     - 1.31% and 1.36% (later bumps)
+     - 1.67% and 2.04% (VSS over)

@@ -442,6 +442,127 @@ adjusted capacity (all with free tracks left).
      - 0
      - 855.14 x 388.80
      - 66.0%
+   * - `outline goals <outline_goals.rst>`_, row in the buffer (``1b53db8``)
+     - ``urt_port``
+     - GDS
+     - 53,724
+     - +36.7 (``core_clk``)
+     - 0
+     - +6.1 (FF)
+     - not recorded
+     - 0
+     - 193.32 x 212.76
+     - 64.2%
+   * - `outline goals <outline_goals.rst>`_, top start (``1b53db8``)
+     - ``urt_quad``
+     - GDS
+     - 36,455
+     - +37.9 (``core_clk``, router's extraction)
+     - 0
+     - +5.1 (FF, router's extraction)
+     - not recorded
+     - 0
+     - 807.62 x 367.20
+     - 66.9%
+   * - `outline goals <outline_goals.rst>`_, top SRAMs paired by copy
+     - ``urt_quad``
+     - GDS
+     - 36,455
+     - +25.6 (``core_clk``)
+     - 0
+     - +5.2 (FF)
+     - not recorded
+     - not recorded
+     - 807.62 x 367.20
+     - not recorded
+   * - `outline goals <outline_goals.rst>`_, top paired, density 0.80
+     - ``urt_quad``
+     - GDS
+     - 36,455
+     - +33.2 (``core_clk``)
+     - 0
+     - +5.0 (FF)
+     - not recorded
+     - not recorded
+     - 807.62 x 367.20
+     - not recorded
+   * - `outline goals <outline_goals.rst>`_, top paired, density 0.85
+     - ``urt_quad``
+     - GDS
+     - 36,455
+     - +26.0 (``core_clk``)
+     - 0
+     - +4.7 (FF)
+     - not recorded
+     - not recorded
+     - 807.62 x 367.20
+     - not recorded
+   * - `outline goals <outline_goals.rst>`_, top clear select by row
+     - ``urt_quad``
+     - GDS
+     - 35,939
+     - +19.5 (``core_clk``)
+     - 0
+     - +4.7 (FF)
+     - not recorded
+     - not recorded
+     - 807.62 x 367.20
+     - not recorded
+   * - `outline goals <outline_goals.rst>`_, top select by row, density 0.80
+     - ``urt_quad``
+     - GDS
+     - 35,939
+     - +30.2 (``core_clk``)
+     - 0
+     - +5.1 (FF)
+     - not recorded
+     - not recorded
+     - 807.62 x 367.20
+     - not recorded
+   * - `outline goals <outline_goals.rst>`_, top high synthesis effort
+     - ``urt_quad``
+     - GDS
+     - 35,256
+     - +30.1 (``core_clk``)
+     - 0
+     - +5.1 (FF)
+     - not recorded
+     - not recorded
+     - 807.62 x 367.20
+     - not recorded
+   * - `outline goals <outline_goals.rst>`_, top spine clock gates (``5d38c71``)
+     - ``urt_quad``
+     - GDS
+     - 33,297
+     - +40.1 (``core_clk``)
+     - 0
+     - +5.0 (FF)
+     - not recorded
+     - not recorded
+     - 807.62 x 367.20
+     - not recorded
+   * - `outline goals <outline_goals.rst>`_, ``make signoff`` at ``d099210``
+     - ``urt_port``
+     - GDS, SIGNOFF PASS
+     - 53,807
+     - +25.0 (``core_clk``, sign-off)
+     - 0
+     - +5.9 (FF, sign-off)
+     - not recorded
+     - 0
+     - 193.32 x 212.76
+     - 63.9%
+   * - `outline goals <outline_goals.rst>`_, ``make signoff`` at ``d099210``
+     - ``urt_quad``
+     - GDS, SIGNOFF FAIL (ir, electrical)
+     - 33,297
+     - +24.7 (``core_clk``, sign-off)
+     - 0
+     - +5.0 (FF, sign-off)
+     - not recorded
+     - 0
+     - 807.62 x 367.20
+     - 66.8%
 
 Runs that read the routed layouts without a stage of the flow have records of
 their own: `hand-off views and reports <views.rst>`_ (layouts of ``32312e5``), `cell accounting <cell_accounting.rst>`_,
