@@ -91,10 +91,60 @@ proc size_clock_drivers {aim sizes} {
   return $sized
 }
 
+# Split a clock hop that the largest driver cannot carry
+# On the top's trunk one BUFx16f drives 104 um west and 190 um east, and the
+# far load's edge read 152.4 ps at SS. A repeater of the largest size halfway
+# along the hop drives the loads over the aim, on the net's own rule.
+proc split_clock_hops {aim sizes} {
+  set largest [lindex $sizes end]
+  set split 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $largest} {
+      continue
+    }
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [load_edge $inst] <= $aim} {
+      continue
+    }
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [$term getName]]
+      if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $aim} {
+        lappend far $pin
+        lassign [$term getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    lassign [$output getAvgXY] found driver_x driver_y
+    set units [[ord::get_db_block] getDefUnits]
+    set x [expr {($driver_x + $sum_x / [llength $far]) / 2.0 / $units}]
+    set y [expr {($driver_y + $sum_y / [llength $far]) / 2.0 / $units}]
+    set repeater [insert_buffer -buffer_cell $largest -load_pins $far -location [list $x $y] \
+      -buffer_name clock_repeater -net_name clock_repeater_net]
+    set new_net [[[ord::get_db_block] findInst [get_full_name $repeater]] findITerm Y]
+    set new_net [$new_net getNet]
+    $new_net setSigType CLOCK
+    $new_net setNonDefaultRule [$net getNonDefaultRule]
+    puts [format "clock hop %s: repeater %s at (%.1f, %.1f) drives %d loads" \
+      [$net getName] [get_full_name $repeater] $x $y [llength $far]]
+    incr split
+  }
+  return $split
+}
+
 global_route -start_incremental
 set sized_clock_drivers [size_clock_drivers $clock_edge_aim $clock_sizes]
 puts "clock drivers sized by their routed edges: $sized_clock_drivers"
-if {$sized_clock_drivers} {
+set split_clock_hops [split_clock_hops $clock_edge_aim $clock_sizes]
+puts "clock hops split by a repeater: $split_clock_hops"
+if {$sized_clock_drivers || $split_clock_hops} {
   route_changes clock_edges
   extract_layout 7_eco_routed
 } else {
