@@ -299,7 +299,10 @@ assumes the following pattern, which ``scripts/bumps.py`` generates from the
 routed layout.
 
 - Each rail's bumps stand on a 64.8 um grid, on the M9 straps of that rail, and
-  the VSS rows are half a pitch (32.4 um) above the VDD rows.
+  the VSS columns are half a pitch (32.4 um) east of the VDD columns. Both
+  rails therefore have rows at the same heights, the last one along the north
+  edge of the west leg, where the sketch SRAMs and their logic draw most of the
+  top's own current.
 - Each bump's 16 um pad sits above M9 and feeds every strap of its own rail
   under its footprint (three straps 5.4 um apart, two at the west edge), each
   at three points 6 um apart along the strap.
@@ -309,8 +312,8 @@ at least this density over the block's outline. The pitch is twelve times the
 5.4 um pitch of one rail's M9 straps, so every bump lands centred on a strap
 of its own rail, and a 16 um pad spans three of them (1.2 um straps at 5.4 um).
 Over the outline, notch excluded, that is about 66 VDD bumps (594 feed points)
-and 53 VSS bumps (480), so each VDD bump carries about 4.2 mA at the block's
-193 mW. A sparser map, or pads that reach only one strap, raises the drop
+and 62 VSS bumps (558), so each bump carries about 4.2 to 4.5 mA at the
+block's 193 mW. A sparser map, or pads that reach only one strap, raises the drop
 above the figures below.
 
 The static IR drop from the top's M9 to any cell must stay within 3% of the

@@ -803,7 +803,9 @@ stacked vias to the partitions' M6 pins. The M8 straps are 0.8 um wide with a
 VDD and VSS pair every 10.8 um, and the M9 straps 1.2 um wide with a pair every
 5.4 um, so that every M5 strap of the top and every M6 pin of a partition meets
 many stacks. The top is fed from
-bump locations on M9, each rail on a 64.8 um grid. A bump's 16 um pad sits
+bump locations on M9, each rail on a 64.8 um grid, with the VSS columns half
+a pitch east of the VDD columns so that both rails have a row along the north
+edge of the west leg, where the sketch draws most current. A bump's 16 um pad sits
 above M9 and reaches the straps of its own rail under it, which are three
 straps 5.4 um apart (two at the west edge).
 

@@ -4,7 +4,9 @@
 # Usage: scripts/bumps.py TOP.def OUT.toml
 #
 # Each rail's bumps stand on a 64.8 um grid, on the M9 straps of the rail that
-# lie on that grid, with the ground rows half a pitch above the supply rows.
+# lie on that grid, with the ground columns half a pitch east of the supply
+# columns. Both rails then have a row along the north edge of the west leg,
+# where the sketch memories and their logic draw most of the top's current.
 # A row stands wherever its whole pad lies over the straps' length. A
 # bump pad of 16 um sits above M9 and reaches every strap of its own rail
 # under its footprint through the passivation, so each bump feeds three points
@@ -42,7 +44,7 @@ def main():
         "[power.sources]",
     ]
     total = 0
-    for net, row_offset in (("VDD", 0.0), ("VSS", 0.5)):
+    for net, column_offset in (("VDD", 0.0), ("VSS", 0.5)):
         points = []
         rail = straps(text, net)
         if len(rail) < 2:
@@ -51,13 +53,14 @@ def main():
         every = round(BUMP_PITCH_UM / strap_pitch)
         if abs(every * strap_pitch - BUMP_PITCH_UM) > 0.01:
             sys.exit(f"bumps: {net} straps at {strap_pitch} um miss the {BUMP_PITCH_UM} um bump grid")
+        first = round(column_offset * every)
         for index, (x, y_low, y_high, _width) in enumerate(rail):
-            if index % every:
+            if (index - first) % every:
                 continue
             low, high = y_low / units, y_high / units
             under = [strap for strap in rail
                      if abs(strap[0] - x) / units + strap[3] / units / 2 <= PAD_UM / 2]
-            y = low + 20.0 + row_offset * BUMP_PITCH_UM
+            y = low + 20.0
             while y <= high - PAD_UM / 2:
                 for strap_x, strap_low, strap_high, _ in under:
                     for offset in PAD_POINTS_UM:
