@@ -329,10 +329,16 @@ bumps-current-case: $(BUILD)/urt_quad/final.def
 # Cells of both levels by class and by the stage that added them
 CELL_BUILD ?= $(BUILD)
 
-.PHONY: cell-classes cell-classes-cases
+.PHONY: cell-classes cell-limits cell-classes-cases
 
 cell-classes:
 	@python3 scripts/cell_classes.py $(foreach level,$(LEVELS),$(CELL_BUILD)/$(level))
+
+# Hold the top's placed cells to their limit
+# This runs apart from the count, so that a cell in no class is never taken
+# for the listed miss of the limit.
+cell-limits:
+	@python3 scripts/cell_classes.py --limits $(foreach level,$(LEVELS),$(CELL_BUILD)/$(level))
 
 # Show that the count refuses a cell that no class takes and a top over its limit
 # The crowded top is written by its case script, because 45,000 cells in
@@ -347,7 +353,7 @@ cell-classes-cases:
 	@python3 tests/cases/cell_classes_crowded.py $(CELL_CASES)
 	@echo "cell classes of the crowded top, which must fail ..."
 	@log=$(CELL_CASES)/crowded.log; \
-	if python3 scripts/cell_classes.py $(CELL_CASES)/urt_quad > $$log; then \
+	if python3 scripts/cell_classes.py --limits $(CELL_CASES)/urt_quad > $$log; then \
 	  tail -3 $$log; echo "the count passed a top over its limit"; false; \
 	elif grep "without taps and end caps, limit .*: FAIL" $$log; then \
 	  echo "refused as expected"; \

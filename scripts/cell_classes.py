@@ -44,7 +44,7 @@ RULES = (
     ("port", lambda name, master: re.fullmatch(r"(input|output)\d+|lane_buf_rx_\w+", name)),
     ("tie", lambda name, master: master.startswith(("TIEHI", "TIELO"))),
     ("scan_gate", lambda name, master: name.startswith("scan_out_gate_")),
-    ("clock", lambda name, master: re.match(r"(clkbuf_|clkload\d|rx_capture_buf_)|\w+_clk_(delay|track)\d*$", name)),
+    ("clock", lambda name, master: re.match(r"(clkbuf_|clkload\d|rx_capture_buf_|clock_repeater\d)|\w+_clk_(delay|track)\d*$", name)),
     ("hold", lambda name, master: re.fullmatch(r"hold\d+", name)),
     ("slew", lambda name, master: re.fullmatch(r"(load_slew|max_length|wire|frag_write_data)\d+", name)),
     ("setup", lambda name, master: re.fullmatch(r"rebuffer\d+", name)),
@@ -294,13 +294,14 @@ def main():
     parser = argparse.ArgumentParser(description="Count the cells of a level's final layout by class and by stage.")
     parser.add_argument("level_dirs", nargs="+", help="build folder of a level, with synth.v and the stage DEFs")
     parser.add_argument("--rst", action="store_true", help="print the tables as reStructuredText")
+    parser.add_argument("--limits", action="store_true", help="hold each level's placed cells to its limit too")
     arguments = parser.parse_args()
     missed = []
     try:
         for level_dir in arguments.level_dirs:
             level = os.path.basename(os.path.normpath(level_dir))
             placed = report(level_dir, level, arguments.rst)
-            if not within_limit(level, placed):
+            if arguments.limits and not within_limit(level, placed):
                 missed.append(level)
     except Failure as failure:
         print(f"cell classes: FAIL ({failure})")

@@ -73,7 +73,8 @@ step power make power-classes
 # The project's own checks and their bad inputs
 step floorplan make check
 step floorplan.case make check-cases
-step_open top_cells cells make cell-classes
+step cells make cell-classes
+step_open top_cells "cell limit" make cell-limits
 step cells.case make cell-classes-cases
 step scan make scan-shift
 step equivalence make equiv equiv-case
