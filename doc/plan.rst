@@ -423,8 +423,9 @@ by region, the top placed to about 42,000 cells. Under the transition limit
 of release 1.2 it placed to about 49,700 (``runs/transition_limit.rst``). With
 the spine's registers clock gated, the sketch SRAMs paired by row and copy
 and the top synthesized at high effort, it synthesizes to 33,297 cells and
-places to 47,898 (``runs/outline_goals.rst``). The planned figure is
-corrected to 47,900.
+places to 47,900 with the routed repair's two trunk repeaters
+(``runs/outline_goals.rst``, ``runs/bumps_and_clock_hop.rst``). The planned
+figure is corrected to 47,900.
 
 **Sketch.** Each row's 2,048 counters lie in two 256x128 SRAMs. Index bit 10
 selects the SRAM, bits 9:2 the address and bits 1:0 the lane. An update reads
@@ -790,7 +791,9 @@ own aim of 60 ps at SS. The limit holds their trunks too: at the top two trunk
 hops of about 170 um on M5 and M6, from a BUFx8 to a BUFx16f, read 152 and
 159 ps at SS on the routed layout, so the routed repair sizes each clock
 driver whose loads see more than 140 ps, up to BUFx16f, and those hops read
-141 and 149 ps (``flow/eco.tcl``).
+141 and 149 ps (``flow/eco.tcl``). A hop that a BUFx16f still cannot carry
+within the aim gets a BUFx16f repeater halfway to its far loads, as the
+top's 190 um hop to the east partitions' branch did (152.4 ps before).
 
 Power
 -----

@@ -103,3 +103,21 @@ the worst point is still a clock buffer in the channel at x = 412 um, midway
 between two ground rows. Nothing else was changed for the drop. A denser
 bump map or wider M8 straps over the west leg would add margin and were not
 tried.
+
+Sign-off
+--------
+
+``make signoff`` from a clean clone of ``432e3dd`` gave SIGNOFF PASS at both
+levels, 28 checks at ``urt_port`` and 29 at ``urt_quad``. The top's drops
+read 1.667% on VDD (11.7 mV at ``clkbuf_leaf_129_core_clk``) and 1.887% on VSS
+(13.2 mV at ``clkbuf_12_0__f_core_clk``), and its worst transition 146.9 ps,
+at a repair buffer's input. Setup and hold stayed at +24.7 and +5.0 ps. The
+repeater on the east branch moved the partitions' clock pins from 277.7 to
+297.3 ps to 276.1 to 301.6 ps, and the quad's skew from 65.6 to 71.4 ps,
+within their 350 and 120 ps budgets.
+
+The same run failed the project's own power table by cell class: its classes
+did not name the repeaters. The cell count failed on them too, and was
+reported as the listed miss of the top's placed cells. ``11d6b9a`` puts the
+repeaters in the clock tree class and runs the limit as a step of its own,
+and both tables passed on that build.
