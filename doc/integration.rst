@@ -214,13 +214,13 @@ outside must be balanced to that arrival.
 
 The hand-off SDC gives every budget against the clock pin that it names,
 because a chip that reads the block as a cell has no register inside it to
-count from. The block was signed off with these budgets counted from the mean
-clock arrival at its port registers, which comes later than the edge at the pin
-by the insertion below. To place a budget as it was signed off, add the
-insertion of its clock and corner to an input delay and subtract it from an
-output delay. The 250 ps output budget of ``fs_valid`` at SS, for example, is
+count from. The sign-off timed the block with these budgets counted from the
+mean clock arrival at its port registers, which comes later than the edge at
+the pin by the insertion below. To place a budget as the sign-off timed it,
+add the insertion of its clock and corner to an input delay and subtract it
+from an output delay. The 250 ps output budget of ``fs_valid`` at SS, for example, is
 250 - 524.8 = -274.8 ps against the ``core_clk`` pin. Every other budget,
-those of the lanes and of the resets in ``func`` among them, was signed off
+those of the lanes and of the resets in ``func`` among them, was timed
 against the pin as written.
 
 .. list-table::
@@ -434,15 +434,15 @@ and on any gap that ``check_setup`` finds
 current design and the 10% derates of the SRAM cells, which would name nothing
 there. Their effect is already in the view's setup and hold arcs. The shift
 SDC is checked against the ``func`` view, which proves its names and its
-coverage but not shift timing. The constraints as the block was signed off,
+coverage but not shift timing. The constraints as the sign-off read them,
 with the budgets counted from a register clock pin inside it, are kept for the
 block's own netlist and SPEF in ``views/urt_quad/check/urt_quad.MODE.signoff.sdc``.
 
 Derates
 -------
 
-The block was signed off with a derate of 0.95 early and 1.05 late on every
-cell and net delay, and 0.90 and 1.10 on the SRAM cells, which have a typical
+The sign-off timed the block with a derate of 0.95 early and 1.05 late on
+every cell and net delay, and 0.90 and 1.10 on the SRAM cells, which have a typical
 view only. When you read the block as a cell, give its instance the 5% derate
 on cell delays (``u_quad`` stands for your instance)::
 
@@ -592,10 +592,13 @@ Known limitations
 - A frame of 16,321 bytes or more takes all 256 pages of its port and frees
   them only as it leaves, at the earliest about 30 core cycles after its last
   lane word. A frame that needs its first page before then is dropped and
-  counted in ``DROP_PAGE``. With ``fs_ready`` high, 16 idle lane words between
-  the two are enough while no other port's frame holds the stream. Otherwise
-  the gap must be 16 lane words more than that frame still needs of the
-  stream, up to 299 words in all for the wait that the interface
-  specification gives under Frame stream.
+  counted in ``DROP_PAGE``. The gap between the two must be 16 lane words
+  more than the long frame's whole wait for the stream. That wait follows from
+  the merge's order under Frame stream in the interface specification, and
+  covers the frame on the stream and every frame that the merge serves ahead
+  of the long frame. With ``fs_ready`` high, 16 idle lane words are enough
+  when no other port has a frame waiting, and 299 when one frame of another
+  port (of up to 16,383 bytes) is ahead. A third port's long frame, or a port
+  with more frames waiting, lengthens the wait, and no longest wait is given.
 - No crosstalk analysis was run on the block. The bound below shows where
   your chip's analysis must look first.
