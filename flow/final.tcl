@@ -27,12 +27,24 @@ foreach {delay scene side} {max SS setup min FF hold} {
 # The router's timer reads the clock gates' enable checks about 5 ps later than
 # OpenSTA, which the sign-off runs, so the last report comes from OpenSTA on
 # the same extraction, one session a corner.
+# The two sessions run side by side, each with its own corner.
 set ::env(FINAL_DEF) $build/final.def
 set ::env(FINAL_SPEF) $build/final.spef
+set sessions {}
 foreach each {SS FF} {
   set ::env(CORNER) $each
-  if {[catch {exec {*}$::env(OPENROAD) flow/final_sta.tcl > $build/final_sta_$each.log 2>@1} message]} {
-    error "final timing at $each failed: $message (log in $build/final_sta_$each.log)"
+  set log $build/final_sta_$each.log
+  lappend sessions $each [open |[list {*}$::env(OPENROAD) flow/final_sta.tcl > $log 2>@1] w]
+}
+set failed {}
+foreach {each channel} $sessions {
+  if {[catch {close $channel} message]} {
+    lappend failed "final timing at $each failed: $message (log in $build/final_sta_$each.log)"
   }
+}
+if {[llength $failed] > 0} {
+  error [join $failed "\n"]
+}
+foreach each {SS FF} {
   puts [exec grep "^worst" $build/final_sta_$each.log]
 }
