@@ -25,11 +25,13 @@ step() {
 
 # Run a step in the background into its own log
 # The step's verdict and time go to a status file, which collect reads.
+declare -A background_pids
 background() {
   local name=$1
   shift
   mkdir -p build/ci
   rm -f build/ci/$name.status
+  echo "=== $name: started in the background: $*"
   (
     start=$(date +%s)
     if "$@" > build/ci/$name.out 2>&1; then
@@ -38,13 +40,14 @@ background() {
       echo "FAIL $(( $(date +%s) - start ))" > build/ci/$name.status
     fi
   ) &
+  background_pids[$name]=$!
 }
 
 # Wait for a background step and count it
 # A step that left no status (killed, or never started) counts as failed.
 collect() {
   local name=$1
-  wait
+  [ -n "${background_pids[$name]:-}" ] && wait "${background_pids[$name]}"
   echo "=== $name (in the background)"
   cat build/ci/$name.out 2>/dev/null
   local verdict seconds
@@ -66,12 +69,14 @@ collect() {
 # Judge a sign-off verdict: only PASS, OPEN and PARTIAL land
 # Each run has its own folder, since runs go side by side and a run empties
 # its folder first.
+# The second argument is the number of cores that the run may use.
 signoff_step() {
   local log=build/ci/$1.log
   local out=build/ci/$1
-  shift
+  local cores=$2
+  shift 2
   mkdir -p build/ci
-  signoff run "$@" -j 4 --out "$out" > "$log" 2>&1
+  signoff run "$@" -j "$cores" --out "$out" > "$log" 2>&1
   local status=$?
   grep -E "^(fail|FAIL|error)|SIGNOFF" "$log" | tail -40
   [ $status -eq 0 ] && grep -qE "^SIGNOFF (PASS|OPEN|PARTIAL)" "$log"
@@ -127,26 +132,34 @@ route_step() {
 }
 
 # Function: lock, design, testbench, coverage and mutants at both levels
-# These read the RTL and the benches alone, so they run beside the flow.
-background port.function signoff_step port_function signoff/urt_port.toml --only lock,design,bench,coverage,mutants
-background quad.function signoff_step quad_function signoff/urt_quad.toml --only lock,design,bench,coverage,mutants
+# These read the RTL and the benches alone, so they run beside the flow. The
+# top's mutants take the longest of all steps, so that run gets the most cores.
+background port.function signoff_step port_function 3 signoff/urt_port.toml --only lock,design,bench,coverage,mutants
+background quad.function signoff_step quad_function 8 signoff/urt_quad.toml --only lock,design,bench,coverage,mutants
 
-# Flow at full size through routing and GDS, both levels
-step flow make gds images
+# Place the partition, and judge its placement beside the rest of the flow
+step port.place make urt_port.place
+background port.early signoff_step port_early 2 signoff/urt_port.toml --early build/urt_port/4_place.def
+
+# Finish the partition and place the top
+# The partition's netlist is then final, so its equivalence runs beside the
+# top's flow.
+step quad.place make -j 2 urt_quad.place
+background quad.early signoff_step quad_early 2 signoff/urt_quad.toml --early build/urt_quad/4_place.def
+background port.equivalence make equiv.urt_port equiv-case THREADS=4
+
+# Finish the flow at full size through routing and GDS, both levels
+step flow make -j 2 gds images
 step port.route route_step urt_port
 step quad.route route_step urt_quad
 step port.slack slack_step urt_port
 step quad.slack slack_step urt_quad
 
-# Collect the function checks
-collect port.function
-collect quad.function
+# Prove the top's last netlist against the RTL
+step quad.equivalence make equiv.urt_quad
 
 # Scan shift through every chain, and the broken chain case
 step scan make scan-shift
-
-# The last netlist of each level against the RTL, and the changed gate case
-step equivalence make equiv equiv-case
 
 # No control output unknown after reset, on the final netlists
 step reset make reset-check-netlist reset-check-case
@@ -158,9 +171,12 @@ step floorplan.case make check-cases
 # The committed bump points against the routed top, and a stale file
 step bumps make bumps-current bumps-current-case
 
-# Constraints and taps on the placed layouts
-step port.early signoff_step port_early signoff/urt_port.toml --early build/urt_port/4_place.def
-step quad.early signoff_step quad_early signoff/urt_quad.toml --early build/urt_quad/4_place.def
+# Collect the background steps
+collect port.early
+collect quad.early
+collect port.equivalence
+collect port.function
+collect quad.function
 
 # Summary
 for name in "${failures[@]}"; do
