@@ -300,7 +300,7 @@ if {$step eq "lef"} {
 # Write the hand-off constraints of one mode
 # A chip that reads the level as a cell sees no register inside it, so the
 # budgets are read before the clocks are propagated, which makes them count
-# from the clock pins. They are read again as the level is signed off, against
+# from the clock pins. They are read again as the sign-off reads them, against
 # a register at the mean clock arrival, and the two files may differ in the
 # reference pins alone.
 if {$step eq "sdc"} {
@@ -316,7 +316,7 @@ if {$step eq "sdc"} {
   set at_pins $checks/$level.$mode.at_pins.sdc
   write_sdc $at_pins
 
-  # Read them again as the level is signed off
+  # Read them again as the sign-off reads them
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
@@ -449,11 +449,11 @@ if {$step eq "sdc"} {
   puts $output "# Written by flow/views.tcl from the routed layout of $commit."
   puts $output "#"
   puts $output "# Every budget counts from the clock pin that its -clock names. The"
-  puts $output "# level was signed off with the budgets of the ports below counted from the"
-  puts $output "# mean clock arrival at their registers, which is the edge at the pin plus"
-  puts $output "# the insertion. To place a budget as it was signed off, add the insertion"
-  puts $output "# to an input delay and subtract it from an output delay. Every other"
-  puts $output "# budget, the lane windows among them, was signed off against the pin."
+  puts $output "# sign-off timed the level with the budgets of the ports below counted from"
+  puts $output "# the mean clock arrival at their registers, which is the edge at the pin"
+  puts $output "# plus the insertion. To place a budget as the sign-off timed it, add the"
+  puts $output "# insertion to an input delay and subtract it from an output delay. Every"
+  puts $output "# other budget, the lane windows among them, was timed against the pin."
   puts $output "#"
   puts $output [format "# %-9s[string repeat { %9s} [llength $corners]]" clock {*}[lmap each $corners {format %s_ps $each}]]
   dict for {clock names} $port_names {
