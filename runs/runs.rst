@@ -585,6 +585,28 @@ adjusted capacity (all with free tracks left).
      - 0
      - 807.62 x 367.20
      - 66.8%
+   * - ``make signoff`` at ``45c27b9`` (layouts equal to those of ``432e3dd``)
+     - ``urt_port``
+     - GDS, SIGNOFF PASS
+     - 53,807
+     - +25.0 (``core_clk``, sign-off)
+     - 0
+     - +5.9 (FF, sign-off)
+     - not recorded
+     - 0
+     - 193.32 x 212.76
+     - 63.9%
+   * - ``make signoff`` at ``45c27b9`` (layouts equal to those of ``432e3dd``)
+     - ``urt_quad``
+     - GDS, SIGNOFF PASS
+     - 33,297
+     - +24.7 (``core_clk``, sign-off)
+     - 0
+     - +5.0 (FF, sign-off)
+     - not recorded
+     - 0
+     - 807.62 x 367.20
+     - 66.8%
 
 Runs that read the routed layouts without a stage of the flow have records of
 their own: `hand-off views and reports <views.rst>`_ (layouts of ``32312e5``), `cell accounting <cell_accounting.rst>`_,
