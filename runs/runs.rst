@@ -613,5 +613,5 @@ their own: `hand-off views and reports <views.rst>`_ (layouts of ``32312e5``), `
 `release 1.0 <release_1.0.rst>`_ (the release bars on the layouts of ``a5c756d``),
 `parasitics <parasitics.rst>`_, `release 1.1 <release_1.1.rst>`_,
 `insertion and wire <insertion_and_wire.rst>`_,
-`crosstalk bound <crosstalk_bound.rst>`_ and
+`crosstalk bound <crosstalk_bound.rst>`_, `CI time <ci_time.rst>`_ and
 `transition limit <transition_limit.rst>`_.
